@@ -106,15 +106,12 @@ item halos [expr {![llength $bare]}] \
     [expr {[llength $bare] ? "no halo or rows inside it: [lrange $bare 0 3]" : "every macro has a halo of ${halo_minimum} um or more, free of rows"}]
 
 set soft 0
-set hard 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         incr soft
-    } else {
-        incr hard
     }
 }
-item blockages [expr {$soft >= 4 && $hard >= 4}] "$soft soft (bank channels), $hard hard (pockets)"
+item blockages [expr {$soft >= 4}] "$soft soft blockages over the bank channels"
 
 # ----------------------------------------------------------------------------
 # Macro orientation

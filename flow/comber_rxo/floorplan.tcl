@@ -28,11 +28,16 @@ initialize_floorplan -site $site_name \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# The outline counts the synthesized netlist as it is. Its fanout buffers are
+# then taken out, and repair rebuilds buffering from placed wires.
+remove_buffers
+
 # ----------------------------------------------------------------------------
 # Macro row
 # ----------------------------------------------------------------------------
 # Each bank is a pin channel with the header macro on its west side and the
-# meta and prefix macros stacked on its east side. Every macro is flipped
+# meta and prefix macros stacked on its east side. The pocket behind the
+# narrow prefix macro keeps no rows. Every macro is flipped
 # north to south so that its address, control and clock pins, which the kit
 # puts at the north end of the pin edge, face the logic band. The header
 # macro is also mirrored so that its pin edge faces the channel.
@@ -75,8 +80,8 @@ for {set bank 0} {$bank < 4} {incr bank} {
     place_macro -macro_name [lindex $prefix_macros $bank] -orientation MX \
         -location [list $east [expr {$row_top - $prefix_height}]]
 
-    add_blockage soft [expr {$west + $header_width}] $row_bottom $east $core_y1
-    add_blockage hard [expr {$east + $prefix_width}] [expr {$row_bottom + $meta_height}] \
+    add_soft_blockage [expr {$west + $header_width}] $row_bottom $east $core_y1
+    cut_rows_in [expr {$east + $prefix_width}] [expr {$row_bottom + $meta_height}] \
         [expr {min($east + $meta_width + $bank_gap, $core_x1)}] $core_y1
 }
 

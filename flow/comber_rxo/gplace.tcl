@@ -27,10 +27,10 @@ set density [place_density 0.10]
 global_placement -skip_io -density $density
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-# Timing-driven placement ran repair_timing inside the placer on about 115,000
-# failing pins and took over an hour at 12 slots, so timing is left to the
-# repair after legalization
-global_placement -routability_driven -density $density
+# The pick and landing selects fan out across the matrices and queue state,
+# which a wirelength-only placement spreads over the whole logic band, so the
+# second pass weights the critical nets
+global_placement -timing_driven -routability_driven -density $density
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -16,6 +16,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_placement
 estimate_parasitics -placement
 
+# scan_en and the synchronized resets reach thousands of flops, and the
+# kit's Liberty sets no fanout limit, so one is set here for buffer trees
+set_max_fanout 32 [current_design]
 repair_design
 detailed_placement
 estimate_parasitics -placement

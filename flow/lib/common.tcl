@@ -178,9 +178,9 @@ proc report_timing_summary {name} {
     }
     close $channel
 
-    report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \
+    report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 1 > $::report_dir/${name}_setup.rpt
-    report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded \
+    report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 1 > $::report_dir/${name}_hold.rpt
     puts [exec cat $::report_dir/${name}_timing.rpt]
 }

@@ -66,16 +66,49 @@ proc macro_size {master} {
 }
 
 # ----------------------------------------------------------------------------
-# Blockages
+# Blockages and row cuts
 # ----------------------------------------------------------------------------
 # A soft blockage keeps global placement out and leaves the rows to repair
-# buffers. A hard one keeps every cell out.
-proc add_blockage {kind x0 y0 x1 y1} {
+# buffers
+proc add_soft_blockage {x0 y0 x1 y1} {
     set blockage [odb::dbBlockage_create [ord::get_db_block] \
         [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
         [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
-    if {$kind eq "soft"} {
-        $blockage setSoft
-    }
+    $blockage setSoft
     return $blockage
+}
+
+# Rows are removed where no cell may go. A hard blockage would leave the taps
+# of those rows stranded, and check_placement then fails on them.
+proc cut_rows_in {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set x0 [ord::microns_to_dbu $x0]
+    set y0 [ord::microns_to_dbu $y0]
+    set x1 [ord::microns_to_dbu $x1]
+    set y1 [ord::microns_to_dbu $y1]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
+            continue
+        }
+        set site    [$row getSite]
+        set step    [$site getWidth]
+        set name    [$row getName]
+        set orient  [$row getOrient]
+        set spacing [$row getSpacing]
+        set west    [$box xMin]
+        set east    [$box xMax]
+        set y       [$box yMin]
+        odb::dbRow_destroy $row
+
+        set west_sites [expr {($x0 - $west) / $step}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $west $y $orient HORIZONTAL $west_sites $spacing
+        }
+        set start [expr {$west + (($x1 - $west + $step - 1) / $step) * $step}]
+        set east_sites [expr {($east - $start) / $step}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $east_sites $spacing
+        }
+    }
 }

@@ -39,7 +39,7 @@ proc place_density {headroom} {
 # Picture
 # ----------------------------------------------------------------------------
 # save_image needs the GUI, so a second session draws the saved database
-# offscreen
+# offscreen. At this scale the cells are drawn as a placement density map.
 proc save_layout_image {name} {
     set script $::build_dir/logs/${name}_image.tcl
     set die [[ord::get_db_block] getDieArea]
@@ -47,11 +47,11 @@ proc save_layout_image {name} {
     set channel [open $script w]
     puts $channel "read_db $::build_dir/$name.odb"
     puts $channel "gui::set_display_controls {Layers/*} visible false"
-    puts $channel "gui::set_display_controls {Layers/M1} visible true"
-    puts $channel "gui::set_display_controls {Layers/M4} visible true"
+    puts $channel "gui::set_display_controls {Heat Maps/Placement Density} visible true"
     puts $channel "save_image -area {$area} -width 900 $::report_dir/$name.png"
     puts $channel "exit"
     close $channel
+    file delete -force $::report_dir/$name.png
     exec env QT_QPA_PLATFORM=offscreen openroad -gui -no_init $script >& $::build_dir/logs/${name}_image.log
     if {![file exists $::report_dir/$name.png]} {
         utl::error FLW 12 "no picture written, see $::build_dir/logs/${name}_image.log"

@@ -101,3 +101,11 @@ picture:
 	PICTURE_PNG=$(abspath $(BUILD)/reports/$(PICTURE_STAGE)_density.png) \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/density_picture.tcl
 	test -s $(BUILD)/reports/$(PICTURE_STAGE)_density.png
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+# signoff/comber_rxo.bumps.toml is generated from the floorplan and committed
+bumps: floorplan
+	BUMP_ODB=$(BUILD)/2_floorplan.odb BUMP_TOML=signoff/comber_rxo.bumps.toml \
+	    $(OPENROAD) flow/$(DESIGN)/bumps.tcl

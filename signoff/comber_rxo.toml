@@ -3,7 +3,7 @@
 # Sign-off configuration of the comber_rxo block
 # ============================================================================
 
-include = "signoff/comber_rxo.limits.toml"
+include = ["signoff/comber_rxo.limits.toml", "signoff/comber_rxo.bumps.toml"]
 design  = "design.json"
 
 [files]

@@ -9,13 +9,12 @@ heads decides which head may leave. The block is one flat level, `comber_rxo`, o
 
 ![Global placement density](runs/layout.png)
 
-The picture shows the placement density after global placement (run r04, commit 671e3b8): the four banks
+The picture shows the placement density after legalization and repair (run r06): the four banks
 of macros along the north edge with their pin channels, the 2 x 2 register file cluster at the top of the
 logic band, and the logic band below.
 
-The block is **not signed off**. The trial netlist has reached global placement, and timing repair after
-legalization misses the clock by about 1.1 ns. Clock tree, routing, GDS and the whole sign-off run are
-still to come.
+The block is **not signed off**. The trial netlist is placed and meets `core_clk` at SS with placement
+parasitics (run r06). Clock tree, routing, GDS and the whole sign-off run are still to come.
 
 ## Targets and results
 
@@ -30,8 +29,8 @@ the commit and run it comes from (run records in `runs/`).
 | Line and branch coverage | at least 90% each | 99.3%, 95.7% | signoff coverage, commit 8e3a4ff |
 | Mutants caught, all modules / control | 85% / 70% | 70% / 70% | signoff mutants, commit 8e3a4ff (open) |
 | Size | about 50,000 cells | 125,616 cells (12 slots) | synthesis r04, commit 671e3b8 (open) |
-| Starting utilization, aspect | 53%, 1.3 | 55.0%, 1.300 | floorplan r04, commit 671e3b8 |
-| `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -1,105 ps after repair_design (open) | run r04, commit 671e3b8 |
+| Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
+| `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | +3.1 ps, TNS 0 | run r06, netlist of commit 671e3b8 |
 | SLVT share of cells | at most 32% | 0% (LVT only so far) | synthesis, commit 671e3b8 |
 | Idle standard-cell power against full load | at most 15% | not measured | needs the routed layout |
 | Hold buffers against cell area | under 10% | not measured | needs the clock tree |
@@ -68,7 +67,8 @@ The test command is `make ci` (the CI entry point `.ci/run` calls it). It runs, 
 failed:
 
 1. `signoff run signoff/comber_rxo.toml --only lock,design,bench,coverage,mutants`
-2. `make gplace` (synthesis, floorplan with power grid, scan swap, global placement with scan stitching)
+2. `make gplace` (synthesis, floorplan with power grid, scan swap, timing-driven and routability-driven
+   global placement with scan stitching)
 3. `signoff run signoff/comber_rxo.toml --early build/comber_rxo/3_1_gplace.odb`
 4. `make check-floorplan` (utilization, aspect, keep-outs, pin sides, macro orientation, scan chains,
    routing layers, removed cells)
@@ -84,9 +84,7 @@ global placement 870 s, mutants 542 s). `build/` holds every generated file and 
 ## Open items
 
 Every known miss stands in `signoff/pending` with its figure. The main ones are the size (about 2.5 times
-the planned 50,000 cells), the placed timing of the committed flow (the pick and landing enables fan out
-across the spread matrix, run r04; a timing-driven placement reached +8.7 ps in run r05, but not from
-committed files), routing congestion, the power grid's M5 landing straps under the M8 and M9 mesh (the
+the planned 50,000 cells), routing congestion, the power grid's M5 landing straps under the M8 and M9 mesh (the
 requirements put power on M8 and M9 only), a grid sized for the 3% IR limit only up to about 52 mW, the
 mutant score, and the stages from clock tree to GDS. The known weaknesses
 of the design are listed in the Comber-RXO Specification, section 19.

@@ -109,3 +109,5 @@ picture:
 bumps: floorplan
 	BUMP_ODB=$(BUILD)/2_floorplan.odb BUMP_TOML=signoff/comber_rxo.bumps.toml \
 	    $(OPENROAD) flow/$(DESIGN)/bumps.tcl
+
+include flow/back.mk

@@ -17,9 +17,10 @@ r04    671e3b8      global placement        12           -1,711     -7,634.4    
 r04    671e3b8      repair_design           12           -1,105     -5,582.9    -       -         -      -          -
 r05    671e3b8      placement (see record)  12           +8.7       0           -12.5   -         -      130,510    16,086
 r06    671e3b8      placement               12           +3.1       0           -11.2   -         -      131,856    16,253.5
+r07    671e3b8      clock tree              12           -100.1     -187.1      -67.4   -         -      146,301    17,503.2
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  =====  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
-synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst and r06_committed_placement.rst. Placement figures use placement parasitics at SS; the global
+synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst and r07_first_clock_tree.rst. Placement and clock tree figures use placement parasitics at SS (hold at FF); the global
 placement area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and r03 on the working tree
 just after commit 0bf107c.

@@ -1,0 +1,72 @@
+# ============================================================================
+# clock.tcl
+# Comber-RXO clock tree and post-tree repair
+# ============================================================================
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
+source $flow_dir/lib/cts.tcl
+
+load_stage 3_place
+read_constraints $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+# scan_en reaches every flop and clock gate, but repair skips it while case
+# analysis holds it at 0. The case is lifted for one repair_design, which
+# then builds its buffer tree, and the constraints are read again after the
+# clock tree.
+set_max_fanout 32 [current_design]
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree builder clones a gate whose loads lie far apart, unless the gate
+# is fixed. The root gates are fixed where placement put them, so each stays
+# one gate at the root of its branch.
+fix_root_gates $clock_gate 4
+
+set macro_clock_pins [detach_macro_clocks $core_clock]
+repair_clock_inverters
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+check_root_gates $clock_gate 4
+attach_macro_clocks $macro_clock_pins
+detailed_placement
+
+# Port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+report_timing_summary 4_cts_tree
+report_macro_clock_slew 4_cts_tree
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin_cts
+repair_timing -hold -hold_margin $hold_margin_cts
+detailed_placement
+optimize_mirroring
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+check_placement -verbose -report_file_name $report_dir/4_cts_check_placement.rpt
+check_root_gates $clock_gate 4
+check_supplies
+
+estimate_parasitics -placement
+save_stage 4_cts
+report_area 4_cts
+report_timing_summary 4_cts
+report_macro_clock_slew 4_cts

@@ -1,0 +1,153 @@
+# ============================================================================
+# cts.tcl
+# Macro clock pins around the register tree
+# ============================================================================
+
+set clock_buffers {}
+foreach size {4 8 12} {
+    lappend clock_buffers BUFx${size}_ASAP7_75t_SL
+}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Root clock gates
+# ----------------------------------------------------------------------------
+proc check_root_gates {master count} {
+    set found [llength [get_cells -hier -filter "ref_name == $master"]]
+    if {$found != $count} {
+        utl::error FLW 31 "expected $count root clock gates ($master), found $found"
+    }
+}
+
+proc fix_root_gates {master count} {
+    check_root_gates $master $count
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, which clocks them
+# well ahead of the flops. Their clock pins are taken off the net before the
+# tree is built and hung on its leaves afterwards.
+proc detach_macro_clocks {clock_net} {
+    set detached {}
+    foreach iterm [[[ord::get_db_block] findNet $clock_net] getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            continue
+        }
+        lappend detached [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $clock_net]
+    }
+    foreach entry $detached {
+        lassign $entry inst_name pin_name
+        [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name] disconnect
+    }
+    puts "macro clock pins detached: [llength $detached]"
+    return $detached
+}
+
+# Leaf nets of the tree that starts at a net: nets behind clock buffers that
+# reach flop clock pins. Clock gates end the walk, so every leaf carries the
+# ungated clock.
+proc clock_leaf_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set is_leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUFx* $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set is_leaf 1
+            }
+        }
+        if {$is_leaf && $net ne $root} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return {}
+}
+
+# Each pin goes to the leaf whose buffer is nearest
+proc attach_macro_clocks {detached} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach entry $detached {
+        lassign $entry inst_name pin_name net_name
+        if {![dict exists $leaves $net_name]} {
+            set locations {}
+            foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
+                lappend locations [list $leaf [net_driver_location $leaf]]
+            }
+            if {![llength $locations]} {
+                utl::error FLW 30 "clock net $net_name has no leaf net after the tree"
+            }
+            dict set leaves $net_name $locations
+        }
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        lassign [$iterm getAvgXY] - x y
+        set best     NULL
+        set distance inf
+        foreach candidate [dict get $leaves $net_name] {
+            lassign $candidate leaf location
+            lassign $location leaf_x leaf_y
+            set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$d < $distance} {
+                set best     $leaf
+                set distance $d
+            }
+        }
+        $iterm connect $best
+        puts [format "%-48s %-6s -> %-32s %8.1f um" $inst_name $pin_name [$best getName] [ord::dbu_to_microns $distance]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Slew and latency at every macro clock pin, worst over the corners
+proc report_macro_clock_slew {name} {
+    set channel [open $::report_dir/${name}_macro_clock.rpt w]
+    puts $channel [format "%-56s %10s %12s" pin "slew (ps)" "latency (ps)"]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin_name {clk rclk wclk} {
+            if {[$inst findITerm $pin_name] eq "NULL"} {
+                continue
+            }
+            set pin [get_pins "[$inst getName]/$pin_name"]
+            puts $channel [format "%-56s %10.1f %12.1f" [get_full_name $pin] \
+                [get_property $pin slew_max] [get_property $pin arrival_max_rise]]
+        }
+    }
+    close $channel
+    report_clock_skew -setup -scenes ss -digits 1 > $::report_dir/${name}_skew.rpt
+    report_clock_skew -hold -scenes ff -digits 1 >> $::report_dir/${name}_skew.rpt
+    puts [exec cat $::report_dir/${name}_macro_clock.rpt]
+    puts [exec cat $::report_dir/${name}_skew.rpt]
+}

@@ -14,7 +14,8 @@ of macros along the north edge with their pin channels, the 2 x 2 register file 
 logic band, and the logic band below.
 
 The block is **not signed off**. The trial netlist is placed and meets `core_clk` at SS with placement
-parasitics (run r06). Clock tree, routing, GDS and the whole sign-off run are still to come.
+parasitics (run r06). The first clock tree (run r07) leaves setup at -100.1 ps and hold at -67.4 ps,
+because the macros are clocked late. Routing, GDS and the whole sign-off run are still to come.
 
 ## Targets and results
 
@@ -33,7 +34,7 @@ the commit and run it comes from (run records in `runs/`).
 | `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | +3.1 ps, TNS 0 | run r06, netlist of commit 671e3b8 |
 | SLVT share of cells | at most 32% | 0% (LVT only so far) | synthesis, commit 671e3b8 |
 | Idle standard-cell power against full load | at most 15% | not measured | needs the routed layout |
-| Hold buffers against cell area | under 10% | not measured | needs the clock tree |
+| Hold buffers against cell area | under 10% | +3.2% of cell area at the clock tree (not final) | run r07 |
 | Static IR drop per rail | within 3% | not measured | needs the routed layout |
 | Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | not measured | needs the routed layout |
 | WNS lost between stages against margin | within each margin | not measured | needs the full run |
@@ -74,8 +75,9 @@ failed:
    routing layers, removed cells)
 5. `make xcheck` (four-state Icarus simulation after reset)
 
-Other targets: `make synth`, `make floorplan`, `make gplace`, `make place` (legalization and timing repair; each stage is redone only when the content of
-its inputs changes), `make bench`, `make model`, and `make signoff` (the whole sign-off run, which needs
+Other targets: `make synth`, `make floorplan`, `make gplace`, `make place` (legalization and timing
+repair), `make cts` (clock tree and its repair; each stage is redone only when the content of its inputs
+changes), `make bumps` (the bump feed points for the IR analysis), `make bench`, `make model`, and `make signoff` (the whole sign-off run, which needs
 the stages after placement that are not written yet).
 
 A clean checkout of commit 8e3a4ff passed all five in about 45 minutes (synthesis 663 s, floorplan 295 s,
@@ -84,7 +86,7 @@ global placement 870 s, mutants 542 s). `build/` holds every generated file and 
 ## Open items
 
 Every known miss stands in `signoff/pending` with its figure. The main ones are the size (about 2.5 times
-the planned 50,000 cells), routing congestion, the power grid's M5 landing straps under the M8 and M9 mesh (the
+the planned 50,000 cells), the clock tree's late macro clocks (run r07), routing congestion, the power grid's M5 landing straps under the M8 and M9 mesh (the
 requirements put power on M8 and M9 only), a grid sized for the 3% IR limit only up to about 52 mW, the
-mutant score, and the stages from clock tree to GDS. The known weaknesses
+mutant score, and the stages from global routing to GDS. The known weaknesses
 of the design are listed in the Comber-RXO Specification, section 19.

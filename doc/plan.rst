@@ -963,26 +963,28 @@ correction into ``rel_hdr``.
 16. Area and outline
 ====================
 
-The trial outline is derived from the cell area of the first synthesis at the built size of 12 slots
-(section 18) and the macro area of the kit's LEF views, at the required 53% utilization and an aspect ratio
-of 1.3 (width over height). The height is rounded up to a whole pair of rows (0.54 um), and the width is 1.3
-times the height rounded up to whole sites (0.054 um). The derivation is given in the next table.
+The trial outline is derived from the cell area of the synthesis at the built size of 12 slots (section
+18, run r04, RTL commit 671e3b8) and the macro area of the kit's LEF views, at the required 53% utilization
+and an aspect ratio of 1.3 (width over height). The height is rounded up to a whole pair of rows (0.54 um),
+and the width is 1.3 times the height rounded up to whole sites (0.054 um). The derivation is given in the
+next table.
 
 =================================================================  ==================
 Item                                                               Value
 =================================================================  ==================
-Cell area, ``NUM_SLOTS`` = 12 (section 18)                         13,245.6 um2
+Cell area, ``NUM_SLOTS`` = 12, synthesized netlist                 14,368.2 um2
 Macro area (4 x (1,404.48 + 702.24 + 351.12 + 234.08) um2)         10,767.7 um2
-Cell and macro area                                                24,013.3 um2
-Core area at 53% utilization                                       45,308.1 um2
-Height (square root of area / 1.3, up to 346 row pairs)            186.840 um
-Width (1.3 x height, up to 4,499 sites)                            242.946 um
-Core outline and its utilization                                   45,392.0 um2, 52.9%
-Die, with a margin of 1.08 um on every side                        245.106 x 189.000 um
+Cell and macro area                                                25,135.9 um2
+Core area at 53% utilization                                       47,426.2 um2
+Height (square root of area / 1.3, up to 354 row pairs)            191.160 um
+Width (1.3 x height, up to 4,603 sites)                            248.562 um
+Core outline and its utilization                                   47,515.1 um2, 52.9%
+Die, with a margin of 1.08 um on every side                        250.722 x 193.320 um
 =================================================================  ==================
 
-This is the trial outline for the first placement runs. It is recomputed from the synthesis of the frozen
-RTL, and fixed, at RTL freeze.
+The floorplan removes the synthesis fanout buffers after the outline is fixed and swaps every flop for its
+scan twin, which gives 53.2% (run r06). This is the trial outline. It is recomputed from the synthesis of
+the frozen RTL, and fixed, at RTL freeze.
 
 17. Floorplan
 =============

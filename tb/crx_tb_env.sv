@@ -15,7 +15,7 @@ package crx_tb_env_pkg;
 
   localparam int RESET_GRACE      = 3;      // core cycles from core_rst_n low to quiet ports
   localparam int READY_RISE_LIMIT = 4;      // core cycles from core_rst_n high to ing_ready
-  localparam int LATENCY_LIMIT    = 10;     // admission into an empty block to rel_valid
+  localparam int LATENCY_LIMIT    = 8;      // admission into an empty block to rel_valid
   localparam int STALL_LIMIT      = 256;    // router ready and nothing released
   localparam int POSTED_LIMIT     = 128;    // posted ready and no posted TLP released
   localparam int AGE_LIMIT        = 4096;   // cycles in the block while the router is ready
@@ -25,6 +25,9 @@ package crx_tb_env_pkg;
   localparam int APB_TIMEOUT      = 64;     // the same, for an access that meets a reset
   localparam int THROTTLE_POINT   = 16384;  // admissions after a posted TLP that stop admission
   localparam int THROTTLE_LATE    = 3;      // further admissions the throttle may let in
+  localparam int THROTTLE_EARLY   = 64;     // admissions short of the point at which a stall may begin
+  localparam int STALL_LEVEL      = 496;    // TLPs in the block below which two banks cannot be full
+  localparam int STALL_SETTLE     = 256;    // cycles a released old posted TLP may still explain a stall
   localparam int CORE_RESET_MIN   = 8;      // apb_clk periods
   localparam int APB_RESET_MIN    = 4;      // apb_clk periods
   localparam real APB_PERIOD_NS   = 10.0;
@@ -114,6 +117,7 @@ package crx_tb_env_pkg;
     longint unsigned  transfers;
     longint unsigned  last_transfer_cycle;
     longint unsigned  ingress_stalls;
+    longint unsigned  old_posted_cycle;
     longint unsigned  ready_cycles;
     int               stall_count;
     int               posted_stall;
@@ -182,6 +186,7 @@ package crx_tb_env_pkg;
       transfers = 0;
       last_transfer_cycle = 0;
       ingress_stalls = 0;
+      old_posted_cycle = 0;
       ready_cycles = 0;
       stall_count = 0;
       posted_stall = 0;
@@ -377,6 +382,8 @@ package crx_tb_env_pkg;
 
       // West handshake
       if (vif.ing_valid && !vif.ing_ready) ingress_stalls++;
+      if (!vif.ing_ready && reset_low == 0 && since_rise > READY_RISE_LIMIT && !fatal_allowed && !stall_explained())
+        fail($sformatf("ing_ready is low with %0d TLPs in the block and no posted TLP near the throttle point", model.in_block));
       if (vif.ing_valid && vif.ing_ready) begin
         offer_valid = 1'b0;
         if (fatal_blocked) fail("a TLP was taken after a fatal error");
@@ -493,6 +500,19 @@ package crx_tb_env_pkg;
       admissions++;
     endfunction
 
+    // Admission stalls only when every bank outside the cycle's two reads is
+    // full, which takes at least two full banks, or when the throttle holds.
+    // A pending posted head counts as old as the posted TLP before it in its
+    // queue, so a recently released old posted TLP still explains a stall.
+    function bit stall_explained();
+      crx_entry_t oldest_posted;
+      if (model.in_block >= STALL_LEVEL) return 1'b1;
+      if (old_posted_cycle != 0 && cycle - old_posted_cycle <= STALL_SETTLE) return 1'b1;
+      if (model.oldest(3'b001, oldest_posted) && model.next_seq - oldest_posted.seq - 1 >= THROTTLE_POINT - THROTTLE_EARLY)
+        return 1'b1;
+      return 1'b0;
+    endfunction
+
     // No posted TLP sees more than the throttle point and its slack of later
     // admissions while it is in the block
     function void check_throttle_bound();
@@ -542,6 +562,7 @@ package crx_tb_env_pkg;
         end
       end
       if (log_releases) release_log.push_back(serial);
+      if (e.cls == CLASS_POSTED && model.next_seq - e.seq - 1 >= THROTTLE_POINT - THROTTLE_EARLY) old_posted_cycle = cycle;
       model.retire(serial);
       regs.release_count++;
       transfers++;

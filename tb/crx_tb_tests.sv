@@ -13,6 +13,7 @@ package crx_tb_test_pkg;
   localparam int RATE_MIN_PCT   = 85;
   localparam int READ_WAIT      = 110;
   localparam int BACKLOG        = 900;
+  localparam int AGED_POINT     = 32768;
 
   class crx_tb_tests extends crx_tb_env;
 
@@ -349,6 +350,12 @@ package crx_tb_test_pkg;
         measure_backlog(tlps, $sformatf("interleave%0d_drain_pct", slots), rate);
       end
 
+      // Three slots in random order, so that a first successor is often
+      // older than the head promoted in another queue
+      tlps.delete();
+      for (int k = 0; k < BACKLOG; k++) tlps.push_back(posted_write(id_for_slot($urandom_range(1, 3))));
+      measure_backlog(tlps, "interleave_random_drain_pct", rate);
+
       // One write of a second slot behind a long backlog
       tlps.delete();
       for (int k = 0; k < 1000; k++) tlps.push_back(posted_write(id_for_slot(1)));
@@ -440,7 +447,7 @@ package crx_tb_test_pkg;
       longint unsigned end_cycle;
       int          kind;
 
-      watchdog_limit = longint'(old_read_cycles) * 2 + 20000;
+      watchdog_limit = longint'(old_read_cycles) * 2 + 2 * AGED_POINT + 40000;
       setup_map();
       reg_write(REG_FUNC_EN, 32'h0000_FFFF);
       ids.push_back(id_for_slot(0));
@@ -463,6 +470,53 @@ package crx_tb_test_pkg;
         kind++;
       end
       stop_traffic();
+      wait_drained();
+      aged_counts();
+    endtask
+
+    // The aged counts mature every 2^15 admissions. Reads of slot 1 stand
+    // in their queue at the first maturity and leave before the second.
+    // A strict read admitted behind a held posted write just before the
+    // second maturity is not aged by it, so it stays behind the write.
+    task aged_counts();
+      logic [15:0] ids [$];
+      crx_traffic  completions;
+      crx_tlp_t    write;
+      crx_tlp_t    read;
+
+      ids.push_back(id_for_slot(0));
+      traffic = write_stream(ids);
+      router(READY_ALL);
+      traffic_on = 1'b1;
+      while (regs.admit_count < AGED_POINT - 100) wait_core(1);
+      router(READY_ALL, 3'b010);
+      for (int k = 0; k < CLASS_FIFO; k++) send(build(TLP_MRD32, id_for_slot(4)));
+      for (int k = 0; k < 8; k++) send(build(TLP_MRD32, id_for_slot(1)));
+      while (regs.admit_count < AGED_POINT + 100) wait_core(1);
+      router(READY_ALL);
+      while (regs.admit_count < 2 * AGED_POINT - 200) wait_core(1);
+      stop_traffic();
+      wait_drained();
+
+      router(READY_ALL, 3'b001);
+      for (int k = 0; k < CLASS_FIFO; k++) send(posted_write(id_for_slot(0)));
+      wait_sent();
+      wait_core(20);
+      write = posted_write(id_for_slot(2));
+      read = build(TLP_MRD32, id_for_slot(1));
+      send(write);
+      send(read);
+      wait_sent();
+      completions = mixed_traffic();
+      completions.posted_pct = 0;
+      completions.nonposted_pct = 0;
+      completions.ro_pct = 100;
+      traffic = completions;
+      traffic_on = 1'b1;
+      while (regs.admit_count < 2 * AGED_POINT + 50) wait_core(1);
+      stop_traffic();
+      wait_core(20);
+      router(READY_ALL);
       wait_drained();
     endtask
 
@@ -838,6 +892,7 @@ package crx_tb_test_pkg;
       check_deep_passing(1'b0);
       check_deep_passing(1'b1);
       for (int slot = 0; slot < num_slots; slot++) if (slot_has_id(slot)) check_back_to_back(slot);
+      check_own_slot_passing();
 
       // An enable written after admission does not change a queued TLP
       reg_write(REG_FUNC_EN, 32'h0000_0000);
@@ -931,6 +986,78 @@ package crx_tb_test_pkg;
         held = 1'b0;
         foreach (passing[k]) if (model.holds(passing[k])) held = 1'b1;
       end
+      router(READY_ALL);
+      wait_drained();
+    endtask
+
+    // A read with IDO passes the writes of other slots, but only the younger
+    // writes of its own slot. Per slot, W1 R1 R2 W2 arrive while writes of
+    // another slot fill the posted buffer. W1 is picked when the first of
+    // them leaves, which promotes W2 while R2 stands behind R1. Once W1 has
+    // left, both reads must leave while W2 is held. The cases run with
+    // stamp bit 10 clear and then set, for the compares of the promotion.
+    task check_own_slot_passing();
+      reg_write(REG_FUNC_EN, 32'h0000_FFFF);
+      router(READY_ALL, 3'b001);
+      for (int half = 0; half < 2; half++) begin
+        while ((regs.admit_count / 1024) % 2 != half || regs.admit_count % 1024 > 1024 - 12 * 10) begin
+          send(build(TLP_CPLD, id_for_slot(10)));
+          wait_sent();
+        end
+        for (int slot = 0; slot < num_slots; slot++) begin
+          if (slot_has_id(slot)) own_slot_case(slot, (slot == 0) ? 1 : 0);
+        end
+      end
+      router(READY_ALL);
+      wait_drained();
+    endtask
+
+    task own_slot_case(int slot, int other);
+      crx_tlp_t    w1;
+      crx_tlp_t    w2;
+      crx_tlp_t    r1;
+      crx_tlp_t    r2;
+      crx_tlp_t    filler;
+      int unsigned first_filler;
+      int          waited;
+
+      router(READY_ALL, 3'b001);
+      for (int k = 0; k < CLASS_FIFO; k++) begin
+        filler = posted_write(id_for_slot(other));
+        if (k == 0) first_filler = hdr_serial(filler.hdr);
+        send(filler);
+      end
+      wait_sent();
+      wait_core(20);
+      w1 = posted_write(id_for_slot(slot));
+      r1 = build(TLP_MRD32, id_for_slot(slot), 0, 1);
+      r2 = build(TLP_MRD64, id_for_slot(slot), 0, 1);
+      w2 = posted_write(id_for_slot(slot));
+      send(w1);
+      send(r1);
+      send(r2);
+      send(w2);
+      wait_sent();
+      wait_core(20);
+
+      // First filler out, W1 in, reads picked behind it
+      waited = 0;
+      while (model.holds(first_filler)) begin
+        posted_ready_pulse();
+        if (++waited > 20) fail("testbench: the first posted filler did not leave");
+      end
+      wait_core(40);
+
+      // Writes leave one at a time until W1 is gone
+      waited = 0;
+      while (model.holds(hdr_serial(w1.hdr))) begin
+        posted_ready_pulse();
+        if (++waited > 40) fail("testbench: W1 did not leave under ready pulses");
+      end
+      if (!model.holds(hdr_serial(w2.hdr))) fail("testbench: W2 left with W1");
+      set_deadline(hdr_serial(r1.hdr), 40);
+      set_deadline(hdr_serial(r2.hdr), 40);
+      wait_core(50);
       router(READY_ALL);
       wait_drained();
     endtask
@@ -1160,11 +1287,229 @@ package crx_tb_test_pkg;
         clear_errors();
       end
 
+      // Every double error of the prefix word
+      prefix_pair_sweep();
+
+      // Meta word, single error in a word that the link chase reads
+      chase_meta_fault();
+
+      // Meta word, single error that leaves a queue head pending, and one
+      // that lands while its entry moves up to first successor
+      for (int cls = CLASS_NONPOSTED; cls <= CLASS_COMPLETION; cls++) begin
+        for (int slot = 0; slot <= 10; slot++) begin
+          pending_head_case(cls, slot);
+          moving_landing_case(cls, slot);
+        end
+      end
+      regs.err_status[0] = 1'b1;
+      check_error_state();
+      clear_errors();
+
       // Meta word, double error: fatal until a core reset
       fatal_case(crx_mem_fault_pkg::KIND_META);
 
       // Link word, double error: fatal until a core reset
       fatal_case(crx_mem_fault_pkg::KIND_LINK);
+    endtask
+
+    // One TLP per pair of flipped prefix bits, each released with rel_err
+    task prefix_pair_sweep();
+      int waited;
+      for (int first = 0; first < 32; first++) begin
+        for (int second = first + 1; second < 32; second++) begin
+          arm(crx_mem_fault_pkg::KIND_PREFIX, (128'h1 << first) | (128'h1 << second));
+          next_expect_err = 1'b1;
+          next_hdr_unknown = 1'b1;
+          next_prefix_unknown = 1'b1;
+          send(build(TLP_MWR32, id_for_slot(second % 6), 0, 0, -1, 1));
+          waited = 0;
+          while (crx_mem_fault_pkg::armed[crx_mem_fault_pkg::KIND_PREFIX]) begin
+            wait_core(1);
+            if (++waited > 100) fail($sformatf("prefix fault of bits %0d and %0d not written", first, second));
+          end
+          regs.uncorr_count++;
+        end
+      end
+      wait_drained();
+      regs.err_status[1] = 1'b1;
+      check_error_state();
+      clear_errors();
+    endtask
+
+    // The meta word of a read that stands fourth in its queue carries a
+    // flipped stamp bit, which would make it older than a posted write
+    // admitted just before it. The chase reads the word when the first read
+    // leaves, and the corrected stamp must keep the read behind the write.
+    // Five reads and five writes of other slots fill both class buffers, and
+    // the three reads ahead of it pass the writes by IDO.
+    task chase_meta_fault();
+      crx_tlp_t    posted;
+      crx_tlp_t    late;
+      int unsigned stamp;
+      int          flip;
+
+      reg_write(REG_FUNC_EN, 32'h0000_FFFF);
+      router(READY_ALL, 3'b011);
+      for (int k = 0; k < CLASS_FIFO; k++) send(build(TLP_MRD32, id_for_slot(4)));
+      for (int k = 0; k < CLASS_FIFO; k++) send(posted_write(id_for_slot(3)));
+      for (int k = 0; k < 3; k++) send(build(TLP_MRD64, id_for_slot(1), 0, 1));
+      posted = posted_write(id_for_slot(2));
+      send(posted);
+      wait_sent();
+      wait_core(20);
+
+      // Stamps count the admissions since the core reset
+      stamp = regs.admit_count % (1 << 18);
+      flip = 0;
+      for (int b = 1; b < 18; b++) if (stamp[b]) flip = b;
+      if (flip == 0) fail($sformatf("testbench: stamp %0d has no bit to flip", stamp));
+      arm(crx_mem_fault_pkg::KIND_META, 128'h1 << flip);
+      late = build(TLP_MRD32, id_for_slot(1));
+      send(late);
+      wait_sent();
+      wait_core(20);
+      expect_consumed(crx_mem_fault_pkg::KIND_META);
+
+      // Reads flow, the write stays held
+      router(READY_ALL, 3'b001);
+      wait_core(60);
+      if (!model.holds(hdr_serial(posted.hdr))) fail("testbench: the held posted write left");
+      if (model.depth(model.queue_of(CLASS_NONPOSTED, 1)) != 1)
+        fail("the reads that pass the held writes by IDO were not released");
+      router(READY_ALL);
+      wait_drained();
+
+      // Counted at the chase and at release
+      regs.corr_low += 2;
+      regs.corr_high += 2;
+      regs.err_status[0] = 1'b1;
+      check_error_state();
+      clear_errors();
+    endtask
+
+    // Z, then T0 to T3 of the tested queue, with a meta error in T3, then W1
+    // and W2 of a third slot, then T4. Writes of a fourth slot fill the
+    // posted buffer. When the first of them leaves, Z is picked and T0 to T3
+    // are picked back to back. The chase reads T3 at the first pop, and its
+    // corrected word takes the landing slot of T4, which is read again
+    // later, so T4 becomes the head with its stamp pending. The writes then
+    // leave one at a time until W1 is gone, and T4 must still wait for W2.
+    task pending_head_case(int cls, int slot);
+      tlp_kind_e   kind;
+      crx_tlp_t    filler;
+      crx_tlp_t    first_write;
+      int unsigned first_filler;
+      int          waited;
+
+      kind = (cls == CLASS_NONPOSTED) ? TLP_MRD32 : TLP_CPLD;
+      router(READY_ALL, 3'b001);
+      for (int k = 0; k < CLASS_FIFO; k++) begin
+        filler = posted_write(id_for_slot((slot + 1) % 11));
+        if (k == 0) first_filler = hdr_serial(filler.hdr);
+        send(filler);
+      end
+      wait_sent();
+      wait_core(20);
+
+      send(posted_write(id_for_slot((slot + 2) % 11)));
+      for (int k = 0; k < 3; k++) send(build(kind, id_for_slot(slot)));
+      wait_sent();
+      wait_core(8);
+      arm(crx_mem_fault_pkg::KIND_META, fault_mask(crx_mem_fault_pkg::KIND_META, 1));
+      send(build(kind, id_for_slot(slot)));
+      wait_sent();
+      wait_core(8);
+      expect_consumed(crx_mem_fault_pkg::KIND_META);
+      first_write = posted_write(id_for_slot((slot + 3) % 11));
+      send(first_write);
+      send(posted_write(id_for_slot((slot + 3) % 11)));
+      send(build(kind, id_for_slot(slot)));
+      wait_sent();
+      wait_core(20);
+
+      waited = 0;
+      while (model.holds(first_filler)) begin
+        posted_ready_pulse();
+        if (++waited > 20) fail("testbench: the first posted filler did not leave");
+      end
+      wait_core(40);
+
+      // Writes leave one at a time until W1 is gone, T4 stays behind W2
+      waited = 0;
+      while (model.holds(hdr_serial(first_write.hdr))) begin
+        posted_ready_pulse();
+        if (++waited > 40) fail("testbench: W1 did not leave under ready pulses");
+      end
+      wait_core(40);
+      router(READY_ALL);
+      wait_drained();
+      regs.corr_low += 2;
+      regs.corr_high += 2;
+    endtask
+
+    // Z, then T0 to T2 of the tested queue, then W1 and W2 of a third slot,
+    // then T3 with a flipped stamp bit that would make it older than both.
+    // Writes of a fourth slot fill the posted buffer. When the first of them
+    // leaves, Z is picked and T0 to T2 are picked back to back, so the word
+    // of T3 lands in the cycle in which T3 moves up to first successor. The
+    // second filler lets W1 be picked, which promotes W2. The writes then
+    // leave one at a time until W1 is gone, and T3 must still wait for W2.
+    task moving_landing_case(int cls, int slot);
+      tlp_kind_e   kind;
+      crx_tlp_t    filler;
+      crx_tlp_t    first_write;
+      int unsigned fillers [$];
+      int unsigned stamp;
+      int          flip;
+
+      kind = (cls == CLASS_NONPOSTED) ? TLP_MRD32 : TLP_CPLD;
+      router(READY_ALL, 3'b001);
+      for (int k = 0; k < CLASS_FIFO; k++) begin
+        filler = posted_write(id_for_slot((slot + 1) % 11));
+        fillers.push_back(hdr_serial(filler.hdr));
+        send(filler);
+      end
+      wait_sent();
+      wait_core(20);
+
+      send(posted_write(id_for_slot((slot + 2) % 11)));
+      for (int k = 0; k < 3; k++) send(build(kind, id_for_slot(slot)));
+      first_write = posted_write(id_for_slot((slot + 3) % 11));
+      send(first_write);
+      send(posted_write(id_for_slot((slot + 3) % 11)));
+      wait_sent();
+      wait_core(8);
+      stamp = regs.admit_count % (1 << 18);
+      flip = 0;
+      for (int b = 2; b < 18; b++) if (stamp[b]) flip = b;
+      if (flip == 0) fail($sformatf("testbench: stamp %0d has no bit to flip", stamp));
+      arm(crx_mem_fault_pkg::KIND_META, 128'h1 << flip);
+      send(build(kind, id_for_slot(slot)));
+      wait_sent();
+      wait_core(8);
+      expect_consumed(crx_mem_fault_pkg::KIND_META);
+      wait_core(20);
+
+      release_posted(fillers[0], "the first posted filler");
+      wait_core(40);
+      release_posted(fillers[1], "the second posted filler");
+      wait_core(40);
+      release_posted(hdr_serial(first_write.hdr), "W1");
+      wait_core(40);
+      router(READY_ALL);
+      wait_drained();
+      regs.corr_low += 2;
+      regs.corr_high += 2;
+    endtask
+
+    // Posted ready pulses until the given TLP has left
+    task release_posted(int unsigned serial, string name);
+      int waited;
+      waited = 0;
+      while (model.holds(serial)) begin
+        posted_ready_pulse();
+        if (++waited > 40) fail($sformatf("testbench: %s did not leave under ready pulses", name));
+      end
     endtask
 
     // Fills one posted queue well past the buffer, then corrupts a link in
@@ -1720,12 +2065,9 @@ package crx_tb_test_pkg;
 
     task test_throttle();
       longint unsigned oldest;
-      longint unsigned taken;
-      logic [31:0]     status;
-      int              stalled;
-      int              waited;
+      crx_tlp_t        first;
 
-      watchdog_limit = 4 * THROTTLE_POINT + 40000;
+      watchdog_limit = 8 * THROTTLE_POINT + 60000;
       setup_map();
 
       // Six writes with the posted class held: five wait in its buffer and
@@ -1735,9 +2077,37 @@ package crx_tb_test_pkg;
       for (int k = 0; k <= CLASS_FIFO; k++) send(posted_write(id_for_slot(0)));
       wait_sent();
       wait_core(20);
+      throttle_window(oldest, "throttle_taken_after_oldest");
 
-      // Completions with RO pass them at up to one per cycle until the
-      // throttle stops admission
+      // The oldest write kept in the store. Younger writes that pass it by
+      // RO take the posted buffer, so only the check of the queue heads
+      // watches it.
+      router(READY_ALL, 3'b001);
+      for (int k = 0; k < CLASS_FIFO; k++) send(posted_write(id_for_slot(0)));
+      wait_sent();
+      wait_core(20);
+      oldest = admissions;
+      first = posted_write(id_for_slot(0));
+      send(first);
+      for (int k = 0; k < 8; k++) send(build(TLP_CPLD, id_for_slot(6), 1, 0));
+      for (int slot = 1; slot <= CLASS_FIFO; slot++) send(posted_write(id_for_slot(slot), 1, 0));
+      wait_sent();
+      wait_core(20);
+      for (int k = 0; k < CLASS_FIFO; k++) posted_ready_pulse();
+      wait_core(20);
+      if (!model.holds(hdr_serial(first.hdr)) || model.class_count[CLASS_POSTED] != CLASS_FIFO + 1)
+        fail("the RO writes did not take the posted buffer ahead of the oldest write");
+      throttle_window(oldest, "throttle_head_taken_after_oldest");
+    endtask
+
+    // Completions with RO pass the held writes at up to one per cycle until
+    // the throttle stops admission, then the writes leave
+    task throttle_window(longint unsigned oldest, string name);
+      longint unsigned taken;
+      logic [31:0]     status;
+      int              stalled;
+      int              waited;
+
       traffic = mixed_traffic();
       traffic.posted_pct = 0;
       traffic.nonposted_pct = 0;
@@ -1750,7 +2120,7 @@ package crx_tb_test_pkg;
         stalled = (vif.ing_valid && !vif.ing_ready) ? stalled + 1 : 0;
       end
       taken = admissions - oldest - 1;
-      figure("throttle_taken_after_oldest", longint'(taken));
+      figure(name, longint'(taken));
       if (taken < THROTTLE_POINT - 1) fail($sformatf("admission stalled after %0d TLPs behind the oldest posted TLP", taken));
       reg_read(REG_STATUS, status);
       if (!status[STATUS_THROTTLED]) fail($sformatf("STATUS reads %h while admission is throttled", status));

@@ -1080,10 +1080,12 @@ The weaknesses of the design as it stands are listed below.
   posted FIFO as one that it may not pass, without an age compare (section 6). It can therefore wait for
   posted TLPs that are younger than it. This never gives a wrong order, but a read can be held back for as
   long as the router holds those posted TLPs off.
-* The mutant check catches 21 of 30 mutants, against a bar of 26, and 14 of the 20 in control logic. Three
-  of the survivors change nothing at the ports: two are enables of power-saving clock gates, and one is bit
-  3 of a stamp difference whose compare against 2^14 reads only bits 17:14. The others include the pending
-  flags of three queues, which need deeper queue stimulus.
+* The mutant check catches 24 of 30 mutants, against a bar of 26, and 18 of the 20 in control logic. Five
+  of the survivors change nothing that this specification defines at the ports: two enables of power-saving
+  clock gates, a meta macro enabled in idle cycles, a prefix bit of a TLP released with ``rel_err``, and
+  ``apb_prdata`` after an APB reset. The sixth only delays a retry read of one queue by a cycle.
+* The interface specification says that ``apb_prdata`` holds the last read value, but a bench probe showed
+  the written register's old value there after a write access. No test depends on either.
 * The pipeline model of the ordering protocol leaves out the link-chase timing, uses class FIFOs of 2
   entries and frees an entry at R2 (section 3), so those parts rest on the proof of section 5.4 and the
   testbench.

@@ -1,15 +1,39 @@
 # ============================================================================
 # back.mk
-# Clock tree stage
+# Clock tree, routing and finishing stages
 # ============================================================================
 
 CTS_INPUTS    := $(SETUP) flow/lib/common.tcl flow/lib/cts.tcl \
                  flow/$(DESIGN)/clock.tcl constraints/func.sdc
 
+GROUTE_INPUTS := $(SETUP) flow/lib/common.tcl flow/lib/route.tcl \
+                 flow/$(DESIGN)/groute.tcl constraints/func.sdc
+
+DROUTE_INPUTS := $(SETUP) flow/lib/common.tcl flow/lib/route.tcl \
+                 flow/$(DESIGN)/droute.tcl constraints/func.sdc
+
+ECO_INPUTS    := $(SETUP) flow/lib/common.tcl flow/lib/route.tcl \
+                 flow/$(DESIGN)/eco.tcl constraints/func.sdc
+
+FINAL_INPUTS  := $(SETUP) flow/lib/common.tcl flow/lib/route.tcl \
+                 flow/lib/finish.tcl flow/$(DESIGN)/finish.tcl constraints/func.sdc
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: cts
+.PHONY: cts groute droute eco final
 
 cts: place
 	$(call run_stage,4_cts,$(BUILD)/4_cts.odb,$(CTS_INPUTS),3_place,$(OPENROAD) -version,$(OPENROAD) flow/$(DESIGN)/clock.tcl)
+
+groute: cts
+	$(call run_stage,5_1_grt,$(BUILD)/5_1_grt.odb,$(GROUTE_INPUTS),4_cts,$(OPENROAD) -version,$(OPENROAD) flow/$(DESIGN)/groute.tcl)
+
+droute: groute
+	$(call run_stage,5_2_route,$(BUILD)/5_2_route.odb,$(DROUTE_INPUTS),5_1_grt,$(OPENROAD) -version,$(OPENROAD) flow/$(DESIGN)/droute.tcl)
+
+eco: droute
+	$(call run_stage,5_3_eco,$(BUILD)/5_3_eco.odb,$(ECO_INPUTS),5_2_route,$(OPENROAD) -version,$(OPENROAD) flow/$(DESIGN)/eco.tcl)
+
+final: eco
+	$(call run_stage,6_final,$(BUILD)/6_final.gds,$(FINAL_INPUTS),5_3_eco,$(OPENROAD) -version,$(OPENROAD) flow/$(DESIGN)/finish.tcl)

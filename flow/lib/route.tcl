@@ -1,0 +1,104 @@
+# ============================================================================
+# route.tcl
+# Routing layers, incremental legalization and parasitics
+# ============================================================================
+
+# The platform's track pattern leaves a quarter of each layer to pin access
+# and vias
+set route_adjustment 0.25
+set route_bottom     M2
+set route_top        M7
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+proc route_layers {} {
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    set_global_routing_layer_adjustment $::route_bottom-$::route_top $::route_adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Legalization on a routed design
+# ----------------------------------------------------------------------------
+# Cells moved or added by repair get their global routes again
+proc legalize_routed {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules. The SPEF is read for each corner,
+# since one read serves only the first corner's delays.
+proc extract_routed {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
+    foreach corner $::corners {
+        read_spef -corner $corner $::build_dir/$name.spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Changes on a routed design
+# ----------------------------------------------------------------------------
+# Location and master of every instance, to find what an ECO moved, resized
+# or added
+proc placement_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $snapshot
+}
+
+# The wires of every net on a changed instance are removed, so that the
+# detailed router routes those nets again from their new guides
+proc destroy_changed_wires {snapshot} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "nets to route again: [dict size $nets]"
+    return [dict size $nets]
+}
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# A net named as an instance is one name for two objects in a SPEF name map
+# and in Verilator, which rejects the netlist. Such nets (the scan lockup
+# latches' outputs) get the suffix _q before the first routed stage.
+proc separate_net_names {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            if {[$block findNet ${name}_q] ne "NULL"} {
+                utl::error FLW 34 "cannot rename net $name: ${name}_q exists"
+            }
+            $net rename ${name}_q
+            incr renamed
+        }
+    }
+    puts "nets renamed apart from instances: $renamed"
+}

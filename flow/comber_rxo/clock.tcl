@@ -7,6 +7,7 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] l
 source $flow_dir/lib/cts.tcl
 
 load_stage 3_place
+separate_net_names
 read_constraints $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -7,7 +7,6 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] l
 source $flow_dir/lib/route.tcl
 
 load_stage 4_cts
-separate_net_names
 set ::clock_tree_built 1
 read_constraints $sdc_func
 route_layers

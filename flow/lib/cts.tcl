@@ -91,12 +91,30 @@ proc net_driver_location {net} {
     return {}
 }
 
-# Each pin goes to the leaf whose buffer is nearest
+# Each macro gets a buffer of its own at its clock pin, driven from the net
+# that feeds the leaf buffer nearest to the pin. The macro is then clocked one
+# buffer after that level, as the leaf's flops are, and its pin sees the slew
+# of one buffer with one load instead of a shared leaf net's (record r07: a
+# leaf net with a macro 50 to 70 um away gave 188 ps of slew and 100 ps more
+# latency than the flops).
+set macro_clock_buffer BUFx12_ASAP7_75t_SL
+
 proc attach_macro_clocks {detached} {
     set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::macro_clock_buffer]
+    if {$master eq "NULL"} {
+        utl::error FLW 32 "no master $::macro_clock_buffer"
+    }
     set leaves {}
+    set pins {}
     foreach entry $detached {
         lassign $entry inst_name pin_name net_name
+        dict lappend pins $inst_name [list $pin_name $net_name]
+    }
+    set count 0
+    dict for {inst_name entries} $pins {
+        set inst [$block findInst $inst_name]
+        lassign [lindex $entries 0] first_pin net_name
         if {![dict exists $leaves $net_name]} {
             set locations {}
             foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
@@ -107,8 +125,7 @@ proc attach_macro_clocks {detached} {
             }
             dict set leaves $net_name $locations
         }
-        set iterm [[$block findInst $inst_name] findITerm $pin_name]
-        lassign [$iterm getAvgXY] - x y
+        lassign [[$inst findITerm $first_pin] getAvgXY] - x y
         set best     NULL
         set distance inf
         foreach candidate [dict get $leaves $net_name] {
@@ -120,9 +137,54 @@ proc attach_macro_clocks {detached} {
                 set distance $d
             }
         }
-        $iterm connect $best
-        puts [format "%-48s %-6s -> %-32s %8.1f um" $inst_name $pin_name [$best getName] [ord::dbu_to_microns $distance]]
+        # The net that feeds the leaf buffer
+        set feed NULL
+        foreach iterm [$best getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set feed [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$feed eq "NULL"} {
+            utl::error FLW 33 "leaf net [$best getName] has no buffer driver"
+        }
+        set buffer [odb::dbInst_create $block $master macro_clkbuf_$count]
+        set net    [odb::dbNet_create $block macro_clk_$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        foreach entry $entries {
+            lassign $entry pin_name
+            [$inst findITerm $pin_name] connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "%-48s %-10s -> macro_clkbuf_%-3d from %-32s leaf at %6.1f um" \
+            $inst_name [join [lmap e $entries {lindex $e 0}] ,] $count [$feed getName] \
+            [ord::dbu_to_microns $distance]]
+        incr count
     }
+}
+
+# ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+# A net named as an instance is one name for two objects in a SPEF name map
+# and in Verilator, which rejects the netlist. Such nets (the scan lockup
+# latches' outputs) get the suffix _q.
+proc separate_net_names {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            if {[$block findNet ${name}_q] ne "NULL"} {
+                utl::error FLW 34 "cannot rename net $name: ${name}_q exists"
+            }
+            $net rename ${name}_q
+            incr renamed
+        }
+    }
+    puts "nets renamed apart from instances: $renamed"
 }
 
 # ----------------------------------------------------------------------------

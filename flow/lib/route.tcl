@@ -80,25 +80,3 @@ proc destroy_changed_wires {snapshot} {
     puts "nets to route again: [dict size $nets]"
     return [dict size $nets]
 }
-
-# ----------------------------------------------------------------------------
-# Net names
-# ----------------------------------------------------------------------------
-# A net named as an instance is one name for two objects in a SPEF name map
-# and in Verilator, which rejects the netlist. Such nets (the scan lockup
-# latches' outputs) get the suffix _q before the first routed stage.
-proc separate_net_names {} {
-    set block [ord::get_db_block]
-    set renamed 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[$block findInst $name] ne "NULL"} {
-            if {[$block findNet ${name}_q] ne "NULL"} {
-                utl::error FLW 34 "cannot rename net $name: ${name}_q exists"
-            }
-            $net rename ${name}_q
-            incr renamed
-        }
-    }
-    puts "nets renamed apart from instances: $renamed"
-}

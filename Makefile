@@ -32,6 +32,7 @@ xcheck:
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+include checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -40,8 +41,16 @@ include flow/flow.mk
 ci:
 	bash .ci/steps.sh
 
-signoff:
-	signoff run $(CONFIG)
+# The whole sign-off: layout and views, signoff's checks, then the project's
+# own checks, which read signoff's parasitics. Both always run; either one
+# failing fails the target.
+SIGNOFF_FLAGS ?= --record
+
+signoff: final views
+	@status=0; \
+	signoff run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

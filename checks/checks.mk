@@ -1,0 +1,137 @@
+# ============================================================================
+# checks.mk
+# Own checks of the targets that sign-off does not measure
+# ============================================================================
+
+DESIGN ?= comber_rxo
+BUILD  ?= build/$(DESIGN)
+
+# ----------------------------------------------------------------------------
+# Inputs, all of which may be given on the command line
+# ----------------------------------------------------------------------------
+CHECK_ODB        ?= $(BUILD)/6_final.odb
+CHECK_SIGNOFF    ?= build/signoff/$(DESIGN)
+CHECK_RESULTS    ?= $(BUILD)/reports/checks
+CHECK_WORK       ?= $(BUILD)/checks
+CHECK_CHAINS     ?= $(BUILD)/reports/scan_chains.txt
+CHECK_REPORTS    ?= $(BUILD)/reports
+CHECK_STAGES     ?= 3_place:place 4_cts:cts 5_1_grt:grt 5_2_route:route
+CHECK_PROPAGATED ?= 1
+CHECK_THREADS    ?= 3
+HOLD_PATTERN     ?= hold*
+CORR_SPEF        ?= $(CHECK_SIGNOFF)/parasitics/SS.spef
+CORR_ESTIMATE    ?= placement
+POWER_SPEF       ?= $(CHECK_SIGNOFF)/parasitics/TT.spef
+CLOCK_SPEF_SS    ?= $(CHECK_SIGNOFF)/parasitics/SS.spef
+CLOCK_SPEF_FF    ?= $(CHECK_SIGNOFF)/parasitics/FF.spef
+POWER_PLUSARGS   ?= +test=workload +period_ns=1.176
+
+CHECK_ENV := BUILD_DIR=$(BUILD) CHECK_ODB=$(CHECK_ODB) CHECK_SIGNOFF=$(CHECK_SIGNOFF) \
+             CHECK_RESULTS=$(CHECK_RESULTS) CHECK_WORK=$(CHECK_WORK) CHECK_CHAINS=$(CHECK_CHAINS) \
+             CHECK_PROPAGATED=$(CHECK_PROPAGATED)
+CHECK_OPENROAD := openroad -exit -no_init -threads $(CHECK_THREADS)
+CHECK_PYTHON   := $(or $(PYTHON_EXE),python3)
+GATES          := $(CHECK_WORK)/gates
+
+# ----------------------------------------------------------------------------
+# Runner
+# ----------------------------------------------------------------------------
+# The result file is removed first. A command that fails without writing
+# one leaves a MISS line naming its log, so no stale pass remains.
+#   $(call own_check,name,command)
+define own_check
+	@mkdir -p $(CHECK_RESULTS) $(CHECK_WORK)
+	@rm -f $(CHECK_RESULTS)/$(1).txt
+	@echo "$(1): running, log in $(CHECK_WORK)/$(1).log"
+	@if ! ( $(2) ) > $(CHECK_WORK)/$(1).log 2>&1; then \
+	    grep -E -v 'WARNING STA-1(111|212|140)' $(CHECK_WORK)/$(1).log | tail -n 8; \
+	    if [ ! -s $(CHECK_RESULTS)/$(1).txt ]; then \
+	        printf '%-16s %-14s %-16s MISS  cannot run: see %s\n' $(1) - - $(CHECK_WORK)/$(1).log > $(CHECK_RESULTS)/$(1).txt; \
+	    fi; \
+	    cat $(CHECK_RESULTS)/$(1).txt; exit 1; \
+	fi
+	@cat $(CHECK_RESULTS)/$(1).txt
+	@! grep -q ' MISS ' $(CHECK_RESULTS)/$(1).txt
+endef
+
+# Verilator build, redone only when its inputs change
+#   $(call gate_build,folder,top,extra flags,bench files)
+define gate_build
+	@hash=$$( { verilator --version; echo "$(3)"; cat $(GATES)/netlist.v $(GATES)/cells.v $(GATES)/stubs.v \
+	            $(GATES)/*.svh $(4); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -x $(1)/simulation ] && [ "$$hash" = "$$(cat $(1)/inputs.sha256 2>/dev/null)" ]; then \
+	    echo "$(2): simulation model unchanged"; exit 0; \
+	fi; \
+	rm -rf $(1); mkdir -p $(1); \
+	echo "$(2): building the simulation model, log in $(1).log"; \
+	timeout 3600 verilator --binary --timing --timescale 1ns/1ps -j $(CHECK_THREADS) -O1 \
+	    -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique $(3) \
+	    --top-module $(2) -Mdir $(1) -o simulation -I$(GATES) -Itb -Itb/models \
+	    $(GATES)/cells.v $(GATES)/stubs.v $(MACRO_MODELS) $(GATES)/netlist.v $(4) > $(1).log 2>&1 \
+	    || { tail -n 20 $(1).log; echo "$(2): the simulation model does not build"; exit 1; }; \
+	echo $$hash > $(1)/inputs.sha256
+endef
+
+MACRO_MODELS := tb/models/crx_mem_fault_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv \
+                tb/models/fakeram7_256x32.sv tb/models/fakeregfile_64x64.sv
+BENCH_FILES  := tb/crx_tb_if.sv tb/crx_tb_pkg.sv tb/crx_tb_env.sv tb/crx_tb_tests.sv tb/comber_rxo_tb.sv \
+                tests/power/crx_power_tb.sv
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+OWN_CHECKS := check-scan check-slvt check-idle-power check-hold-buffers check-correlation \
+              check-stage-wns check-clock-tree
+
+.PHONY: own-checks gate-netlist $(OWN_CHECKS)
+
+own-checks:
+	@failed=0; for target in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
+	done; \
+	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	[ $$failed -eq 0 ]
+
+# Netlist of the database, cell models and scan chains
+gate-netlist:
+	$(call own_check,gate_netlist,$(CHECK_ENV) CHECK_GATES=$(GATES) $(CHECK_OPENROAD) checks/gate_netlist.tcl \
+	    && CHECK_GATES=$(GATES) yosys -q -c checks/cell_models.tcl)
+
+check-scan: gate-netlist
+	$(call gate_build,$(CHECK_WORK)/scan_model,crx_scan_shift_tb,,checks/scan_shift_tb.sv)
+	$(call own_check,scan,timeout 1800 $(CHECK_WORK)/scan_model/simulation > $(CHECK_WORK)/scan_shift.log 2>&1; \
+	    cat $(CHECK_WORK)/scan_shift.log; \
+	    passed=$$(sed -n 's/^SCAN CHAINS \([0-9]*\) of \([0-9]*\)$$/\1 \2/p' $(CHECK_WORK)/scan_shift.log); \
+	    [ -n "$$passed" ] || exit 1; set -- $$passed; \
+	    state=$$([ $$1 -eq $$2 ] && grep -q '^SCAN PASS$$' $(CHECK_WORK)/scan_shift.log && echo pass || echo MISS); \
+	    printf '%-16s %-14s %-16s %s  chains shifted through on %s\n' scan "$$1 of $$2" "all" $$state \
+	        $(notdir $(CHECK_ODB)) > $(CHECK_RESULTS)/scan.txt)
+
+check-slvt:
+	$(call own_check,slvt,$(CHECK_ENV) $(CHECK_OPENROAD) checks/slvt_share.tcl)
+
+check-hold-buffers:
+	$(call own_check,hold_buffers,$(CHECK_ENV) HOLD_PATTERN='$(HOLD_PATTERN)' $(CHECK_OPENROAD) checks/hold_buffers.tcl)
+
+check-idle-power: gate-netlist
+	$(call gate_build,$(CHECK_WORK)/power_model,crx_power_tb,--trace-saif --trace-underscore,$(BENCH_FILES))
+	$(call own_check,idle_power,ulimit -s unlimited \
+	    && $(CHECK_PYTHON) checks/power_activity.py --simulator $(CHECK_WORK)/power_model/simulation \
+	        --netlist $(GATES)/netlist.v --work $(CHECK_WORK)/power --plusargs '$(POWER_PLUSARGS)' \
+	    && $(CHECK_ENV) POWER_SPEF=$(POWER_SPEF) $(CHECK_OPENROAD) checks/idle_power.tcl)
+
+check-correlation:
+	$(call own_check,correlation,$(CHECK_ENV) CORR_SPEF=$(CORR_SPEF) CORR_ESTIMATE=$(CORR_ESTIMATE) \
+	    CORR_PHASE=extracted $(CHECK_OPENROAD) checks/correlation.tcl \
+	    && $(CHECK_ENV) CORR_SPEF=$(CORR_SPEF) CORR_ESTIMATE=$(CORR_ESTIMATE) \
+	    CORR_PHASE=estimate $(CHECK_OPENROAD) checks/correlation.tcl)
+
+check-stage-wns:
+	$(call own_check,stage_wns,$(CHECK_ENV) CHECK_REPORTS=$(CHECK_REPORTS) CHECK_STAGES='$(CHECK_STAGES)' \
+	    $(CHECK_OPENROAD) checks/stage_wns.tcl)
+
+check-clock-tree:
+	$(call own_check,clock_tree_ss,$(CHECK_ENV) CLOCK_CORNER=ss CLOCK_SPEF=$(CLOCK_SPEF_SS) \
+	    $(CHECK_OPENROAD) checks/clock_tree.tcl)
+	$(call own_check,clock_tree_ff,$(CHECK_ENV) CLOCK_CORNER=ff CLOCK_SPEF=$(CLOCK_SPEF_FF) \
+	    $(CHECK_OPENROAD) checks/clock_tree.tcl)

@@ -95,8 +95,8 @@ package crx_tb_env_pkg;
 
     // Expectations for the next admitted TLP (fault injection)
     bit               next_expect_err;
-    bit               next_hdr_unknown;
-    bit               next_prefix_unknown;
+    logic [127:0]     next_hdr_flip;
+    logic [31:0]      next_prefix_flip;
     bit               next_never_release;
 
     // Router driver
@@ -223,8 +223,8 @@ package crx_tb_env_pkg;
 
     function void clear_fault_expectation();
       next_expect_err = 1'b0;
-      next_hdr_unknown = 1'b0;
-      next_prefix_unknown = 1'b0;
+      next_hdr_flip = '0;
+      next_prefix_flip = '0;
       next_never_release = 1'b0;
     endfunction
 
@@ -481,12 +481,12 @@ package crx_tb_env_pkg;
       e.admit_cycle = cycle;
       e.admit_ready = ready_cycles;
       e.expect_err = next_expect_err;
-      e.hdr_unknown = next_hdr_unknown;
-      e.prefix_unknown = next_prefix_unknown;
+      e.hdr_flip = next_hdr_flip;
+      e.prefix_flip = next_prefix_flip;
       e.never_release = next_never_release;
       next_expect_err = 1'b0;
-      next_hdr_unknown = 1'b0;
-      next_prefix_unknown = 1'b0;
+      next_hdr_flip = '0;
+      next_prefix_flip = '0;
       next_never_release = 1'b0;
       if (model.holds(e.serial)) fail($sformatf("testbench: serial %0d admitted twice", e.serial));
 
@@ -522,17 +522,22 @@ package crx_tb_env_pkg;
         fail($sformatf("%0d TLPs were taken after the posted %s", model.next_seq - oldest_posted.seq - 1, model.describe(oldest_posted.serial)));
     endfunction
 
+    // A TLP with an uncorrectable header or prefix word is released with the
+    // stored words as they are, so the injected flips are expected on rel_.
     function void check_fields(int unsigned serial);
-      crx_entry_t e;
-      crx_tlp_t   want;
+      crx_entry_t  e;
+      crx_tlp_t    want;
+      logic [31:0] stored_prefix;
       e = model.entries[serial];
       want = e.tlp;
+      stored_prefix = want.prefix_valid ? want.prefix : 32'd0;
       if (e.never_release) fail($sformatf("%s had an uncorrectable meta or link error and was shown", model.describe(serial)));
-      if (!e.hdr_unknown && vif.rel_hdr !== want.hdr)
-        fail($sformatf("rel_hdr of serial %0d is %h, admitted %h", serial, vif.rel_hdr, want.hdr));
-      if (!e.prefix_unknown && vif.rel_prefix !== (want.prefix_valid ? want.prefix : 32'd0))
-        fail($sformatf("rel_prefix of serial %0d is %h, admitted %h (valid %0d)", serial, vif.rel_prefix, want.prefix, want.prefix_valid));
-      if (!e.prefix_unknown && vif.rel_prefix_valid !== (want.prefix_valid && want.prefix != 0))
+      if (vif.rel_hdr !== (want.hdr ^ e.hdr_flip))
+        fail($sformatf("rel_hdr of serial %0d is %h, admitted %h with stored flips %h", serial, vif.rel_hdr, want.hdr, e.hdr_flip));
+      if (vif.rel_prefix !== (stored_prefix ^ e.prefix_flip))
+        fail($sformatf("rel_prefix of serial %0d is %h, admitted %h (valid %0d) with stored flips %h",
+                       serial, vif.rel_prefix, want.prefix, want.prefix_valid, e.prefix_flip));
+      if (!e.expect_err && vif.rel_prefix_valid !== (want.prefix_valid && want.prefix != 0))
         fail($sformatf("rel_prefix_valid of serial %0d is %0d, admitted %0d with prefix %h", serial, vif.rel_prefix_valid, want.prefix_valid, want.prefix));
       if (vif.rel_ptr !== want.ptr)
         fail($sformatf("rel_ptr of serial %0d is %h, admitted %h", serial, vif.rel_ptr, want.ptr));

@@ -89,8 +89,8 @@ package crx_tb_pkg;
     longint unsigned admit_cycle;
     longint unsigned admit_ready;
     bit              expect_err;
-    bit              hdr_unknown;
-    bit              prefix_unknown;
+    logic [127:0]    hdr_flip;
+    logic [31:0]     prefix_flip;
     bit              never_release;
   } crx_entry_t;
 

@@ -1187,13 +1187,15 @@ package crx_tb_test_pkg;
       for (int kind = 0; kind < 2; kind++) begin
         for (int bits = 1; bits <= 2; bits++) begin
           for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
-            crx_tlp_t tlp;
+            crx_tlp_t     tlp;
+            logic [127:0] flips;
             tlp = build($urandom_range(1) ? TLP_MWR64 : TLP_CPLD, id_for_slot($urandom_range(5)), 0, 0, -1, 1);
-            arm(kind, fault_mask(kind, bits));
+            flips = fault_mask(kind, bits);
+            arm(kind, flips);
             if (bits == 2) begin
               next_expect_err = 1'b1;
-              next_hdr_unknown = 1'b1;
-              next_prefix_unknown = 1'b1;
+              if (kind == crx_mem_fault_pkg::KIND_HEADER) next_hdr_flip = flips;
+              else next_prefix_flip = flips[31:0];
             end
             send(tlp);
             wait_drained();
@@ -1299,6 +1301,7 @@ package crx_tb_test_pkg;
         for (int slot = 0; slot <= 10; slot++) begin
           pending_head_case(cls, slot);
           moving_landing_case(cls, slot);
+          landed_head_case(cls, slot);
         end
       end
       regs.err_status[0] = 1'b1;
@@ -1312,15 +1315,15 @@ package crx_tb_test_pkg;
       fatal_case(crx_mem_fault_pkg::KIND_LINK);
     endtask
 
-    // One TLP per pair of flipped prefix bits, each released with rel_err
+    // One TLP per pair of flipped prefix bits, each released with rel_err and
+    // the stored prefix
     task prefix_pair_sweep();
       int waited;
       for (int first = 0; first < 32; first++) begin
         for (int second = first + 1; second < 32; second++) begin
           arm(crx_mem_fault_pkg::KIND_PREFIX, (128'h1 << first) | (128'h1 << second));
           next_expect_err = 1'b1;
-          next_hdr_unknown = 1'b1;
-          next_prefix_unknown = 1'b1;
+          next_prefix_flip = (32'h1 << first) | (32'h1 << second);
           send(build(TLP_MWR32, id_for_slot(second % 6), 0, 0, -1, 1));
           waited = 0;
           while (crx_mem_fault_pkg::armed[crx_mem_fault_pkg::KIND_PREFIX]) begin
@@ -1500,6 +1503,58 @@ package crx_tb_test_pkg;
       wait_drained();
       regs.corr_low += 2;
       regs.corr_high += 2;
+    endtask
+
+    // T0, T1, T2 and W of the tested queue wait behind five fillers of their
+    // class in the output buffer, W with one flipped bit in its meta word.
+    // Ready pulses let the queue leave one TLP at a time, so W is read once
+    // when T0 leaves and becomes the head with its word already landed. The
+    // word may then be counted at that read and at release, never more.
+    task landed_head_case(int cls, int slot);
+      tlp_kind_e   kind;
+      logic [2:0]  hold;
+      logic [31:0] count_start;
+      logic [31:0] count_end;
+
+      kind = (cls == CLASS_NONPOSTED) ? TLP_MRD32 : TLP_CPLD;
+      hold = 3'b001 << cls;
+      reg_read(REG_CORR_COUNT, count_start);
+      router(READY_ALL, hold);
+      for (int k = 0; k < CLASS_FIFO; k++) send(build(kind, id_for_slot((slot + 1) % 11)));
+      wait_sent();
+      wait_core(20);
+
+      for (int k = 0; k < 3; k++) send(build(kind, id_for_slot(slot)));
+      wait_sent();
+      wait_core(8);
+      arm(crx_mem_fault_pkg::KIND_META, fault_mask(crx_mem_fault_pkg::KIND_META, 1));
+      send(build(kind, id_for_slot(slot)));
+      wait_sent();
+      wait_core(8);
+      expect_consumed(crx_mem_fault_pkg::KIND_META);
+
+      // T0, T1 and T2 picked one at a time
+      for (int k = 0; k < 3; k++) begin
+        ready_pulse(hold);
+        wait_core(20);
+      end
+      router(READY_ALL);
+      wait_drained();
+
+      apb_idle(12);
+      reg_read(REG_CORR_COUNT, count_end);
+      if (count_end - count_start < 1 || count_end - count_start > 2)
+        fail($sformatf("CORR_COUNT rose by %0d for one flipped bit in the meta word of a %s head, expected 1 or 2",
+                       count_end - count_start, class_name(cls)));
+      regs.corr_low += count_end - count_start;
+      regs.corr_high += count_end - count_start;
+    endtask
+
+    task ready_pulse(logic [2:0] hold);
+      wait_core(1);
+      router(READY_ALL);
+      wait_core(1);
+      router(READY_ALL, hold);
     endtask
 
     // Posted ready pulses until the given TLP has left

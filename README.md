@@ -28,7 +28,7 @@ the commit and run it comes from (run records in `runs/`).
 | Release rate, one queue of 64-byte writes | at least 85% | 100% | bench run single_queue, commit 4847223 |
 | Admission into an empty queue to `rel_valid` | at most 10 cycles | 8 cycles | bench run ordering, commit 4847223 |
 | Line and branch coverage | at least 90% each | 99.5%, 98.0% | signoff coverage, commit 56be1f3 |
-| Mutants caught, all modules / control | 85% / 70% | 80% / 90% | signoff mutants, commit 56be1f3 (open) |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% / 90% | signoff mutants on the bench of the commit that checks stored fields under rel_err |
 | Size | about 50,000 cells | 125,616 cells (12 slots) | synthesis r04, commit 671e3b8 (open) |
 | Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
 | `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | +3.1 ps, TNS 0 | run r06, netlist of commit 671e3b8 |

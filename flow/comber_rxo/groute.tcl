@@ -16,7 +16,6 @@ route_layers
 # ----------------------------------------------------------------------------
 # Overflow left after the congestion iterations stops the stage, with the
 # congested cells in the congestion report
-pin_access
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

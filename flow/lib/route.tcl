@@ -3,18 +3,21 @@
 # Routing layers, incremental legalization and parasitics
 # ============================================================================
 
-# The platform's track pattern leaves a quarter of each layer to pin access
-# and vias
-set route_adjustment 0.25
-set route_bottom     M2
-set route_top        M7
+# Pins and most vias sit on M2 and M3, so they keep the platform's quarter of
+# their tracks in reserve. The layers above hold no pins and keep less: with
+# 0.25 everywhere the first global route of run r07's tree overflowed 4,469
+# times, all on M2, M4 and M6 beside the link macros, while M5 and M7 ran
+# at 27% and 4%.
+set route_adjustments {M2-M3 0.25 M4-M5 0.10 M6-M7 0.05}
 
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 proc route_layers {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
-    set_global_routing_layer_adjustment $::route_bottom-$::route_top $::route_adjustment
+    foreach {layers adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
 }
 
 # ----------------------------------------------------------------------------

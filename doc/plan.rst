@@ -983,8 +983,12 @@ Die, with a margin of 1.08 um on every side                        250.722 x 193
 =================================================================  ==================
 
 The floorplan removes the synthesis fanout buffers after the outline is fixed and swaps every flop for its
-scan twin, which gives 53.2% (run r06). This is the trial outline. It is recomputed from the synthesis of
-the frozen RTL, and fixed, at RTL freeze.
+scan twin, which gives 53.2% (run r06).
+
+The RTL is frozen at commit 671e3b8, whose synthesis the table derives, so the outline is fixed: a core of
+248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2). After freeze an RTL
+change needs a reason from a report, a review finding or a failing test, and the outline is then derived
+again from its synthesis.
 
 17. Floorplan
 =============

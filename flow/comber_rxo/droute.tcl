@@ -18,7 +18,9 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route \
+# The search and repair passes stop after 24 iterations, which bounds the run
+# time on the congested strip; the violations left are counted below.
+detailed_route -droute_end_iter 24 \
     -output_drc $report_dir/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 

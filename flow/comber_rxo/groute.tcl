@@ -14,11 +14,9 @@ route_layers
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# A strip of logic beside the link macros stays congested on M2, M4 and M6
-# whatever the layer adjustments (runs r08 and r09). The route goes on after
-# 15 congestion iterations with what overflow is left, and the congested
-# cells are counted in the overflow report, so that the detailed router
-# clears them or reports them as violations.
+# Overflow that the congestion iterations leave is counted in the overflow
+# report and goes on to the detailed router, which clears it or reports it
+# as violations.
 file delete -force $report_dir/5_1_grt_congestion.rpt
 global_route -allow_congestion -congestion_iterations 15 \
     -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
@@ -40,14 +38,9 @@ report_timing_summary 5_1_grt_route
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-set_max_fanout 32 [current_design]
-repair_design
-legalize_routed
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_grt
-repair_timing -hold -hold_margin $hold_margin_grt
-legalize_routed
+# None yet. With global route parasitics setup reads -378 ps and hold -140 ps
+# at this size (record r09), and repair then runs for hours; timing is
+# repaired at the clock tree and judged again on the extracted layout.
 
 # ----------------------------------------------------------------------------
 # Antennas

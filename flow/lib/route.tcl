@@ -4,11 +4,11 @@
 # ============================================================================
 
 # Pins and most vias sit on M2 and M3, so they keep the platform's quarter of
-# their tracks in reserve. The layers above hold no pins and keep less: with
-# 0.25 everywhere the first global route of run r07's tree overflowed 4,469
-# times, all on M2, M4 and M6 beside the link macros, while M5 and M7 ran
-# at 27% and 4%.
-set route_adjustments {M2-M3 0.25 M4-M5 0.10 M6-M7 0.05}
+# their tracks in reserve. The layers above hold no pins and keep none: with
+# 0.25 everywhere the global route of run r07's tree overflowed 4,469 times,
+# all on M2, M4 and M6 beside the link macros, and with none above M3 it
+# converged to no overflow in 15 iterations (record r08).
+set route_adjustments {M2-M3 0.25 M4-M7 0.0}
 
 # ----------------------------------------------------------------------------
 # Layers

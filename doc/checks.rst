@@ -200,13 +200,13 @@ says so.
 4. Results on the placed database
 =================================
 
-No routed database exists yet. The checks were run on the placed database of
-the 12-slot netlist (130,510 cells, 13,484 scan flops), with placement
+The checks were first run on the placed database of run r05, the 12-slot netlist (130,510 cells, 13,484 scan flops), with placement
 parasitics from ``estimate_parasitics -placement`` written as SPEF in place of
 extracted ones. The lockup latch and its output net carry the same name
 (``scan_lockup_15``) in that database, which Verilog and SPEF cannot express.
 The netlist writer renames the net in its own session, and the power,
-correlation and clock checks ran on a copy whose net was renamed. The
+correlation and clock checks ran on a copy whose net was renamed. The clock
+tree stage now renames the net to ``scan_lockup_15_q``. The
 figures are given in the next table.
 
 .. list-table::
@@ -253,6 +253,40 @@ The idle figure misses its limit already without a clock tree. In the idle
 window 2.08 of the 2.32 mW are the internal power of the flops, almost all of
 it at their clock pins, against 4.09 mW of flops and 7.53 mW of logic in the
 workload window. The tree's buffers will add to both windows.
+
+4.1 Global-route database of run r09
+------------------------------------
+
+Run r09 ended at global route, since its detailed route was stopped after the
+router's first pass. Global routing and the final stage add no cell to the
+netlist apart from fill, so the figures that read only cells are final for
+that netlist. They are given in the next table, from ``make check-slvt
+check-hold-buffers check-scan`` with ``CHECK_ODB`` set to
+``build/comber_rxo/5_1_grt.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Figure
+     - Limit
+     - Note
+   * - ``slvt``
+     - 6.85%
+     - at most 32%
+     - 10,156 of 148,248 cells
+   * - ``hold_buffers``
+     - 5.84%
+     - under 10%
+     - 14,147 buffers named ``hold*``, 1,031.3 of 17,648.4 um2
+   * - ``scan``
+     - 16 of 16 chains
+     - all
+     - every chain shifted through in Verilator on the netlist of that database
+
+The idle power, correlation, stage slack and clock tree checks read the
+parasitics that sign-off extracts from a routed layout, and were not run on
+this database.
 
 5. Failure on bad input
 =======================

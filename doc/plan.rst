@@ -1097,4 +1097,15 @@ The weaknesses of the design as it stands are listed below.
 * The pipeline model of the ordering protocol leaves out the link-chase timing, uses class FIFOs of 2
   entries and frees an entry at R2 (section 3), so those parts rest on the proof of section 5.4 and the
   testbench.
+* The 2 x 2 cluster of link register files splits the logic band in the middle. The macros block M2 to M4,
+  so the horizontal wires between the band's halves crowd the rows beside the cluster, and global routing
+  overflows there unless M4 to M7 keep no reserve (record r08). The cluster's place is the next floorplan
+  change.
+* The power grid joins its M5 landing straps to M8 with via stacks of ten cut rows, whose M6 pads are
+  0.756 um tall, above the 0.64 um that the DRC deck allows for M6 (rule M6.W.2, found on a GDS of the
+  clock tree database). Seven rows give pads of about 0.52 um; the change needs a new floorplan run.
+* The macros are clocked late. Their own clock buffers (run r09) bring the pin slew to 26 to 47 ps at SS,
+  but they hang below late branches of the register tree, so the macros are clocked 373 to 458 ps after
+  the root against about 300 ps at the flops that they feed, and a link register file's buffer drives both
+  of its clock pins (50.8 fF). Setup after the tree is -86.7 ps and hold at FF -46.9 ps.
 * The fakeram Liberty views are typical only, so every timing figure that involves a macro is an estimate.

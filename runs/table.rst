@@ -6,21 +6,26 @@ Every run that decided something is listed in the next table. Synthesis runs are
 SS corner with ideal clocks and no wires, with the uncertainty and derates of the functional constraints.
 A dash marks a figure that the stage reached does not give.
 
-=====  ===========  ======================  ===========  =========  ==========  ======  ========  =====  =========  =========================
-Run    RTL commit   Stage reached           Slots        WNS (ps)   TNS (ns)    Hold    Overflow  DRC    Cells      Area (um2, cells)
-=====  ===========  ======================  ===========  =========  ==========  ======  ========  =====  =========  =========================
-r01    before       synthesis               16           -1,519     -2,061.3    -       -         -      128,617    14,568.5
-r02    7836eaa      synthesis               12, 16, 18   -          -           -       -         -      see r02    see r02
-r03    0bf107c+     synthesis               12           -167       -24.2       -       -         -      120,286    13,879.0
-r04    671e3b8      synthesis               12           +54        0           -       -         -      125,616    14,368.2
-r04    671e3b8      global placement        12           -1,711     -7,634.4    -       -         -      125,616    17,948.2
-r04    671e3b8      repair_design           12           -1,105     -5,582.9    -       -         -      -          -
-r05    671e3b8      placement (see record)  12           +8.7       0           -12.5   -         -      130,510    16,086
-r06    671e3b8      placement               12           +3.1       0           -11.2   -         -      131,856    16,253.5
-r07    671e3b8      clock tree              12           -100.1     -187.1      -67.4   -         -      146,301    17,503.2
-=====  ===========  ======================  ===========  =========  ==========  ======  ========  =====  =========  =========================
+=====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
+Run    RTL commit   Stage reached           Slots        WNS (ps)   TNS (ns)    Hold    Overflow  DRC     Cells      Area (um2, cells)
+=====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
+r01    before       synthesis               16           -1,519     -2,061.3    -       -         -       128,617    14,568.5
+r02    7836eaa      synthesis               12, 16, 18   -          -           -       -         -       see r02    see r02
+r03    0bf107c+     synthesis               12           -167       -24.2       -       -         -       120,286    13,879.0
+r04    671e3b8      synthesis               12           +54        0           -       -         -       125,616    14,368.2
+r04    671e3b8      global placement        12           -1,711     -7,634.4    -       -         -       125,616    17,948.2
+r04    671e3b8      repair_design           12           -1,105     -5,582.9    -       -         -       -          -
+r05    671e3b8      placement (see record)  12           +8.7       0           -12.5   -         -       130,510    16,086
+r06    671e3b8      placement               12           +3.1       0           -11.2   -         -       131,856    16,253.5
+r07    671e3b8      clock tree              12           -100.1     -187.1      -67.4   -         -       146,301    17,503.2
+r08    671e3b8      global route trials     12           -          -           -       0-4,469   -       146,301    17,503.2
+r09    671e3b8      clock tree              12           -86.7      -133.1      -46.9   -         -       148,248    17,648.4
+r09    671e3b8      global route            12           -374.1     -1,111.9    -129.8  18        -       148,248    17,648.4
+r09    671e3b8      detailed route, pass 1  12           -          -           -       -         88,663  148,248    17,648.4
+=====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
-synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst and r07_first_clock_tree.rst. Placement and clock tree figures use placement parasitics at SS (hold at FF); the global
+synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst, r07_first_clock_tree.rst, r08_global_route_trials.rst and r09_first_route.rst. Placement and clock tree figures use placement parasitics at SS (hold at FF), and global route figures
+the global routes' parasitics; the DRC column counts the detailed router's violations; the global
 placement area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and r03 on the working tree
 just after commit 0bf107c.

@@ -13,9 +13,10 @@ The picture shows the placement density after legalization and repair (run r06):
 of macros along the north edge with their pin channels, the 2 x 2 register file cluster at the top of the
 logic band, and the logic band below.
 
-The block is **not signed off**. The trial netlist is placed and meets `core_clk` at SS with placement
-parasitics (run r06). The first clock tree (run r07) leaves setup at -100.1 ps and hold at -67.4 ps,
-because the macros are clocked late. Routing, GDS and the whole sign-off run are still to come.
+The block is **not signed off**. The RTL is frozen at commit 671e3b8 (Comber-RXO Specification, section
+16): a core of 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2). The
+first whole pass of the flow, run r09, takes the netlist through the clock tree, global and detailed
+routing, fill and GDS; its sign-off result and the remaining misses are given under Sign-off below.
 
 ## Targets and results
 
@@ -28,13 +29,15 @@ the commit and run it comes from (run records in `runs/`).
 | Release rate, one queue of 64-byte writes | at least 85% | 100% | bench run single_queue, commit 4847223 |
 | Admission into an empty queue to `rel_valid` | at most 10 cycles | 8 cycles | bench run ordering, commit 4847223 |
 | Line and branch coverage | at least 90% each | 99.5%, 98.0% | signoff coverage, commit 56be1f3 |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% / 90% | signoff mutants on the bench of the commit that checks stored fields under rel_err |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% / 90% | signoff mutants, commit fb933c5 |
 | Size | about 50,000 cells | 125,616 cells (12 slots) | synthesis r04, commit 671e3b8 (open) |
 | Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
 | `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | +3.1 ps, TNS 0 | run r06, netlist of commit 671e3b8 |
-| SLVT share of cells | at most 32% | 0% (LVT only so far) | synthesis, commit 671e3b8 |
-| Idle standard-cell power against full load | at most 15% | not measured | needs the routed layout |
-| Hold buffers against cell area | under 10% | +3.2% of cell area at the clock tree (not final) | run r07 |
+| `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -86.7 ps, TNS -133.1 ns (miss) | run r09 |
+| Hold at FF, after the clock tree | met | -46.9 ps (miss) | run r09 |
+| SLVT share of cells | at most 32% | 6.85% | own check on the global-route database of run r09 |
+| Idle standard-cell power against full load | at most 15% | 19.61% (miss) | own check on the placed database of run r05, placement parasitics |
+| Hold buffers against cell area | under 10% | 5.84% | own check on the global-route database of run r09 |
 | Static IR drop per rail | within 3% | not measured | needs the routed layout |
 | Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | not measured | needs the routed layout |
 | WNS lost between stages against margin | within each margin | not measured | needs the full run |
@@ -47,10 +50,11 @@ Figures that rest on the fakeram macros' typical-only Liberty views are estimate
 |---|---|
 | `rtl/` | Hand-written SystemVerilog, one module per file; compile order in `rtl/files.f` |
 | `tb/` | Self-checking testbench with its reference model, and macro models with fault injection |
-| `tests/` | Long benches and the four-state reset simulation (`tests/xcheck`) |
+| `tests/` | Long benches, the four-state reset simulation (`tests/xcheck`) and the power workload wrapper (`tests/power`) |
 | `models/` | Murphi models of the ordering protocol (`make model`, outside CI) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | Tcl flow library (`flow/lib/`), this block's setup, floorplan, power grid and placement files, and the make fragment |
+| `flow/` | Tcl flow library (`flow/lib/`), this block's setup, floorplan, power grid, placement, clock, routing, finishing and view files, and the make fragments |
+| `checks/` | The project's own checks of the targets that sign-off does not measure (`doc/checks.rst`) |
 | `signoff/` | Sign-off configuration, the locked limits and the list of open items (`signoff/pending`) |
 | `doc/` | Specification, interface specification, design review, protocol model results |
 | `runs/` | Table of runs, run records, layout picture and short report excerpts |
@@ -76,17 +80,49 @@ failed:
 5. `make xcheck` (four-state Icarus simulation after reset)
 
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place` (legalization and timing
-repair), `make cts` (clock tree and its repair; each stage is redone only when the content of its inputs
-changes), `make bumps` (the bump feed points for the IR analysis), `make bench`, `make model`, and `make signoff` (the whole sign-off run, which needs
-the stages after placement that are not written yet).
+repair), `make cts` (clock tree and its repair), `make groute`, `make droute`, `make final` (fill, checks
+and GDS), `make views` (netlist, abstract, constraints, parasitics and one timing model for each of SS, TT
+and FF), `make eco` (timing repair on the routed database, not yet in the chain), `make bumps` (the bump
+feed points for the IR analysis), `make bench`, `make model` and `make own-checks` (the project's own
+checks, `doc/checks.rst`). Each stage keeps its database in `build/comber_rxo` and is redone only when the
+content of its inputs, the tool version or the thread count (8, `NUM_THREADS`) changes.
+
+`make signoff` is the whole sign-off: it builds the layout and views from a clean checkout, runs `signoff
+run signoff/comber_rxo.toml --record` (both modes, every corner), then `make own-checks`, and fails when
+either fails. On 8 threads the layout takes about five hours at the present size (run r09).
 
 A clean checkout of commit 8e3a4ff passed all five in about 45 minutes (synthesis 663 s, floorplan 295 s,
 global placement 870 s, mutants 542 s). `build/` holds every generated file and is never committed.
 
+## Sign-off
+
+The whole sign-off has run once, on the global-route database of run r09 with a GDS streamed from it,
+because its detailed route did not end (`signoff run` on a copy of `signoff/comber_rxo.toml` that names
+`5_1_grt.odb` and its GDS, both modes, every corner). Every check that needs routed wires fails there or
+cannot run, as the next table shows. The figures come from that run's report.
+
+| Group | Checks that passed | Checks that failed or could not run |
+|---|---|---|
+| function | bench (16 of 16), coverage (3 of 3), mutants (26 of 30, 18 of 20 in control), gatesim (24 of 24) | none |
+| logic | size, structure (7 of 7), crossings (8 of 8), equiv (6 of 6), rtl (6 of 6) | none |
+| layout | placement (4 of 4), macros (19 of 19), grid (7 of 7) | routing (149,638 of 149,649 nets open), power and ir (no routed net to extract) |
+| decks | none | drc (rule M6.W.2: 692 markers at the grid's M5-to-M8 via stacks, whose M6 pads are 0.756 um tall), lvs (no routed net; n-wells without fill reach no tap) |
+| timing | none | parasitics, slack, clocks, electrical, sdc, constrained, corners, exceptions (no routed net to extract) |
+
+The goals check passed (2 of 2). The antenna check has nothing to judge, since the kit has
+no antenna rules. The DRC deck ran on 104 of the die's 520 windows, as sign-off samples them. The verdict is
+SIGNOFF FAIL: 15 checks passed, and routing, power, ir, drc, lvs and the eight timing checks failed or
+could not run, each now listed in `signoff/pending`; the record check failed too, because
+`runs/signoff.csv` held no row yet. No routed database exists, so `make signoff` stops at the
+detailed route today. The project's own checks that read only cells ran on the same database
+(`doc/checks.rst`, section 4.1): SLVT share 6.85%, hold buffers 5.84% of cell area, and all 16 scan chains
+shift; the checks that read extracted parasitics were not run.
+
 ## Open items
 
-Every known miss stands in `signoff/pending` with its figure. The main ones are the size (about 2.5 times
-the planned 50,000 cells), the clock tree's late macro clocks (run r07), routing congestion, the power grid's M5 landing straps under the M8 and M9 mesh (the
-requirements put power on M8 and M9 only), a grid sized for the 3% IR limit only up to about 52 mW, the
-mutant score, and the stages from global routing to GDS. The known weaknesses
-of the design are listed in the Comber-RXO Specification, section 19.
+Every known miss stands in `signoff/pending` with its figure and reason. The main ones are timing after
+the clock tree (the macros are clocked late), the detailed route that did not end (run r09), routing
+congestion beside the link register files, the size (about 2.5 times the planned 50,000 cells), the power
+grid's M5 landing straps under the M8 and M9 mesh and their via stacks (DRC rule M6.W.2), a grid sized for
+the 3% IR limit only up to about 52 mW, and idle power. The known weaknesses of the design are listed in
+the Comber-RXO Specification, section 19.

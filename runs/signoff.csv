@@ -1,0 +1,24 @@
+name,figure,value
+comber_rxo,bench_backlog_rate_pct,100
+comber_rxo,bench_cycles,24929
+comber_rxo,bench_idle_end_ns,26722
+comber_rxo,bench_idle_start_ns,24370
+comber_rxo,bench_ingress_stall_cycles,0
+comber_rxo,bench_interleave2_drain_pct,100
+comber_rxo,bench_interleave2_rate_pct,100
+comber_rxo,bench_interleave3_drain_pct,100
+comber_rxo,bench_interleave3_rate_pct,100
+comber_rxo,bench_interleave_random_drain_pct,100
+comber_rxo,bench_interleave_rare_rate_pct,100
+comber_rxo,bench_release_rate_pct,100
+comber_rxo,bench_single_queue_drain_pct,100
+comber_rxo,bench_single_queue_rate_pct,100
+comber_rxo,bench_throttle_head_taken_after_oldest,16386
+comber_rxo,bench_throttle_taken_after_oldest,16387
+comber_rxo,bench_workload_end_ns,24359
+comber_rxo,bench_workload_start_ns,5244
+comber_rxo,cell_area_um2,17648.4
+comber_rxo,core_area_um2,47515.1
+comber_rxo,die_area_um2,48469.6
+comber_rxo,synth_cells,125616
+comber_rxo,wire_length_um,0

@@ -1103,7 +1103,8 @@ The weaknesses of the design as it stands are listed below.
   change.
 * The power grid joins its M5 landing straps to M8 with via stacks of ten cut rows, whose M6 pads are
   0.756 um tall, above the 0.64 um that the DRC deck allows for M6 (rule M6.W.2, found on a GDS of the
-  clock tree database). Seven rows give pads of about 0.52 um; the change needs a new floorplan run.
+  global-route database of run r09). The flow now uses seven rows, whose pads are 0.522 um tall on a GDS of
+  the floorplan, but no routed layout has been built with them yet.
 * The macros are clocked late. Their own clock buffers (run r09) bring the pin slew to 26 to 47 ps at SS,
   but they hang below late branches of the register tree, so the macros are clocked 373 to 458 ps after
   the root against about 300 ps at the flops that they feed, and a link register file's buffer drives both

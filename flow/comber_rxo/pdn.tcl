@@ -9,8 +9,9 @@ define_supplies
 # Core grid
 # ----------------------------------------------------------------------------
 # pdngen cannot take a via stack from the rails through an M8 strap, so the
-# rails land on narrow M5 straps, as in the kit's own grid. Ten cut rows up
-# to M8 keep most M6 tracks free and cost 0.2% of drop against full stacks.
+# rails land on narrow M5 straps, as in the kit's own grid. Seven cut rows up
+# to M8 keep most M6 tracks free; ten made M6 pads 0.756 um tall, above the
+# deck's 0.64 um for M6 (M6.W.2, run r09).
 # M8 and M9 stay under the deck's 2 um width limit and take its 1 um spacing
 # for wide metal.
 set strap_width   1.6
@@ -28,7 +29,7 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch \
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_v6 -max_rows 10
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_v6 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
 
 # ----------------------------------------------------------------------------

@@ -89,10 +89,10 @@ content of its inputs, the tool version or the thread count (8, `NUM_THREADS`) c
 
 `make signoff` is the whole sign-off: it builds the layout and views from a clean checkout, runs `signoff
 run signoff/comber_rxo.toml --record` (both modes, every corner), then `make own-checks`, and fails when
-either fails. On 8 threads the layout takes about five hours at the present size (run r09).
+either fails. No run has yet gone through it to the end. On 8 threads at the present size, the clock tree
+stage took 6,748 s, global route 1,487 s and the detailed router's first pass 51 minutes (run r09).
 
-A clean checkout of commit 8e3a4ff passed all five in about 45 minutes (synthesis 663 s, floorplan 295 s,
-global placement 870 s, mutants 542 s). `build/` holds every generated file and is never committed.
+The CI run of commit 160f781 passed all five in 3,622 s. `build/` holds every generated file and is never committed.
 
 ## Sign-off
 

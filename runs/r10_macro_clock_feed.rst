@@ -192,6 +192,32 @@ in about 12 minutes:
 
     final | 8 | 3544 | 227 | 29 | 259 | +0.2% | -21.287 | -38739.5 | -5074.5 | 1913 | u_depmatrix.age\[687\]/D
 
-Hold repair then started on 564 endpoints (-42.2 ps) and was still running when this record was written.
-The detailed route has not started.
+Hold repair then started on 564 endpoints (-42.2 ps). That run was stopped at the end of its session, and
+the stage was run again from the saved clock tree database with the same inputs. The second run repeated
+the first to the figure (same overflow, same setup repair line), and the hold repair ended at +15.0 ps with
+811 hold buffers, about 30 minutes after it started:
+
+::
+
+    final |  0 |  811 |  0 | +0.3% | 15.013 | 0.000 | u_release.rel_hdr[17]/D
+
+After the repair's incremental route there is still no overflow (``5_1_grt_overflow.rpt``: 0 overflowing
+gcells, 0 before repair). The stage took 5,513 s, global routing 9 min 12 s of it while another job shared
+the machine. With the global routes' parasitics at the end of the stage:
+
+==========================  ======================
+Figure                      r10 global route
+==========================  ======================
+Setup WNS at SS             -56.9 ps
+Setup TNS at SS             -13.2 ns
+Hold WNS at FF              +12.7 ps
+Cells, area, utilization    148,762, 17,745.6 um2, 60.0%
+==========================  ======================
+
+Setup is 35.6 ps worse than at the end of the setup repair. The hold buffers could not cost it, since the
+hold repair undoes any buffer that lowers the worst setup slack, so the loss comes after: the last
+legalization places the 811 buffers and moves their neighbours, and the incremental route changes their
+wires. The worst path is from the release stage's pop select (``u_release.pop_select[21]``) into the
+aging matrix (``u_depmatrix.age[584]``), the pop select family of section 4, with the launching flop on the
+ungated register tree at 385.6 ps and the capturing one behind the clock gate at 337.7 ps.
 

@@ -27,7 +27,8 @@ r10    671e3b8      lanes trial, placement  12           -24.4      -           
 r10    671e3b8      tree built, feed a      12           -104.8     -266.2      -106.5  -         -       -          -
 r10    671e3b8      tree built, feed b      12           -88.9      -179.7      -88.7   -         -       -          -
 r10    671e3b8      clock tree              12           -13.8      -1.1        -35.7   -         -       147,390    17,598.7
-r10    671e3b8      global route            12           -82.1      -62.9       -30.3   0         -       147,390    17,598.7
+r10    671e3b8      global route, entry     12           -82.1      -62.9       -30.3   0         -       147,390    17,598.7
+r10    671e3b8      global route            12           -56.9      -13.2       +12.7   0         -       148,762    17,745.6
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
@@ -37,4 +38,5 @@ Placement and clock tree figures use placement parasitics at SS (hold at FF), an
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and
 r03 on the working tree just after commit 0bf107c. The r10 trials are described in its record (feed a is
-one buffer beside the nearest leaf, feed b the feed one level up).
+one buffer beside the nearest leaf, feed b the feed one level up). The global route entry row is
+read before that stage's own repair.

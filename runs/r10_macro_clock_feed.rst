@@ -13,15 +13,15 @@ trials beside it with 6. The stage times and results follow.
 The floorplan and global placement of commit eb1ecd7 were legalized and repaired in 2,302 s. The result
 is close to run r06, as the next table shows.
 
-==================  ==================  ==================
-Figure              r06                 r10
-==================  ==================  ==================
-Setup WNS (SS)      +3.1 ps             -2.2 ps
-Setup TNS (SS)      0                   -3.4 ps
-Hold WNS (FF)       -11.2 ps            -10.4 ps
-Cells               131,856             131,729
-Area, utilization   16,253.5 um2, 56.9% 16,242.8 um2, 56.8%
-==================  ==================  ==================
+==================  ======================  ======================
+Figure              r06                     r10
+==================  ======================  ======================
+Setup WNS (SS)      +3.1 ps                 -2.2 ps
+Setup TNS (SS)      0                       -3.4 ps
+Hold WNS (FF)       -11.2 ps                -10.4 ps
+Cells               131,856                 131,729
+Area, utilization   16,253.5 um2, 56.9%     16,242.8 um2, 56.8%
+==================  ======================  ======================
 
 2. Partial blockages beside the link register files
 ====================================================

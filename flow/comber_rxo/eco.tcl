@@ -40,7 +40,9 @@ if {$changed} {
 
     destroy_changed_wires $snapshot
     global_route -end_incremental
-    detailed_route \
+    # Bounded as in the detailed route stage, so that violations left on the
+    # congested strip end the stage with a count rather than 64 iterations
+    detailed_route -droute_end_iter 24 \
         -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
 

@@ -37,5 +37,7 @@ step "floorplan and scan targets" make check-floorplan CHECK_STAGE=3_1_gplace
 
 step "four-state reset simulation" make xcheck
 
+step "violation map reader" make drc-map-test
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -65,7 +65,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan gplace place check-floorplan
+.PHONY: synth floorplan gplace place check-floorplan drc-map-test
 
 synth:
 	$(call run_stage,1_synth,$(BUILD)/1_synth.v,$(SYNTH_INPUTS),,$(YOSYS) -V,$(YOSYS) -c flow/lib/synth.tcl)
@@ -89,6 +89,18 @@ CHECK_STAGE ?= 3_place
 check-floorplan:
 	@set -o pipefail; CHECK_ODB=$(BUILD)/$(CHECK_STAGE).odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 \
 	    | grep -E '^(pass|MISS|check_floorplan|\[ERROR|Error)'
+
+# ----------------------------------------------------------------------------
+# Violation and overflow maps
+# ----------------------------------------------------------------------------
+# flow/drc_map.py counts the detailed router's markers or the global router's
+# overflowing gcells in bins; its test reads a known report and two that it
+# must refuse
+drc-map-test:
+	python3 flow/drc_map.py tests/cases/drc_map/markers.rpt | diff - tests/cases/drc_map/markers.expected
+	! python3 flow/drc_map.py tests/cases/drc_map/garbled.rpt
+	! python3 flow/drc_map.py tests/cases/drc_map/no_bbox.rpt
+	@echo "drc-map-test: pass"
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -221,3 +221,62 @@ wires. The worst path is from the release stage's pop select (``u_release.pop_se
 aging matrix (``u_depmatrix.age[584]``), the pop select family of section 4, with the launching flop on the
 ungated register tree at 385.6 ps and the capturing one behind the clock gate at 337.7 ps.
 
+
+7. Detailed route
+=================
+
+The detailed route of the global-route database ran on 14 threads with the stage's bound of 24
+iterations. Pin access took 12 minutes. The violations after each pass, and each pass's time, were:
+
+=========  ===========  ==========  =========  ===========  ==========
+Iteration  Violations   Minutes     Iteration  Violations   Minutes
+=========  ===========  ==========  =========  ===========  ==========
+0          90,548       24.4        6          8,314        11.6
+1          38,756       24.9        7          7,366        13.3
+2          37,426       24.4        8          6,826        15.1
+3          15,302       19.6        9          6,186        17.8
+4          11,636       15.0        10         4,994        35.9
+5          9,413        13.8
+=========  ===========  ==========  =========  ===========  ==========
+
+From the fourth pass on, the count fell by 10 to 25% a pass while the passes grew longer, and in the
+tenth the router kept 3.7 of its 14 threads busy on average (2 h 14 min of processor time in 35.9 minutes),
+because a few windows held most of the work. At that pace the 13 passes left would have ended after the
+session, so the run was stopped after the tenth pass's marker report; no routed database was saved.
+
+The markers of that report (``5_2_route_drc.rpt-10.rpt``), counted in 20 um bins by ``flow/drc_map.py``
+(x across, y up, lower-left corner of each bin, in um; empty rows and columns left out):
+
+::
+
+    y\x       60     80    100    120    140
+     40       90     51      2      3     49
+     20       19      2   1097   2114    178
+      0        0      1    382    988     17
+
+4,579 of the 4,994 markers (92%) lie in the 40 x 40 um square from x = 100 to 140 and y = 0 to 40, the
+bottom of the logic band under the link register cluster, which stands from about y = 43 um to the band's
+top at x = 115 to 136 um. Most are end-of-line keep-out and shorts on M2 (993 and 962), M4 (586 and 242)
+and M3 (432 and 221). The same columns are where the global route overflows when the platform's reserve is
+kept on every layer, beside the cluster as well as below it. With 0.25 on M2 to M7 and ten congestion
+iterations, the global placement of this run keeps 2,208 overflowing gcells, 2,205 of them horizontal, and
+all but 5 between x = 100 and 140 (trial made with a scratch script from ``3_1_gplace``; bins as above):
+
+::
+
+    y\x      100    120    140
+    180        0      4      0
+    160        0      3      1
+    140       12      4      1
+    120        1      3      0
+    100       34    114      0
+     80      151    388      0
+     60      171    414      0
+     40      152    407      0
+     20       79    101      0
+      0       71     94      3
+
+The stage's own global route keeps no reserve above M3, and so reports no overflow, but the detailed
+router cannot use every track that it was given there. The cause is the floorplan: the cluster blocks M1 to
+M4 over 60 um of the band's 105 um height in the middle of the die, where the west-east wires of the
+matrices and queues cross, and every one of them on M2 and M4 passes through the 43 um below it.

@@ -29,6 +29,7 @@ r10    671e3b8      tree built, feed b      12           -88.9      -179.7      
 r10    671e3b8      clock tree              12           -13.8      -1.1        -35.7   -         -       147,390    17,598.7
 r10    671e3b8      global route, entry     12           -82.1      -62.9       -30.3   0         -       147,390    17,598.7
 r10    671e3b8      global route            12           -56.9      -13.2       +12.7   0         -       148,762    17,745.6
+r10    671e3b8      detailed route, 10th    12           -          -           -       -         4,994   148,762    17,745.6
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at

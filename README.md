@@ -16,8 +16,10 @@ logic band, and the logic band below.
 The block is **not signed off**. The RTL is frozen at commit 671e3b8 (Comber-RXO Specification, section
 16): a core of 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2). The
 flow has taken the netlist through the clock tree and global routing (runs r09 and r10), but no detailed
-route has ended yet, so there is no routed layout, GDS of one or sign-off of a final layout. The sign-off
-run on the global-route database of run r09 and the remaining misses are given under Sign-off below.
+route has ended yet, so there is no routed layout, GDS of one or sign-off of a final layout. Run r10's
+detailed route kept 4,994 violations after ten passes, 92% of them in the 40 x 40 um square under the link
+register cluster, and was stopped (record r10, section 7). The sign-off run on the global-route database of
+run r09 and the remaining misses are given under Sign-off below.
 
 ## Targets and results
 
@@ -36,6 +38,9 @@ the commit and run it comes from (run records in `runs/`).
 | `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | +3.1 ps, TNS 0 | run r06, netlist of commit 671e3b8 |
 | `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -13.8 ps, TNS -1.11 ns | run r10 |
 | Hold at FF, after the clock tree | met | -35.7 ps (miss) | run r10 |
+| `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | -56.9 ps, TNS -13.2 ns | run r10, global-route parasitics |
+| Hold at FF, after global route and its repair | met | +12.7 ps | run r10, global-route parasitics |
+| Detailed route | no violation | 4,994 violations after ten passes, stopped (miss) | run r10 |
 | SLVT share of cells | at most 32% | 6.85% | own check on the global-route database of run r09 |
 | Idle standard-cell power against full load | at most 15% | 13.51% | own check on the clock tree database of run r09, placement parasitics (not yet on a routed layout) |
 | Hold buffers against cell area | under 10% | 5.84% | own check on the global-route database of run r09 |
@@ -79,6 +84,7 @@ failed:
 4. `make check-floorplan` (utilization, aspect, keep-outs, pin sides, macro orientation, scan chains,
    routing layers, removed cells)
 5. `make xcheck` (four-state Icarus simulation after reset)
+6. `make drc-map-test` (the violation map reader on its test reports)
 
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place` (legalization and timing
 repair), `make cts` (clock tree and its repair), `make groute`, `make droute`, `make eco` (timing repair on
@@ -92,10 +98,13 @@ route and the ECO, which run alone, `ROUTE_THREADS`) changes.
 
 `make signoff` is the whole sign-off: it builds the layout and views from a clean checkout, runs `signoff
 run signoff/comber_rxo.toml --record` (both modes, every corner), then `make own-checks`, and fails when
-either fails. No run has yet gone through it to the end. On 8 threads at the present size, the clock tree
-stage took 6,748 s, global route 1,487 s and the detailed router's first pass 51 minutes (run r09).
+either fails. No run has yet gone through it to the end. At the present size, the clock tree stage took
+7,624 s and global route 5,513 s on 8 threads, most of both in hold repair, and the detailed route's first
+ten passes about 3 h 40 min on 14 threads (run r10).
 
-The CI run of commit e75f268 passed all five in 3,270 s. `build/` holds every generated file and is never committed.
+`make drc-map-test` checks `flow/drc_map.py`, which counts the detailed router's markers or the global
+router's overflowing gcells in bins of the die, on a known report and on two that it must refuse; CI runs
+it as the sixth step. The CI run of commit 07c5fa8 passed the other five in 3,836 s. `build/` holds every generated file and is never committed.
 
 ## Sign-off
 
@@ -127,8 +136,9 @@ shift; the checks that read extracted parasitics were not run.
 
 Every known miss stands in `signoff/pending` with its figure and reason. The main ones are timing after
 the clock tree (-13.8 ps of setup and -35.7 ps of hold after its repair in run r10, with paths into the
-macros and deep RTL logic left), the detailed route that has not yet ended on this netlist (run r10's
-global route ended with no overflow), the link register cluster in the middle of the logic band, the size
+macros and deep RTL logic left; -56.9 ps of setup and hold met after the global route's repair), the
+detailed route that has not yet ended on this netlist, the link register cluster in the middle of the
+logic band, under which 92% of run r10's remaining route violations lie, the size
 (about 2.5 times the planned 50,000 cells), the power grid's M5 landing straps under the M8 and M9 mesh,
 and a grid sized for the 3% IR limit only up to about 52 mW. Hold repair is slow at this size: after the
 clock tree it took most of the stage's 7,624 s (run r10). The known weaknesses of the design are listed in

@@ -1102,8 +1102,10 @@ The weaknesses of the design as it stands are listed below.
 * The 2 x 2 cluster of link register files splits the logic band in the middle. The macros block M2 to M4,
   so the horizontal wires between the band's halves crowd the rows beside the cluster, and global routing
   overflows there unless M4 to M7 keep no reserve (record r08). Lanes of 40% cell density along the
-  cluster's pin edges moved the crowding past the lanes and broke legalization (record r10). The cluster's
-  place is the next floorplan change.
+  cluster's pin edges moved the crowding past the lanes and broke legalization (record r10). With no
+  reserve above M3 the global route of run r10 showed no overflow, but its detailed route kept 4,994
+  violations after ten passes, 4,579 of them in the 40 x 40 um square below the cluster, and was stopped
+  (record r10, section 7). The cluster's place is the next floorplan change.
 * The power grid joins its M5 landing straps to M8 with via stacks of ten cut rows, whose M6 pads are
   0.756 um tall, above the 0.64 um that the DRC deck allows for M6 (rule M6.W.2, found on a GDS of the
   global-route database of run r09). The flow now uses seven rows, whose pads are 0.522 um tall on a GDS of

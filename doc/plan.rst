@@ -1008,7 +1008,8 @@ Macro                    Place        Orientation            Pin edge
 ``fakeram_256x128``      west         R180                   east, control pins south
 ``fakeram_256x64``       east, low    MX                     west, control pins south
 ``fakeram7_256x32``      east, high   MX                     west, control pins south
-``fakeregfile_64x64``    cluster      MX west, R180 east     facing out of the cluster
+``fakeregfile_64x64``    row          MX west, R180 east     west for banks 0 and 1,
+                                                               east for banks 2 and 3
 =======================  ===========  =====================  =========================
 
 The channel width comes from the signals that leave a bank through it. A bank has 481 signal pins (267 on
@@ -1018,9 +1019,15 @@ them. The banks span the core width, with a keep-out of 2.16 um around every mac
 macros and the gaps between banks leave goes to the four channels. At the trial outline each channel is
 about 23.8 um wide. The channels are soft placement blockages, so that buffers can still sit next to the pins.
 
-The four link register files sit as a 2 x 2 cluster at the top of the logic band, under the gap between
-banks 1 and 2, with banks 0 and 1 in the west column. They lie inside the queue and matrix logic, which
-keeps the link chase, crossing all four banks, about as short as the row allows. The ingress pipeline and
+The four link register files sit in one row at the top of the logic band, centred under the gap between
+banks 1 and 2, banks 0 to 3 from west to east. Banks 0 and 1 face their pins west and banks 2 and 3 east,
+so the outer two face the band and the inner two face a 12 um pin gap at the back of the outer ones;
+banks 1 and 2 stand back to back. The row is 61.8 um wide and reaches 32.3 um into the band with its
+keep-outs. It lies inside the queue and matrix logic, which keeps the link chase, crossing all four banks,
+about as short as the row allows. The plan's first layout put them in a 2 x 2 cluster 60 um deep under the
+same gap, which left the west-east wires of the band 43 um below it: the detailed route of run r10 kept 92%
+of its violations there, and the row removed the global route's overflow at global placement (records r10
+and r11). The ingress pipeline and
 allocator sit at the west end of the band, the release pipeline and output buffer at the east end, and the
 APB bridge, registers and scan ports along the south edge. The die adds a margin of 1.08 um to the core on
 every side.
@@ -1099,13 +1106,13 @@ The weaknesses of the design as it stands are listed below.
 * The pipeline model of the ordering protocol leaves out the link-chase timing, uses class FIFOs of 2
   entries and frees an entry at R2 (section 3), so those parts rest on the proof of section 5.4 and the
   testbench.
-* The 2 x 2 cluster of link register files splits the logic band in the middle. The macros block M2 to M4,
-  so the horizontal wires between the band's halves crowd the rows beside the cluster, and global routing
-  overflows there unless M4 to M7 keep no reserve (record r08). Lanes of 40% cell density along the
-  cluster's pin edges moved the crowding past the lanes and broke legalization (record r10). With no
-  reserve above M3 the global route of run r10 showed no overflow, but its detailed route kept 4,994
-  violations after ten passes, 4,579 of them in the 40 x 40 um square below the cluster, and was stopped
-  (record r10, section 7). The cluster's place is the next floorplan change.
+* The link register files were a 2 x 2 cluster that split the logic band in the middle; the global route
+  overflowed beside it unless M4 to M7 kept no reserve (record r08), and the detailed route of run r10
+  kept 4,994 violations after ten passes, 4,579 of them in the 40 x 40 um square below it (record r10,
+  section 7). They now stand in one row at the band top (section 17), where a global route of the global
+  placement with the platform's reserve on every layer left 1 overflowing gcell against 2,208 (record
+  r11). No placement repair, clock tree or route has yet run on that floorplan, and its total negative
+  slack at global placement, before repair, is about twice the cluster's (-1,390.8 ns against -631.1 ns).
 * The power grid joins its M5 landing straps to M8 with via stacks of ten cut rows, whose M6 pads are
   0.756 um tall, above the 0.64 um that the DRC deck allows for M6 (rule M6.W.2, found on a GDS of the
   global-route database of run r09). The flow now uses seven rows, whose pads are 0.522 um tall on a GDS of

@@ -30,14 +30,20 @@ r10    671e3b8      clock tree              12           -13.8      -1.1        
 r10    671e3b8      global route, entry     12           -82.1      -62.9       -30.3   0         -       147,390    17,598.7
 r10    671e3b8      global route            12           -56.9      -13.2       +12.7   0         -       148,762    17,745.6
 r10    671e3b8      detailed route, 10th    12           -          -           -       -         4,994   148,762    17,745.6
+r10    671e3b8      global placement        12           -318.6     -631.1      -       2,208     -       -          17,951.0
+r11    671e3b8      global placement, row   12           -385.6     -1,390.8    -       1         -       -          17,747.2
+r11    671e3b8      gl. placement, row low  12           -382.5     -1,484.6    -       2         -       -          -
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
 synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst,
-r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst and r10_macro_clock_feed.rst.
+r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst, r10_macro_clock_feed.rst and
+r11_link_row.rst.
 Placement and clock tree figures use placement parasitics at SS (hold at FF), and global route figures the
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and
 r03 on the working tree just after commit 0bf107c. The r10 trials are described in its record (feed a is
 one buffer beside the nearest leaf, feed b the feed one level up). The global route entry row is
-read before that stage's own repair.
+read before that stage's own repair. The global placement rows of r10 and r11 are timed before placement's
+repair, and their overflow comes from a global route of the global placement with the platform's reserve of
+0.25 on every layer (record r11).

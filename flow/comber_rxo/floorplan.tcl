@@ -88,20 +88,28 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # ----------------------------------------------------------------------------
 # Link register files
 # ----------------------------------------------------------------------------
-# A 2 x 2 cluster under the gap between banks 1 and 2, banks 0 and 1 in the
-# west column. Pin edges face outwards into the queue and matrix logic.
+# A row of four at the top of the logic band, centred under the gap between
+# banks 1 and 2. The outer two face their pins outwards; the inner two face
+# them across a pin gap of one channel width at the back of the outer ones.
+# The earlier 2 x 2 cluster stood 60 um deep in the 105 um band, and the
+# west-east wires crowding under it kept 92% of the detailed router's
+# violations (records r10 and r11). link_drop lowers the row below the band
+# top, leaving a corridor under the macro row; trial r11 needed none.
+set link_pin_gap 12.0
+set link_drop    0.0
 set middle     [expr {$core_x0 + $edge_gap + 2 * $bank_pitch - $bank_gap / 2}]
-set link_upper [expr {$row_bottom - 2 * $halo - $link_height}]
-set link_lower [expr {$link_upper - 2 * $halo - $link_height}]
-set link_west  [expr {$middle - $halo - $link_width}]
-set link_east  [expr {$middle + $halo}]
+set link_y     [expr {$row_bottom - 2 * $halo - $link_drop - $link_height}]
+set link_x0    [expr {$middle - 2 * $link_width - $link_pin_gap - $halo}]
+set link_x1    [expr {$link_x0 + $link_width + $link_pin_gap}]
+set link_x2    [expr {$middle + $halo}]
+set link_x3    [expr {$link_x2 + $link_width + $link_pin_gap}]
 
-foreach {bank x y orientation} [list \
-        0 $link_west $link_lower MX \
-        1 $link_west $link_upper MX \
-        2 $link_east $link_upper R180 \
-        3 $link_east $link_lower R180] {
-    place_macro -macro_name [lindex $link_macros $bank] -orientation $orientation -location [list $x $y]
+foreach {bank x orientation} [list \
+        0 $link_x0 MX \
+        1 $link_x1 MX \
+        2 $link_x2 R180 \
+        3 $link_x3 R180] {
+    place_macro -macro_name [lindex $link_macros $bank] -orientation $orientation -location [list $x $link_y]
 }
 
 set halo_dbu [ord::microns_to_dbu $halo]

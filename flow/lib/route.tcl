@@ -3,12 +3,14 @@
 # Routing layers, incremental legalization and parasitics
 # ============================================================================
 
-# Pins and most vias sit on M2 and M3, so they keep the platform's quarter of
-# their tracks in reserve. The layers above hold no pins and keep none: with
-# 0.25 everywhere the global route of run r07's tree overflowed 4,469 times,
-# all on M2, M4 and M6 beside the link macros, and with none above M3 it
-# converged to no overflow in 15 iterations (record r08).
-set route_adjustments {M2-M3 0.25 M4-M7 0.0}
+# Every signal layer keeps the platform's quarter of its tracks in reserve,
+# which the detailed router needs. With the link register files in a 2 x 2
+# cluster this overflowed beside the cluster (record r08), and with no reserve
+# above M3 the global route passed but the detailed route kept thousands of
+# violations there (record r10). With the files in a row, a global route of
+# the global placement with 0.25 everywhere left 1 overflowing gcell
+# (record r11).
+set route_adjustments {M2-M7 0.25}
 
 # ----------------------------------------------------------------------------
 # Layers

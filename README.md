@@ -9,17 +9,19 @@ heads decides which head may leave. The block is one flat level, `comber_rxo`, o
 
 ![Global placement density](runs/layout.png)
 
-The picture shows the placement density after legalization and repair (run r06): the four banks
-of macros along the north edge with their pin channels, the 2 x 2 register file cluster at the top of the
-logic band, and the logic band below.
+The picture (`make picture`) shows the global placement density of the committed floorplan (run r11): the
+four banks of macros along the north edge with their pin channels, the row of four link register files at
+the top of the logic band, and the logic band below.
 
 The block is **not signed off**. The RTL is frozen at commit 671e3b8 (Comber-RXO Specification, section
 16): a core of 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2). The
 flow has taken the netlist through the clock tree and global routing (runs r09 and r10), but no detailed
 route has ended yet, so there is no routed layout, GDS of one or sign-off of a final layout. Run r10's
 detailed route kept 4,994 violations after ten passes, 92% of them in the 40 x 40 um square under the link
-register cluster, and was stopped (record r10, section 7). The sign-off run on the global-route database of
-run r09 and the remaining misses are given under Sign-off below.
+register cluster, and was stopped (record r10, section 7). The floorplan now puts the four files in one
+row at the top of the band, where a global route of the global placement overflows in 1 gcell against
+2,208 (record r11); the chain has not yet been run past global placement on it. The sign-off run on the
+global-route database of run r09 and the remaining misses are given under Sign-off below.
 
 ## Targets and results
 
@@ -48,7 +50,10 @@ the commit and run it comes from (run records in `runs/`).
 | Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | not measured | needs the routed layout |
 | WNS lost between stages against margin | within each margin | not measured | needs the full run |
 
-Figures that rest on the fakeram macros' typical-only Liberty views are estimates.
+Figures that rest on the fakeram macros' typical-only Liberty views are estimates. The placement, clock
+tree and route figures come from the floorplan with the link register files in a 2 x 2 cluster (runs r06
+to r10); the committed floorplan, with the files in a row (run r11), has only been through global
+placement.
 
 ## What is here
 
@@ -137,8 +142,9 @@ shift; the checks that read extracted parasitics were not run.
 Every known miss stands in `signoff/pending` with its figure and reason. The main ones are timing after
 the clock tree (-13.8 ps of setup and -35.7 ps of hold after its repair in run r10, with paths into the
 macros and deep RTL logic left; -56.9 ps of setup and hold met after the global route's repair), the
-detailed route that has not yet ended on this netlist, the link register cluster in the middle of the
-logic band, under which 92% of run r10's remaining route violations lie, the size
+detailed route that has not yet ended on this netlist (92% of run r10's remaining route violations lay
+under the link register cluster, which now stands as a row at the band top, not yet run past global
+placement, record r11), the size
 (about 2.5 times the planned 50,000 cells), the power grid's M5 landing straps under the M8 and M9 mesh,
 and a grid sized for the 3% IR limit only up to about 52 mW. Hold repair is slow at this size: after the
 clock tree it took most of the stage's 7,624 s (run r10). The known weaknesses of the design are listed in

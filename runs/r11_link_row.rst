@@ -83,3 +83,8 @@ the platform's reserve of 0.25 on M2 to M7 (``flow/lib/route.tcl``), which recor
 M3 because of the cluster. Neither has been through placement repair, the clock tree or routing yet; the
 next run of the chain from the floorplan judges both, and the larger TNS at global placement is the first
 figure to watch.
+
+The committed chain then ran again from the floorplan. Its global placement took 1,455 s, and the placement
+stage's setup repair started from -418.4 ps (TNS -1,601.3 ns, 9,727 endpoints, after repair_design) on
+the row floorplan. That repair had not ended when this record was written, so there is no placement result
+for the row yet.

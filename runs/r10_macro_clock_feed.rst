@@ -192,7 +192,7 @@ in about 12 minutes:
 
     final | 8 | 3544 | 227 | 29 | 259 | +0.2% | -21.287 | -38739.5 | -5074.5 | 1913 | u_depmatrix.age\[687\]/D
 
-Hold repair then started on 564 endpoints (-42.2 ps). That run was stopped at the end of its session, and
+Hold repair then started on 564 endpoints (-42.2 ps). That run was stopped before its hold repair ended, and
 the stage was run again from the saved clock tree database with the same inputs. The second run repeated
 the first to the figure (same overflow, same setup repair line), and the hold repair ended at +15.0 ps with
 811 hold buffers, about 30 minutes after it started:
@@ -241,8 +241,8 @@ Iteration  Violations   Minutes     Iteration  Violations   Minutes
 
 From the fourth pass on, the count fell by 10 to 25% a pass while the passes grew longer, and in the
 tenth the router kept 3.7 of its 14 threads busy on average (2 h 14 min of processor time in 35.9 minutes),
-because a few windows held most of the work. At that pace the 13 passes left would have ended after the
-session, so the run was stopped after the tenth pass's marker report; no routed database was saved.
+because a few windows held most of the work. At that pace the 13 passes left would have taken about four more hours,
+so the run was stopped after the tenth pass's marker report; no routed database was saved.
 
 The markers of that report (``5_2_route_drc.rpt-10.rpt``), counted in 20 um bins by ``flow/drc_map.py``
 (x across, y up, lower-left corner of each bin, in um; empty rows and columns left out):

@@ -81,8 +81,9 @@ The findings of the first review are listed in the next table.
      - high
      - A landed meta word of a queue narrows that queue's column to the heads younger than its entry
        (limited in row 18). With the successor fields of row 1 the column is exact at most promotions.
-     - Bench run long stream with one older read (bound on the read's wait), a 100,000-cycle version as an
-       extra bench, and the pipeline model's progress check.
+     - Bench run old_read (bound on each read's wait), the same run for 100,000 cycles with
+       ``+old_read_cycles=100000`` (outside the sign-off bench list), and the pipeline model's progress
+       check.
    * - 7
      - A meta word lands after its queue emptied and was refilled by a younger admission. Writing the row
        from the stale stamp lets the new head pass an older posted head.

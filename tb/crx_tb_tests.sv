@@ -27,6 +27,7 @@ package crx_tb_test_pkg;
       super.new(vif);
       watchdog_limit  = 400000;
       old_read_cycles = 4000;
+      void'($value$plusargs("old_read_cycles=%d", old_read_cycles));
       aged_admissions = 131072 + 16384;
     endfunction
 

@@ -33,12 +33,13 @@ r10    671e3b8      detailed route, 10th    12           -          -           
 r10    671e3b8      global placement        12           -318.6     -631.1      -       2,208     -       -          17,951.0
 r11    671e3b8      global placement, row   12           -385.6     -1,390.8    -       1         -       -          17,747.2
 r11    671e3b8      gl. placement, row low  12           -382.5     -1,484.6    -       2         -       -          -
+r12    671e3b8      placement, row          12           -6.8       -0.007      -8.2    -         -       131,330    16,200.3
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
 synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst,
-r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst, r10_macro_clock_feed.rst and
-r11_link_row.rst.
+r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst, r10_macro_clock_feed.rst,
+r11_link_row.rst and r12_row_chain.rst.
 Placement and clock tree figures use placement parasitics at SS (hold at FF), and global route figures the
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and

@@ -27,7 +27,7 @@ set hold_slack  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] m
 # A clean block passes through unchanged
 set changed [expr {$setup_slack < 0 || $hold_slack < 0}]
 if {$changed} {
-    set snapshot [placement_snapshot]
+    set snapshot [routing_snapshot]
     global_route -start_incremental
 
     # Setup is repaired without clock reconvergence pessimism removal, as

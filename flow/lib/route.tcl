@@ -65,32 +65,43 @@ proc extract_routed {name} {
 # ----------------------------------------------------------------------------
 # Changes on a routed design
 # ----------------------------------------------------------------------------
-# Location and master of every instance, to find what an ECO moved, resized
-# or added
-proc placement_snapshot {} {
+# Each net's pins with their instance's location and master, to find the
+# nets that an ECO touched. Pin swaps, clones and removed buffers move pins
+# between nets of instances that stay where they are, so nets are compared,
+# not instances.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient] \
+            [[$inst getMaster] getName]]
+    }
+    return [lsort $pins]
+}
+
+proc routing_snapshot {} {
     set snapshot {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set snapshot [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set snapshot [$net getName] [net_signature $net]
+        }
     }
     return $snapshot
 }
 
-# The wires of every net on a changed instance are removed, so that the
-# detailed router routes those nets again from their new guides
+# The wires of every new or changed net are removed, so that the detailed
+# router routes those nets again from their new guides
 proc destroy_changed_wires {snapshot} {
     set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq $now} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] $net
-            }
+        set name [$net getName]
+        if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [net_signature $net]} {
+            continue
         }
+        dict set nets $name $net
     }
     dict for {name net} $nets {
         set wire [$net getWire]

@@ -61,7 +61,7 @@ placement.
 |---|---|
 | `rtl/` | Hand-written SystemVerilog, one module per file; compile order in `rtl/files.f` |
 | `tb/` | Self-checking testbench with its reference model, and macro models with fault injection |
-| `tests/` | Long benches, the four-state reset simulation (`tests/xcheck`) and the power workload wrapper (`tests/power`) |
+| `tests/` | The four-state reset simulation (`tests/xcheck`), the power workload wrapper (`tests/power`) and test inputs written for the project's scripts (`tests/cases`) |
 | `models/` | Murphi models of the ordering protocol (`make model`, outside CI) |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Tcl flow library (`flow/lib/`), this block's setup, floorplan, power grid, placement, clock, routing, finishing and view files, and the make fragments |

@@ -35,3 +35,62 @@ Utilization         -                 56.8%
 The twice larger TNS at global placement (record r11, section 3) did not survive the repair. The worst path
 runs from bank 0's meta macro (clock to output 239.8 ps) through 27 cells into a bit of the dependency
 matrix (``u_depmatrix.dep[147]``), the path by which a landed meta word writes a matrix row.
+
+2. Clock tree
+=============
+
+The clock tree stage took 13,280 s, against 7,624 s in run r10. About 30 minutes went to the tree and the
+setup repair, and about 3 h 10 min to hold repair, which inserted 12,520 buffers for 9,720 endpoints::
+
+    Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+            0 |       0 |       0 |            0 |    +0.0% | -67.781 | -36484.805 | u_regs.map_id[35]/SI
+        final |       0 |   12520 |            0 |    +3.3% | -32.515 | -1037.785 | u_regs.map_id[35]/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The next table gives the stage's figures with placement parasitics and the built tree, next to run r10.
+
+==================================  ================  ================
+Figure                              r10, cluster      r12, row
+==================================  ================  ================
+Setup WNS at SS, tree built         -88.9 ps          -83.7 ps
+Hold WNS at FF, tree built          -88.7 ps          -67.8 ps
+Setup WNS at SS, end of stage       -13.8 ps          -0.2 ps
+Setup TNS at SS, end of stage       -1.11 ns          -0.0002 ns
+Hold WNS at FF, end of stage        -35.7 ps          -32.5 ps
+Hold TNS at FF, end of stage        -0.639 ns         -0.964 ns
+Hold buffers of the stage           13,339            12,520
+Cells                               147,390           146,139
+Cell area                           17,598.7 um2      17,491.4 um2
+==================================  ================  ================
+
+The macros' clock pins see 24.9 to 27.6 ps of slew and 387 to 459 ps of latency at SS. The worst hold
+path left is a scan hop into the register block's ``u_regs.map_id[35]/SI``, whose leaf buffer on the
+register block's own branch adds 83.8 ps behind a 38.7 fF net; the global route stage repairs hold again.
+
+3. Hold repair and the scan chains
+==================================
+
+Hold repair is the longest step of the clock tree and global route stages. A stack sample of the running
+clock tree stage showed the repair inside ``RepairHold::repairEndHold``, which asks the timer for the worst
+setup slack before and after every buffer it inserts. Each such call seeds the required times of every
+endpoint again with clock reconvergence pessimism removal, on one thread, so the repair's run time grows
+with the number of buffers.
+
+Most of those buffers serve the scan chains. On the global-route database of run r10 a script walked back
+from every scan flop's SI pin through hold buffers to the flop that launches it, and from both clock pins
+to the root clock gate or the clock port that feeds them:
+
+======================================  ==========  ===================
+Hops of the scan chains                 Count       Hold buffers on them
+======================================  ==========  ===================
+Flop to flop, same root gate branch     12,645      8,636
+Flop to flop, across root gate branches 818         2,294
+All flop-to-flop hops                   13,463      10,930
+======================================  ==========  ===================
+
+The database holds 14,403 hold buffers, so 76% of them lie on scan hops, and 8,549 of them drive an SI pin
+directly. A hop between neighbouring flops has almost no wire delay, so the clock skew between their leaf
+buffers and the timer's derates decide its hold slack at FF. The repair put 0.68 buffers on the average
+hop within one gate's branch and 2.80 on a hop across branches.
+A stitch that puts one delay cell on every hop of neighbouring flops would take most of this work out of
+the repair; it changes the global placement stage and has not been tried.

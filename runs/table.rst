@@ -34,6 +34,7 @@ r10    671e3b8      global placement        12           -318.6     -631.1      
 r11    671e3b8      global placement, row   12           -385.6     -1,390.8    -       1         -       -          17,747.2
 r11    671e3b8      gl. placement, row low  12           -382.5     -1,484.6    -       2         -       -          -
 r12    671e3b8      placement, row          12           -6.8       -0.007      -8.2    -         -       131,330    16,200.3
+r12    671e3b8      clock tree, row         12           -0.2       -0.0002     -32.5   -         -       146,139    17,491.4
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at

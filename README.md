@@ -20,7 +20,8 @@ route has ended yet, so there is no routed layout, GDS of one or sign-off of a f
 detailed route kept 4,994 violations after ten passes, 92% of them in the 40 x 40 um square under the link
 register cluster, and was stopped (record r10, section 7). The floorplan now puts the four files in one
 row at the top of the band, where a global route of the global placement overflows in 1 gcell against
-2,208 (record r11); the chain has not yet been run past global placement on it. The sign-off run on the
+2,208 (record r11). On it the chain has been through placement and the clock tree (run r12), with
+setup met after the clock tree and 32.5 ps of hold left for the global route stage to repair. The sign-off run on the
 global-route database of run r09 and the remaining misses are given under Sign-off below.
 
 ## Targets and results
@@ -37,12 +38,12 @@ the commit and run it comes from (run records in `runs/`).
 | Mutants caught, all modules / control | 85% / 70% | 86.7% / 90% | signoff mutants, commit fb933c5 |
 | Size | about 50,000 cells | 125,616 cells (12 slots) | synthesis r04, commit 671e3b8 (open) |
 | Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
-| `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | +3.1 ps, TNS 0 | run r06, netlist of commit 671e3b8 |
-| `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -13.8 ps, TNS -1.11 ns | run r10 |
-| Hold at FF, after the clock tree | met | -35.7 ps (miss) | run r10 |
-| `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | -56.9 ps, TNS -13.2 ns | run r10, global-route parasitics |
-| Hold at FF, after global route and its repair | met | +12.7 ps | run r10, global-route parasitics |
-| Detailed route | no violation | 4,994 violations after ten passes, stopped (miss) | run r10 |
+| `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -6.8 ps, TNS -0.007 ns | run r12, netlist of commit 671e3b8 |
+| `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -0.2 ps, TNS -0.0002 ns | run r12 |
+| Hold at FF, after the clock tree | met | -32.5 ps (miss) | run r12 |
+| `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | -56.9 ps, TNS -13.2 ns | run r10 (cluster floorplan), global-route parasitics |
+| Hold at FF, after global route and its repair | met | +12.7 ps | run r10 (cluster floorplan), global-route parasitics |
+| Detailed route | no violation | 4,994 violations after ten passes, stopped (miss) | run r10 (cluster floorplan) |
 | SLVT share of cells | at most 32% | 6.85% | own check on the global-route database of run r09 |
 | Idle standard-cell power against full load | at most 15% | 13.51% | own check on the clock tree database of run r09, placement parasitics (not yet on a routed layout) |
 | Hold buffers against cell area | under 10% | 5.84% | own check on the global-route database of run r09 |
@@ -50,10 +51,9 @@ the commit and run it comes from (run records in `runs/`).
 | Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | not measured | needs the routed layout |
 | WNS lost between stages against margin | within each margin | not measured | needs the full run |
 
-Figures that rest on the fakeram macros' typical-only Liberty views are estimates. The placement, clock
-tree and route figures come from the floorplan with the link register files in a 2 x 2 cluster (runs r06
-to r10); the committed floorplan, with the files in a row (run r11), has only been through global
-placement.
+Figures that rest on the fakeram macros' typical-only Liberty views are estimates. The placement and
+clock tree figures come from the committed floorplan, with the link register files in a row (run r12), and
+the route figures from the former floorplan with the files in a 2 x 2 cluster (run r10).
 
 ## What is here
 
@@ -103,9 +103,10 @@ route and the ECO, which run alone, `ROUTE_THREADS`) changes.
 
 `make signoff` is the whole sign-off: it builds the layout and views from a clean checkout, runs `signoff
 run signoff/comber_rxo.toml --record` (both modes, every corner), then `make own-checks`, and fails when
-either fails. No run has yet gone through it to the end. At the present size, the clock tree stage took
-7,624 s and global route 5,513 s on 8 threads, most of both in hold repair, and the detailed route's first
-ten passes about 3 h 40 min on 14 threads (run r10).
+either fails. No run has yet gone through it to the end. At the present size, placement took 2,356 s and the
+clock tree stage 13,280 s on 8 threads (run r12), global route 5,513 s (run r10), most of the last two in
+hold repair, and the detailed route's first ten passes about 3 h 40 min on 14 threads (run r10), so a
+whole pass spans more than one working day.
 
 `make drc-map-test` checks `flow/drc_map.py`, which counts the detailed router's markers or the global
 router's overflowing gcells in bins of the die, on a known report and on two that it must refuse; CI runs
@@ -139,13 +140,14 @@ shift; the checks that read extracted parasitics were not run.
 
 ## Open items
 
-Every known miss stands in `signoff/pending` with its figure and reason. The main ones are timing after
-the clock tree (-13.8 ps of setup and -35.7 ps of hold after its repair in run r10, with paths into the
-macros and deep RTL logic left; -56.9 ps of setup and hold met after the global route's repair), the
+Every known miss stands in `signoff/pending` with its figure and reason. The main ones are the
 detailed route that has not yet ended on this netlist (92% of run r10's remaining route violations lay
-under the link register cluster, which now stands as a row at the band top, not yet run past global
-placement, record r11), the size
+under the link register cluster, which now stands as a row at the band top, records r11 and r12), timing
+(on the row, setup met and -32.5 ps of hold after the clock tree's repair in run r12; on the cluster,
+-56.9 ps of setup after the global route's repair in run r10, with paths into the macros and deep RTL
+logic left), the size
 (about 2.5 times the planned 50,000 cells), the power grid's M5 landing straps under the M8 and M9 mesh,
 and a grid sized for the 3% IR limit only up to about 52 mW. Hold repair is slow at this size: after the
-clock tree it took most of the stage's 7,624 s (run r10). The known weaknesses of the design are listed in
+clock tree it took about 3 h 10 min of the stage's 13,280 s (run r12), and 76% of run r10's hold buffers
+lie on scan chain hops between neighbouring flops (record r12, section 3). The known weaknesses of the design are listed in
 the Comber-RXO Specification, section 19.

@@ -21,7 +21,7 @@ detailed route kept 4,994 violations after ten passes, 92% of them in the 40 x 4
 register cluster, and was stopped (record r10, section 7). The floorplan now puts the four files in one
 row at the top of the band, where a global route of the global placement overflows in 1 gcell against
 2,208 (record r11). On it the chain has been through placement and the clock tree (run r12), with
-setup met after the clock tree and 32.5 ps of hold left for the global route stage to repair. The sign-off run on the
+setup within its target (-0.2 ps) after the clock tree and 32.5 ps of hold left for the global route stage to repair. The sign-off run on the
 global-route database of run r09 and the remaining misses are given under Sign-off below.
 
 ## Targets and results
@@ -143,7 +143,7 @@ shift; the checks that read extracted parasitics were not run.
 Every known miss stands in `signoff/pending` with its figure and reason. The main ones are the
 detailed route that has not yet ended on this netlist (92% of run r10's remaining route violations lay
 under the link register cluster, which now stands as a row at the band top, records r11 and r12), timing
-(on the row, setup met and -32.5 ps of hold after the clock tree's repair in run r12; on the cluster,
+(on the row, -0.2 ps of setup, within its target, and -32.5 ps of hold after the clock tree's repair in run r12; on the cluster,
 -56.9 ps of setup after the global route's repair in run r10, with paths into the macros and deep RTL
 logic left), the size
 (about 2.5 times the planned 50,000 cells), the power grid's M5 landing straps under the M8 and M9 mesh,

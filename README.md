@@ -20,9 +20,10 @@ route has ended yet, so there is no routed layout, GDS of one or sign-off of a f
 detailed route kept 4,994 violations after ten passes, 92% of them in the 40 x 40 um square under the link
 register cluster, and was stopped (record r10, section 7). The floorplan now puts the four files in one
 row at the top of the band, where a global route of the global placement overflows in 1 gcell against
-2,208 (record r11). On it the chain has been through placement and the clock tree (run r12), with
-setup within its target (-0.2 ps) after the clock tree and 32.5 ps of hold left for the global route stage to repair. The sign-off run on the
-global-route database of run r09 and the remaining misses are given under Sign-off below.
+2,208 (record r11). On it the chain has been through placement and the clock tree (run r12), with setup
+within its target (-0.2 ps) after the clock tree and 32.5 ps of hold left for the global route stage to
+repair. The sign-off run on the global-route database of run r09 and the remaining misses are given under
+Sign-off below.
 
 ## Targets and results
 
@@ -103,9 +104,9 @@ route and the ECO, which run alone, `ROUTE_THREADS`) changes.
 
 `make signoff` is the whole sign-off: it builds the layout and views from a clean checkout, runs `signoff
 run signoff/comber_rxo.toml --record` (both modes, every corner), then `make own-checks`, and fails when
-either fails. No run has yet gone through it to the end. At the present size, placement took 2,356 s and the
-clock tree stage 13,280 s on 8 threads (run r12), global route 5,513 s (run r10), most of the last two in
-hold repair, and the detailed route's first ten passes about 3 h 40 min on 14 threads (run r10), so a
+either fails. No run has yet gone through it to the end. At the present size, placement took 2,356 s and
+the clock tree stage 13,280 s on 8 threads (run r12), global route 5,513 s (run r10), most of the last two
+in hold repair, and the detailed route's first ten passes about 3 h 40 min on 14 threads (run r10), so a
 whole pass spans more than one working day.
 
 `make drc-map-test` checks `flow/drc_map.py`, which counts the detailed router's markers or the global
@@ -140,14 +141,13 @@ shift; the checks that read extracted parasitics were not run.
 
 ## Open items
 
-Every known miss stands in `signoff/pending` with its figure and reason. The main ones are the
-detailed route that has not yet ended on this netlist (92% of run r10's remaining route violations lay
-under the link register cluster, which now stands as a row at the band top, records r11 and r12), timing
-(on the row, -0.2 ps of setup, within its target, and -32.5 ps of hold after the clock tree's repair in run r12; on the cluster,
--56.9 ps of setup after the global route's repair in run r10, with paths into the macros and deep RTL
-logic left), the size
-(about 2.5 times the planned 50,000 cells), the power grid's M5 landing straps under the M8 and M9 mesh,
-and a grid sized for the 3% IR limit only up to about 52 mW. Hold repair is slow at this size: after the
-clock tree it took about 3 h 10 min of the stage's 13,280 s (run r12), and 76% of run r10's hold buffers
-lie on scan chain hops between neighbouring flops (record r12, section 3). The known weaknesses of the design are listed in
-the Comber-RXO Specification, section 19.
+Every known miss stands in `signoff/pending` with its figure and reason. The main ones are the detailed
+route that has not yet ended on this netlist (92% of run r10's remaining route violations lay under the
+link register cluster, which now stands as a row at the band top, records r11 and r12), timing (on the
+row, -0.2 ps of setup, within its target, and -32.5 ps of hold after the clock tree's repair in run r12;
+on the cluster, -56.9 ps of setup after the global route's repair in run r10, with paths into the macros
+and deep RTL logic left), the size (about 2.5 times the planned 50,000 cells), the power grid's M5 landing
+straps under the M8 and M9 mesh, and a grid sized for the 3% IR limit only up to about 52 mW. Hold repair
+is slow at this size: after the clock tree it took about 3 h 10 min of the stage's 13,280 s (run r12), and
+76% of run r10's hold buffers lie on scan chain hops between neighbouring flops (record r12, section 3).
+The known weaknesses of the design are listed in the Comber-RXO Specification, section 19.

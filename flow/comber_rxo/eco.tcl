@@ -39,7 +39,7 @@ if {$changed} {
     detailed_placement
 
     destroy_changed_wires $snapshot
-    global_route -end_incremental
+    global_route -end_incremental -resistance_aware
     # Bounded as in the detailed route stage, so that violations left on the
     # congested strip end the stage with a count rather than 64 iterations
     detailed_route -droute_end_iter 24 \

@@ -18,8 +18,11 @@ route_layers
 # report and goes on to the detailed router, which clears it or reports it
 # as violations. Run r09 kept 18 overflows in 2 gcells after 15 iterations,
 # so the router gets 30.
+# Long nets go to the low-resistance upper layers. Without that, run r12's
+# clock tree database routed with setup at -232.9 ps and hold at -138.4 ps,
+# its longest nets partly on M2 to M5, and with it -37.7 ps and -17.7 ps.
 file delete -force $report_dir/5_1_grt_congestion.rpt
-global_route -allow_congestion -congestion_iterations 30 \
+global_route -allow_congestion -congestion_iterations 30 -resistance_aware \
     -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
 set overflow_route [overflow_count $report_dir/5_1_grt_congestion.rpt]
 

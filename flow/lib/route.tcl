@@ -25,15 +25,16 @@ proc route_layers {} {
 # ----------------------------------------------------------------------------
 # Legalization on a routed design
 # ----------------------------------------------------------------------------
-# Cells moved or added by repair get their global routes again
+# Cells moved or added by repair get their global routes again, with the
+# layer choice of the first route
 proc legalize_routed {{congestion_report {}}} {
     global_route -start_incremental
     detailed_placement
     if {$congestion_report eq {}} {
-        global_route -end_incremental
+        global_route -end_incremental -resistance_aware
     } else {
         file delete -force $congestion_report
-        global_route -end_incremental -congestion_report_file $congestion_report
+        global_route -end_incremental -resistance_aware -congestion_report_file $congestion_report
     }
 }
 

@@ -67,7 +67,52 @@ The macros' clock pins see 24.9 to 27.6 ps of slew and 387 to 459 ps of latency 
 path left is a scan hop into the register block's ``u_regs.map_id[35]/SI``, whose leaf buffer on the
 register block's own branch adds 83.8 ps behind a 38.7 fF net; the global route stage repairs hold again.
 
-3. Hold repair and the scan chains
+3. Global route
+===============
+
+The global route stage first ran as committed before this record: 30 congestion iterations with the
+platform's reserve of 0.25 on M2 to M7. It ended without overflow (1,413,929 um of wire), but its
+parasitics moved setup far more than in run r10:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              976271        448898           45.98%             0 /  0 /  0
+    M4              999633        411864           41.20%             0 /  0 /  0
+    M6              871826        260965           29.93%             0 /  0 /  0
+    M7              891983         37325            4.18%             0 /  0 /  0
+
+The worst path runs from a queue's count flop (``u_queues.g_queue[18].count_ge[4]``) into bank 2's meta
+macro address, through cells placed at x = 75, 24, 140, 188, 178, 159, 87, 105 and 143 um. Two of its nets
+are more than 200 um long, and a 225 um net of it lies 51 um on M2 and M3 and 104 um on M4 and M5, whose
+resistance per micron is 1.5 to 3.9 times that of M6 and M7 in the kit's layer table. The stage's setup
+repair took it from -273.0 ps to -95.9 ps (TNS -240.0 ns, 7,342 endpoints left, clock reconvergence
+pessimism removal off), and hold repair started on 581 endpoints at -67.9 ps. The worst hold path
+ends on a scan hop in the register block behind a 318.6 um leaf net of the register block's clock branch,
+whose driver stands 136 um from its farthest load.
+
+The clock tree database was then routed twice in scratch runs on 3 threads each, once as the stage does
+and once with ``-resistance_aware``, which weighs the layers' resistance in the layer assignment:
+
+==================================  ================  ================
+Figure at global route parasitics   As committed      Resistance-aware
+==================================  ================  ================
+Setup WNS at SS                     -232.9 ps         -37.7 ps
+Setup TNS at SS                     -687.6 ns         -5.4 ns
+Hold WNS at FF                      -138.4 ps         -17.7 ps
+Hold TNS at FF                      -7.71 ns          -0.26 ns
+The 225 um net above                224.6 um          163.6 um, 157 um on M6, M7
+The clock leaf net above            318.6 um          175.0 um, 161 um on M6, M7
+Route time                          498 s             1,012 s
+==================================  ================  ================
+
+The first row repeats the stage's own figure at its entry, so the scratch route matches the stage. The
+stage was stopped during its hold repair, and the global route stage, its incremental routes after repair
+and the ECO's incremental route now use ``-resistance_aware``. The stage then ran again from the saved
+clock tree database; its figures follow when it ends. Whether the detailed router keeps the upper-layer
+assignment, and so whether extraction confirms the gain, has not been checked yet.
+
+4. Hold repair and the scan chains
 ==================================
 
 Hold repair is the longest step of the clock tree and global route stages. A stack sample of the running

@@ -35,6 +35,9 @@ r11    671e3b8      global placement, row   12           -385.6     -1,390.8    
 r11    671e3b8      gl. placement, row low  12           -382.5     -1,484.6    -       2         -       -          -
 r12    671e3b8      placement, row          12           -6.8       -0.007      -8.2    -         -       131,330    16,200.3
 r12    671e3b8      clock tree, row         12           -0.2       -0.0002     -32.5   -         -       146,139    17,491.4
+r12    671e3b8      global route, entry     12           -232.9     -687.6      -138.4  0         -       146,139    17,491.4
+r12    671e3b8      gl. route after setup   12           -95.9      -240.0      -67.9   -         -       -          -
+r12    671e3b8      res.-aware route trial  12           -37.7      -5.4        -17.7   -         -       146,139    17,491.4
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
@@ -45,7 +48,9 @@ Placement and clock tree figures use placement parasitics at SS (hold at FF), an
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and
 r03 on the working tree just after commit 0bf107c. The r10 trials are described in its record (feed a is
-one buffer beside the nearest leaf, feed b the feed one level up). The global route entry row is
-read before that stage's own repair. The global placement rows of r10 and r11 are timed before placement's
+one buffer beside the nearest leaf, feed b the feed one level up). The global route entry rows are
+read before that stage's own repair. Run r12's row after setup repair is read with clock reconvergence
+pessimism removal off, and its resistance-aware trial is a scratch global route of its clock tree database
+(record r12, section 3). The global placement rows of r10 and r11 are timed before placement's
 repair, and their overflow comes from a global route of the global placement with the platform's reserve of
 0.25 on every layer (record r11).

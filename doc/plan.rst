@@ -1111,8 +1111,19 @@ The weaknesses of the design as it stands are listed below.
   kept 4,994 violations after ten passes, 4,579 of them in the 40 x 40 um square below it (record r10,
   section 7). They now stand in one row at the band top (section 17), where a global route of the global
   placement with the platform's reserve on every layer left 1 overflowing gcell against 2,208 (record
-  r11). No placement repair, clock tree or route has yet run on that floorplan, and its total negative
-  slack at global placement, before repair, is about twice the cluster's (-1,390.8 ns against -631.1 ns).
+  r11). On that floorplan placement repair ended at -6.8 ps and the clock tree's repair at -0.2 ps of
+  setup and -32.5 ps of hold (run r12); no detailed route has run on it yet.
+* The placed logic of some paths crosses the die several times. The worst path after the clock tree of run
+  r12 runs from a queue's count flop into a bank's meta macro address through cells at x = 75, 24, 140,
+  188, 178, 159, 87, 105 and 143 um, with two nets over 200 um. The global route as first committed put
+  such nets partly on M2 to M5 and read -232.9 ps of setup and -138.4 ps of hold at its entry, against
+  -0.2 ps and -32.5 ps with placement parasitics. A resistance-aware route of the same database reads
+  -37.7 ps and -17.7 ps (record r12, section 3), and the flow now routes that way, but the gap between
+  placement parasitics and routed wires stays larger on such paths than the stage margins assume.
+* The scan chains link neighbouring flops, whose hops have almost no wire delay, so clock skew and derates
+  decide their hold slack at FF. On run r10's global-route database 10,930 of its 14,403 hold buffers lie
+  on scan hops, and hold repair, which asks the timer for the worst setup slack around every buffer, took
+  about 3 h 10 min of run r12's clock tree stage (record r12, section 4).
 * The power grid joins its M5 landing straps to M8 with via stacks of ten cut rows, whose M6 pads are
   0.756 um tall, above the 0.64 um that the DRC deck allows for M6 (rule M6.W.2, found on a GDS of the
   global-route database of run r09). The flow now uses seven rows, whose pads are 0.522 um tall on a GDS of

@@ -22,7 +22,8 @@ register cluster, and was stopped (record r10, section 7). The floorplan now put
 row at the top of the band, where a global route of the global placement overflows in 1 gcell against
 2,208 (record r11). On it the chain has been through placement and the clock tree (run r12), with setup
 within its target (-0.2 ps) after the clock tree and 32.5 ps of hold left for the global route stage to
-repair. The sign-off run on the global-route database of run r09 and the remaining misses are given under
+repair. That stage now chooses layers with their resistance in view (record r12, section 3), and no
+result of the stage with this setting is recorded yet. The sign-off run on the global-route database of run r09 and the remaining misses are given under
 Sign-off below.
 
 ## Targets and results
@@ -144,10 +145,12 @@ shift; the checks that read extracted parasitics were not run.
 Every known miss stands in `signoff/pending` with its figure and reason. The main ones are the detailed
 route that has not yet ended on this netlist (92% of run r10's remaining route violations lay under the
 link register cluster, which now stands as a row at the band top, records r11 and r12), timing (on the
-row, -0.2 ps of setup, within its target, and -32.5 ps of hold after the clock tree's repair in run r12;
-on the cluster, -56.9 ps of setup after the global route's repair in run r10, with paths into the macros
-and deep RTL logic left), the size (about 2.5 times the planned 50,000 cells), the power grid's M5 landing
-straps under the M8 and M9 mesh, and a grid sized for the 3% IR limit only up to about 52 mW. Hold repair
-is slow at this size: after the clock tree it took about 3 h 10 min of the stage's 13,280 s (run r12), and
-76% of run r10's hold buffers lie on scan chain hops between neighbouring flops (record r12, section 3).
-The known weaknesses of the design are listed in the Comber-RXO Specification, section 19.
+row, -0.2 ps of setup, within its target, and -32.5 ps of hold after the clock tree's repair in run r12,
+then -37.7 ps of setup and -17.7 ps of hold at the entry of a resistance-aware global route, now the
+stage's setting, against -232.9 ps and -138.4 ps without it; on the cluster, -56.9 ps of setup after the
+global route's repair in run r10, with paths into the macros and deep RTL logic left), the size (about 2.5
+times the planned 50,000 cells), the power grid's M5 landing straps under the M8 and M9 mesh, and a grid
+sized for the 3% IR limit only up to about 52 mW. Hold repair is slow at this size: after the clock tree
+it took about 3 h 10 min of the stage's 13,280 s (run r12), and 76% of run r10's hold buffers lie on scan
+chain hops between neighbouring flops (record r12, section 4). The known weaknesses of the design are
+listed in the Comber-RXO Specification, section 19.

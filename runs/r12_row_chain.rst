@@ -109,7 +109,24 @@ Route time                          498 s             1,012 s
 The first row repeats the stage's own figure at its entry, so the scratch route matches the stage. The
 stage was stopped during its hold repair, and the global route stage, its incremental routes after repair
 and the ECO's incremental route now use ``-resistance_aware``. The stage then ran again from the saved
-clock tree database; its figures follow when it ends. Whether the detailed router keeps the upper-layer
+clock tree database. Its route took about 23 minutes on 8 threads and left no overflow in 1,396,069 um of
+wire, with more of it on M6 and M7, and its entry figures repeat the scratch route's:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              976271        424619           43.49%             0 /  0 /  0
+    M4              999633        380512           38.07%             0 /  0 /  0
+    M5             1075498        203062           18.88%             0 /  0 /  0
+    M6              871826        317011           36.36%             0 /  0 /  0
+    M7              891983         92772           10.40%             0 /  0 /  0
+
+    WNS setup at ss (ps)                -37.7
+    TNS setup at ss (ps)              -5377.2
+    WNS hold at ff (ps)                 -17.7
+    TNS hold at ff (ps)                -255.8
+
+The stage's repair had not ended when this section was written. Whether the detailed router keeps the upper-layer
 assignment, and so whether extraction confirms the gain, has not been checked yet.
 
 4. Hold repair and the scan chains

@@ -126,7 +126,24 @@ wire, with more of it on M6 and M7, and its entry figures repeat the scratch rou
     WNS hold at ff (ps)                 -17.7
     TNS hold at ff (ps)                -255.8
 
-The stage's repair had not ended when this section was written. Whether the detailed router keeps the upper-layer
+The stage ended in 3,785 s. Its setup repair (clock reconvergence pessimism removal off) took -57.3 ps
+(3,148 endpoints, after repair_design and legalization) to +3.2 ps, and its hold repair -15.0 ps to
++15.0 ps with 337 buffers. At the end of the stage, with global route parasitics:
+
+==================================  ================  ================
+Figure                              r10, cluster      r12, row
+==================================  ================  ================
+Setup WNS at SS                     -56.9 ps          +3.0 ps
+Setup TNS at SS                     -13.2 ns          0
+Hold WNS at FF                      +12.7 ps          +15.0 ps
+Overflowing gcells                  0                 0
+Cells                               148,762           146,617
+Cell area                           17,745.6 um2      17,552.3 um2
+Stage time                          5,513 s           3,785 s
+==================================  ================  ================
+
+The detailed route started from this database in the same make and had not ended when this record was
+written. Whether the detailed router keeps the upper-layer
 assignment, and so whether extraction confirms the gain, has not been checked yet.
 
 4. Hold repair and the scan chains

@@ -38,6 +38,7 @@ r12    671e3b8      clock tree, row         12           -0.2       -0.0002     
 r12    671e3b8      global route, entry     12           -232.9     -687.6      -138.4  0         -       146,139    17,491.4
 r12    671e3b8      gl. route after setup   12           -95.9      -240.0      -67.9   -         -       -          -
 r12    671e3b8      res.-aware route trial  12           -37.7      -5.4        -17.7   -         -       146,139    17,491.4
+r12    671e3b8      global route, res.-aw.  12           +3.0       0           +15.0   0         -       146,617    17,552.3
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at

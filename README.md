@@ -20,11 +20,12 @@ route has ended yet, so there is no routed layout, GDS of one or sign-off of a f
 detailed route kept 4,994 violations after ten passes, 92% of them in the 40 x 40 um square under the link
 register cluster, and was stopped (record r10, section 7). The floorplan now puts the four files in one
 row at the top of the band, where a global route of the global placement overflows in 1 gcell against
-2,208 (record r11). On it the chain has been through placement and the clock tree (run r12), with setup
-within its target (-0.2 ps) after the clock tree and 32.5 ps of hold left for the global route stage to
-repair. That stage now chooses layers with their resistance in view (record r12, section 3), and no
-result of the stage with this setting is recorded yet. The sign-off run on the global-route database of run r09 and the remaining misses are given under
-Sign-off below.
+2,208 (record r11). On it the chain has been through placement, the clock tree and global route (run r12),
+with setup within its target (-0.2 ps) after the clock tree and 32.5 ps of hold left for the global route
+stage to repair. That stage now chooses layers with their resistance in view (record r12, section 3) and
+ended at +3.0 ps of setup and +15.0 ps of hold with no overflow; the detailed route has not yet run on it.
+The sign-off run on the global-route database of run r09 and the remaining misses are given under Sign-off
+below.
 
 ## Targets and results
 
@@ -43,8 +44,8 @@ the commit and run it comes from (run records in `runs/`).
 | `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -6.8 ps, TNS -0.007 ns | run r12, netlist of commit 671e3b8 |
 | `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -0.2 ps, TNS -0.0002 ns | run r12 |
 | Hold at FF, after the clock tree | met | -32.5 ps (miss) | run r12 |
-| `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | -56.9 ps, TNS -13.2 ns | run r10 (cluster floorplan), global-route parasitics |
-| Hold at FF, after global route and its repair | met | +12.7 ps | run r10 (cluster floorplan), global-route parasitics |
+| `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | +3.0 ps, TNS 0 | run r12, global-route parasitics |
+| Hold at FF, after global route and its repair | met | +15.0 ps | run r12, global-route parasitics |
 | Detailed route | no violation | 4,994 violations after ten passes, stopped (miss) | run r10 (cluster floorplan) |
 | SLVT share of cells | at most 32% | 6.85% | own check on the global-route database of run r09 |
 | Idle standard-cell power against full load | at most 15% | 13.51% | own check on the clock tree database of run r09, placement parasitics (not yet on a routed layout) |
@@ -53,9 +54,10 @@ the commit and run it comes from (run records in `runs/`).
 | Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | not measured | needs the routed layout |
 | WNS lost between stages against margin | within each margin | not measured | needs the full run |
 
-Figures that rest on the fakeram macros' typical-only Liberty views are estimates. The placement and
-clock tree figures come from the committed floorplan, with the link register files in a row (run r12), and
-the route figures from the former floorplan with the files in a 2 x 2 cluster (run r10).
+Figures that rest on the fakeram macros' typical-only Liberty views are estimates. The placement, clock
+tree and global route figures come from the committed floorplan, with the link register files in a row
+(run r12), and the detailed route figure from the former floorplan with the files in a 2 x 2 cluster
+(run r10).
 
 ## What is here
 

@@ -142,8 +142,10 @@ Cell area                           17,745.6 um2      17,552.3 um2
 Stage time                          5,513 s           3,785 s
 ==================================  ================  ================
 
-The detailed route started from this database in the same make and had not ended when this record was
-written. Whether the detailed router keeps the upper-layer
+The detailed route started from this database in the same make on 14 threads. Its first two passes left
+55,477 and 16,874 violations (14 min 33 s and 16 min 6 s), against 90,548 and 38,756 for run r10 on the
+cluster, with about 12.5 threads busy in the first pass. It was stopped after the second pass, so no
+routed database was saved and the stage must run again from the global route database. Whether the detailed router keeps the upper-layer
 assignment, and so whether extraction confirms the gain, has not been checked yet.
 
 4. Hold repair and the scan chains

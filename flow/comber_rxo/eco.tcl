@@ -11,6 +11,52 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 route_layers
 
+# ----------------------------------------------------------------------------
+# Detailed route with pin access retry
+# ----------------------------------------------------------------------------
+# On a routed database the router can stop with DRT-1231 (a pin without an
+# access point) on a net that the ECO did not touch, when a new or moved
+# neighbour blocks the access that its old wire used. The wires of each net
+# named are removed and the route is run again, at most three times. The
+# router's output goes to a side log during each attempt and is copied into
+# the stage log after it; a stop that is recovered is logged as a warning
+# naming the pin, and any other stop, or a fourth, fails the stage.
+proc route_with_access_retry {args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        set side $::build_dir/logs/5_3_eco_route_attempt$attempt.log
+        utl::redirectFileBegin $side
+        set failed [catch {detailed_route {*}$args} message]
+        utl::redirectFileEnd
+        set channel [open $side]
+        set text [read $channel]
+        close $channel
+        set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {!$failed} {
+            puts -nonewline $text
+            return
+        }
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+            puts -nonewline $text
+            utl::error FLW 61 "detailed route of the ECO stopped on attempt $attempt: $message"
+        }
+        regsub -all {\[ERROR DRT-1231\]} $text {[router stop DRT-1231]} text
+        puts -nonewline $text
+        foreach {line pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                utl::error FLW 62 "DRT-1231 names pin $pin, which has no net"
+            }
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            utl::warn FLW 63 "attempt $attempt stopped on pin $pin without access point: wires of net [$net getName] removed, routing again"
+        }
+    }
+}
+
 # Extraction drops the router's patches, so the routed stage's own SPEF is
 # read instead of extracting again
 foreach corner $corners {
@@ -42,7 +88,7 @@ if {$changed} {
     global_route -end_incremental -resistance_aware
     # Bounded as in the detailed route stage, so that violations left on the
     # congested strip end the stage with a count rather than 64 iterations
-    detailed_route -droute_end_iter 24 \
+    route_with_access_retry -droute_end_iter 24 \
         -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
     set violations [drt::detailed_route_num_drvs]
 

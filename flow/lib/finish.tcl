@@ -3,9 +3,14 @@
 # Fill and GDS streaming with KLayout
 # ============================================================================
 
+# The placer fills each gap with fillers of its neighbours' threshold
+# voltage, so every flavour that the flow uses needs its own; with the LVT
+# fillers alone it stops on the first RVT gap (DPL-0050)
 set fill_cells {}
-foreach name {FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_[dict get $vt_tag $vt_synth]
+foreach vt $vt_flow {
+    foreach name {FILLER FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_[dict get $vt_tag $vt]
+    }
 }
 
 set gds_files {}
@@ -50,6 +55,7 @@ proc stream_gds {name} {
     set tech $::build_dir/$name.lyt
     set log  $::build_dir/logs/${name}_gds.log
 
+    file mkdir [file dirname $log]
     write_def $def
     write_klayout_tech $tech
     file delete -force $gds

@@ -67,14 +67,34 @@ report_timing_summary 5_3_eco_entry
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
 
+# Slew and capacitance against the Liberty limits, which sign-off judges too.
+# The global route's repair_design saw only estimated wires.
+proc electrical_counts {} {
+    return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+proc report_electrical {name} {
+    lassign [electrical_counts] slew capacitance
+    set channel [open $::report_dir/${name}_electrical.rpt w]
+    puts $channel [format "%-28s %12d" "max slew violations" $slew]
+    puts $channel [format "%-28s %12d" "max capacitance violations" $capacitance]
+    close $channel
+    puts [exec cat $::report_dir/${name}_electrical.rpt]
+    return [expr {$slew + $capacitance}]
+}
+set electrical [report_electrical 5_3_eco_entry]
+
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
 # A clean block passes through unchanged
-set changed [expr {$setup_slack < 0 || $hold_slack < 0}]
+set changed [expr {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0}]
 if {$changed} {
     set snapshot [routing_snapshot]
     global_route -start_incremental
+
+    if {$electrical > 0} {
+        repair_design
+    }
 
     # Setup is repaired without clock reconvergence pessimism removal, as
     # at the earlier stages, and hold with it
@@ -100,7 +120,7 @@ if {$changed} {
     close $channel
     puts [exec cat $report_dir/5_3_eco_drc_count.rpt]
 } else {
-    puts "no setup or hold violation after routing, no ECO"
+    puts "no setup, hold, slew or capacitance violation after routing, no ECO"
 }
 
 # ----------------------------------------------------------------------------
@@ -114,4 +134,5 @@ save_stage 5_3_eco
 if {$changed} {
     extract_routed 5_3_eco
     report_timing_summary 5_3_eco
+    report_electrical 5_3_eco
 }

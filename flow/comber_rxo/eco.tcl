@@ -104,12 +104,32 @@ if {$changed} {
     repair_timing -hold -hold_margin 0
     detailed_placement
 
-    destroy_changed_wires $snapshot
+    # Only the changed nets would need new wires, but on this block an
+    # incremental route of the 5,543 nets that the first ECO changed, most of
+    # them at cells swapped to another threshold voltage, left 113,335, 67,208
+    # and 62,260 violations after its first three passes and 59,765 at 80% of
+    # the fourth, against 1,892 after the full route's fourth pass (record
+    # r12, section 6).
+    # Every signal wire is therefore removed and the router starts again from
+    # the updated guides, as the detailed route stage does.
+    set changed_nets [destroy_changed_wires $snapshot]
     global_route -end_incremental -resistance_aware
+    set removed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    puts "changed nets: $changed_nets; wires of $removed more nets removed for a full route"
     # Bounded as in the detailed route stage, so that violations left on the
     # congested strip end the stage with a count rather than 64 iterations
     route_with_access_retry -droute_end_iter 24 \
-        -output_drc $report_dir/5_3_eco_drc.rpt -verbose 1
+        -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
     set violations [drt::detailed_route_num_drvs]
 
     if {![design_is_routed -verbose]} {

@@ -7,7 +7,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 # Each stage with the margin that covers its step to the next. The last
 # stage is compared with the sign-off run's extracted slack.
-set stages [check_setting CHECK_STAGES {3_place:place 4_cts:cts 5_1_grt:grt 5_2_route:route}]
+set stages [check_setting CHECK_STAGES {3_place:place 4_cts:cts 5_1_grt:grt 5_2_route:route 5_3_eco:route}]
 set reports [check_setting CHECK_REPORTS $report_dir]
 set signoff_report $check_signoff/report.json
 

@@ -79,7 +79,7 @@ next table.
      - ``build/comber_rxo/reports``
      - stage slack
    * - ``CHECK_STAGES``
-     - ``3_place:place 4_cts:cts 5_1_grt:grt 5_2_route:route``
+     - ``3_place:place 4_cts:cts 5_1_grt:grt 5_2_route:route 5_3_eco:route``
      - stage slack (stage and margin name)
    * - ``CORR_SPEF``, ``POWER_SPEF``, ``CLOCK_SPEF_SS``, ``CLOCK_SPEF_FF``
      - the sign-off SPEF of the corner
@@ -181,8 +181,12 @@ Each stage's ``<stage>_timing.rpt`` (``report_timing_summary``) gives WNS for
 setup at SS and hold at FF. The last stage is compared with the sign-off
 figures ``setup_slack_func_SS_ns`` and ``hold_slack_func_FF_ns``. The margins
 are the flow's ``setup_margin_*`` and ``hold_margin_*``, which every stage
-repairs to and may then lose to the next. The table of every step is written
-to ``build/comber_rxo/checks/stage_wns.txt``.
+repairs to and may then lose to the next. The ECO stage (``5_3_eco``) repairs
+on the routed stage's extracted parasitics and has no margin of its own: its
+step from the routed stage and its step to sign-off count against the route
+margin. It writes its timing report only when it changes the layout, and the
+check cannot run without it. The table of every step is written to
+``build/comber_rxo/checks/stage_wns.txt``.
 
 3.6 Clock tree
 --------------

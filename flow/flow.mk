@@ -65,7 +65,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan gplace place check-floorplan drc-map-test
+.PHONY: synth floorplan gplace place check-floorplan drc-map-test picture layout-picture
 
 synth:
 	$(call run_stage,1_synth,$(BUILD)/1_synth.v,$(SYNTH_INPUTS),,$(YOSYS) -V,$(YOSYS) -c flow/lib/synth.tcl)
@@ -113,6 +113,16 @@ picture:
 	PICTURE_PNG=$(abspath $(BUILD)/reports/$(PICTURE_STAGE)_density.png) \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/density_picture.tcl
 	test -s $(BUILD)/reports/$(PICTURE_STAGE)_density.png
+
+# Cells and signal routing of a routed database, with the supply mesh hidden;
+# runs/routed.png is made by this target
+LAYOUT_ODB ?= $(BUILD)/6_final.odb
+
+layout-picture:
+	PICTURE_ODB=$(abspath $(LAYOUT_ODB)) \
+	PICTURE_PNG=$(abspath $(BUILD)/reports/routed.png) \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/layout_picture.tcl
+	test -s $(BUILD)/reports/routed.png
 
 # ----------------------------------------------------------------------------
 # Supply feed points

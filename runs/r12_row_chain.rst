@@ -5,7 +5,9 @@ r12: the chain on the row floorplan
 This run takes the netlist of commit 671e3b8 through the committed chain from the floorplan of record r11,
 with the four link register files in one row at the top of the logic band and the platform's reserve of
 0.25 on every routing layer. It is ``make signoff`` on 8 threads (14 for the detailed route and the ECO),
-started from the saved global placement of that record.
+started from the saved global placement of that record. The chain ran in ``make signoff`` up to the ECO
+stage, which did not end (section 6); the final stage, the sign-off run and the project's own checks ran on
+the detailed route stage's database in a scratch build folder (sections 7 to 9).
 
 1. Placement
 ============
@@ -145,8 +147,7 @@ Stage time                          5,513 s           3,785 s
 The detailed route started from this database in the same make on 14 threads. Its first two passes left
 55,477 and 16,874 violations (14 min 33 s and 16 min 6 s), against 90,548 and 38,756 for run r10 on the
 cluster, with about 12.5 threads busy in the first pass. It was stopped after the second pass, so no
-routed database was saved and the stage must run again from the global route database. Whether the detailed router keeps the upper-layer
-assignment, and so whether extraction confirms the gain, has not been checked yet.
+routed database was saved; the stage ran again from the global route database (section 5).
 
 4. Hold repair and the scan chains
 ==================================
@@ -175,3 +176,120 @@ buffers and the timer's derates decide its hold slack at FF. The repair put 0.68
 hop within one gate's branch and 2.80 on a hop across branches.
 A stitch that puts one delay cell on every hop of neighbouring flops would take most of this work out of
 the repair; it changes the global placement stage and has not been tried.
+
+5. Detailed route
+=================
+
+The detailed route ran again from the saved global route database, in ``make signoff`` on 14 threads. It
+ended with no violation after 13 passes, in 4,674 s for the stage (1 h 2 min 44 s of routing, 11 h 38 min
+of processor time, so about 11 threads busy on average; 26.0 GB at its peak):
+
+======  ===========  ======  ===========  ======  ===========
+Pass    Violations   Pass    Violations   Pass    Violations
+======  ===========  ======  ===========  ======  ===========
+0       55,477       5       112          10      7
+1       16,874       6       70           11      7
+2       16,310       7       51           12      0
+3       1,892        8       42
+4       292          9       42
+======  ===========  ======  ===========  ======  ===========
+
+The counts are the router's own after each pass (DRT-0199). The first two repeat those of the stopped run
+of section 3, so the router repeats itself at a fixed thread count. The route holds 1,152,127 um of wire (M2 141,834, M3
+224,668, M4 257,487, M5 121,206, M6 258,924, M7 148,008 um) and 1,961,043 vias, with nothing on M1, M8
+or M9.
+
+Extraction of the routed database read setup far worse than the global route's estimate, and hold about as
+expected:
+
+==================================  ====================  ====================
+Figure                              Global route (est.)   Detailed route (ext.)
+==================================  ====================  ====================
+Setup WNS at SS                     +3.0 ps               -119.9 ps
+Setup TNS at SS                     0                     -239.7 ns
+Hold WNS at FF                      +15.0 ps              -6.5 ps
+Hold TNS at FF                      0                     -0.034 ns
+==================================  ====================  ====================
+
+The worst path runs from ``u_release.pop_select[16]`` into ``u_depmatrix.age[873]``. Read on the global
+route database with its estimate, the same path through ``_192060_/B`` has +24.1 ps. Of the 144 ps
+between the two readings, the wire delay of three long nets makes most: 51.7 to 90.1 ps into
+``_124583_/A`` (net ``_000045_``, 26.1 to 35.9 fF of wire), 75.8 to 130.7 ps into ``_192060_/B`` (net
+``net36166``, 29.4 to 42.2 fF) and, further on, 45.0 ps into ``place29298/A`` (net ``net29299``, 23.2 to
+30.5 fF); the launch clock arrives 29.6 ps later (453.9 against 424.3 ps). Per net, in a comparison of the
+global route's estimated SPEF with the routed stage's extracted one (147,193 nets), the 5,456 nets with
+more than 10 fF of estimated wire carry 14% more capacitance after extraction (median 19%) at the same
+total resistance, the 10,864 nets of 3 to 10 fF 8% more, and the 130,873 nets under 3 fF 21% less. The
+stage's margin of 20 ps for the detailed route therefore does not cover long nets on this block; the ECO
+stage repairs on the extracted parasitics.
+
+6. Timing ECO on the routed database
+====================================
+
+The ECO stage reads the routed stage's extracted SPEF at each corner and repairs on it. Its first run
+(the stage as committed at the start of this record's routing, with an incremental route) entered at the
+detailed route's figures, with 403 max-slew violations in the timer's count (none of capacitance):
+
+- repair_design, on the wire load model that it falls back to (EST-0027), found 21 slew violations and
+  inserted 22 buffers;
+- the setup repair, with clock reconvergence pessimism removal off, took -118.3 ps (TNS -279.7 ns, 6,728
+  endpoints) to -2.8 ps (TNS -5.9 ps, 4 endpoints) in about 10 minutes, resizing 1,594 cells (1,169 of them
+  to a faster threshold voltage, 425 up in drive), cloning 9, swapping pins on 159 and inserting 1 buffer;
+  the last endpoints are bank 3's header macro address;
+- the hold repair found 42 endpoints at -15.4 ps (TNS -0.189 ns), the threshold voltage swaps having cost
+  hold on scan hops, and ended at +0.7 ps with 42 buffers;
+- legalization moved cells by 498.2 um in total (15.7 um at most).
+
+The net comparison then named 5,543 nets to route again. The detailed router stopped 8.5 minutes into its
+first pass with DRT-1231 on ``u_queues.g_queue[3].t_stamp[16]/SE``, a scan enable pin whose net had not
+changed, as the stage's retry expects; the retry removed that net's wires (``net38340``) and routed again.
+That route left 113,335, 67,208 and 62,260 violations after its first three passes and 59,765 at 80% of
+the fourth, spread over M2 to M7 as shorts and end-of-line keep-out violations, where the full route of
+section 5 had 1,892 after its fourth pass. It was stopped. The stage now removes every signal wire after
+its repair and routes again from the updated guides.
+
+The stage ran again from the routed database. Its repair repeated the first run's figures exactly, and it
+removed the wires of the 5,543 changed nets and of 140,756 more. The full route from the updated guides
+converged more slowly than the detailed route stage's, which started from the global route stage's guides:
+
+======  ==================  ====================
+Pass    ECO, full route     Detailed route stage
+======  ==================  ====================
+0       70,506              55,477
+1       31,142              16,874
+2       30,157              16,310
+3       15,926              1,892
+======  ==================  ====================
+
+At 15,354 violations halfway through its fifth pass, with each pass taking 15 minutes, the route would not
+have ended in time to leave a sign-off run within the working day, and it was stopped. Why the router
+clears the ECO's layout so much more slowly than the first one (the same cells but for 65 buffers, 425 cells
+sized up and 9 clones, with legalization moving cells by 498 um in total) has not been found; the
+violation map of its passes was not written, since the report is written every ten passes. No timing ECO
+has therefore ended on a routed layout, and the final stage, the sign-off run and the project's own checks
+of sections 7 to 9 ran on the detailed route stage's database without it.
+
+7. Final stage and GDS
+======================
+
+The final stage (``flow/comber_rxo/finish.tcl``, unchanged) ran in a scratch build folder on the detailed
+route stage's database in place of the ECO's, in 913 s on 8 threads (7.9 GB). A first scratch run of the
+stage on the global route database had stopped at the fillers (DPL-0050: the LVT fillers alone leave RVT
+gaps unfilled), and the stage now takes the fillers of all three threshold voltages. It placed 488,394
+fillers, found the macros fixed, inside the core and on grid, every supply pin connected, no antenna
+violation (the kit has no antenna rules) and every net routed, and streamed a GDS of 266.3 MB with the
+fakeram and fakeregfile cells left empty, since the kit ships no layout for them. With the stage's own
+extraction:
+
+==================================  ====================
+Figure                              Final, without ECO
+==================================  ====================
+Setup WNS at SS                     -119.9 ps
+Setup TNS at SS                     -239.7 ns
+Hold WNS at FF                      -6.5 ps
+Hold TNS at FF                      -0.034 ns
+Standard cells (no fillers)         146,617
+Cell area                           17,552.3 um2
+Macro area                          10,767.7 um2
+Utilization of the core             59.6%
+==================================  ====================

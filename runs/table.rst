@@ -39,6 +39,9 @@ r12    671e3b8      global route, entry     12           -232.9     -687.6      
 r12    671e3b8      gl. route after setup   12           -95.9      -240.0      -67.9   -         -       -          -
 r12    671e3b8      res.-aware route trial  12           -37.7      -5.4        -17.7   -         -       146,139    17,491.4
 r12    671e3b8      global route, res.-aw.  12           +3.0       0           +15.0   0         -       146,617    17,552.3
+r12    671e3b8      detailed route          12           -119.9     -239.7      -6.5    -         0       146,617    17,552.3
+r12    671e3b8      ECO repair, stopped     12           -2.8       -0.006      +0.7    -         15,926  -          -
+r12    671e3b8      final, without ECO      12           -119.9     -239.7      -6.5    -         0       146,617    17,552.3
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
@@ -50,7 +53,11 @@ global routes' parasitics. The DRC column counts the detailed router's violation
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and
 r03 on the working tree just after commit 0bf107c. The r10 trials are described in its record (feed a is
 one buffer beside the nearest leaf, feed b the feed one level up). The global route entry rows are
-read before that stage's own repair. Run r12's row after setup repair is read with clock reconvergence
+read before that stage's own repair. From run r12's detailed route on, figures come from extracted
+parasitics. Its ECO row gives the ECO's repair on those parasitics (setup with clock reconvergence
+pessimism removal off, as its repair reads it, hold after its hold repair) and the violations after the
+fourth pass of its full route, which was stopped; the repair added 65 buffers and 9 clones
+(record r12, section 6). Run r12's row after setup repair is read with clock reconvergence
 pessimism removal off, and its resistance-aware trial is a scratch global route of its clock tree database
 (record r12, section 3). The global placement rows of r10 and r11 are timed before placement's
 repair, and their overflow comes from a global route of the global placement with the platform's reserve of

@@ -14,18 +14,21 @@ four banks of macros along the north edge with their pin channels, the row of fo
 the top of the logic band, and the logic band below.
 
 The block is **not signed off**. The RTL is frozen at commit 671e3b8 (Comber-RXO Specification, section
-16): a core of 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2). The
-flow has taken the netlist through the clock tree and global routing (runs r09 and r10), but no detailed
-route has ended yet, so there is no routed layout, GDS of one or sign-off of a final layout. Run r10's
-detailed route kept 4,994 violations after ten passes, 92% of them in the 40 x 40 um square under the link
-register cluster, and was stopped (record r10, section 7). The floorplan now puts the four files in one
-row at the top of the band, where a global route of the global placement overflows in 1 gcell against
-2,208 (record r11). On it the chain has been through placement, the clock tree and global route (run r12),
-with setup within its target (-0.2 ps) after the clock tree and 32.5 ps of hold left for the global route
-stage to repair. That stage now chooses layers with their resistance in view (record r12, section 3) and
-ended at +3.0 ps of setup and +15.0 ps of hold with no overflow; the detailed route has not yet run on it.
-The sign-off run on the global-route database of run r09 and the remaining misses are given under Sign-off
-below.
+16): a core of 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2). Run r12
+took the netlist on the row floorplan (the four link register files in one row at the top of the logic
+band, record r11) through placement, the clock tree, a resistance-aware global route and the first
+detailed route to end with no violation (13 passes, 4,674 s on 14 threads). Extraction then read setup at
+-119.9 ps against the global route's +3.0 ps, since long nets carry up to 1.7 times the estimated wire
+delay (record r12, section 5). The ECO stage's repair on the extracted parasitics reached -2.8 ps of setup
+and +0.7 ps of hold, but its route did not converge in the time left (section 6), so the final stage, a
+GDS and the first whole sign-off of a routed layout were made from the detailed route's database without
+the ECO (sections 7 to 9). The sign-off and the project's own checks on that layout are given under
+Sign-off below.
+
+![Routed layout, run r12](runs/routed.png)
+
+The second picture (`make layout-picture`) shows that layout's cells and signal routing, with the M8 and
+M9 supply mesh hidden.
 
 ## Targets and results
 
@@ -46,18 +49,20 @@ the commit and run it comes from (run records in `runs/`).
 | Hold at FF, after the clock tree | met | -32.5 ps (miss) | run r12 |
 | `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | +3.0 ps, TNS 0 | run r12, global-route parasitics |
 | Hold at FF, after global route and its repair | met | +15.0 ps | run r12, global-route parasitics |
-| Detailed route | no violation | 4,994 violations after ten passes, stopped (miss) | run r10 (cluster floorplan) |
-| SLVT share of cells | at most 32% | 6.85% | own check on the global-route database of run r09 |
+| Detailed route | no violation | 0 violations after 13 passes | run r12, detailed route stage |
+| `core_clk` setup at SS, extracted | met | -119.9 ps, TNS -238.5 ns (miss); -2.8 ps after the ECO's repair, whose route did not end | run r12, sign-off of the final layout without the ECO |
+| Hold at every corner, extracted | met | functional -15.4 ps (SS), shift -314.5 ps (SS) (miss) | run r12, sign-off without the ECO |
+| SLVT share of cells | at most 32% | 7.17% | own check on run r12's final layout |
 | Idle standard-cell power against full load | at most 15% | 13.51% | own check on the clock tree database of run r09, placement parasitics (not yet on a routed layout) |
-| Hold buffers against cell area | under 10% | 5.84% | own check on the global-route database of run r09 |
-| Static IR drop per rail | within 3% | not measured | needs the routed layout |
-| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | not measured | needs the routed layout |
+| Hold buffers against cell area | under 10% | 5.34% | own check on run r12's final layout |
+| Static IR drop per rail | within 3% | VDD 3.03% (miss) | run r12, sign-off without the ECO |
+| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 14.05%, 34.58% (miss) | own check on run r12's final layout |
 | WNS lost between stages against margin | within each margin | not measured | needs the full run |
 
 Figures that rest on the fakeram macros' typical-only Liberty views are estimates. The placement, clock
-tree and global route figures come from the committed floorplan, with the link register files in a row
-(run r12), and the detailed route figure from the former floorplan with the files in a 2 x 2 cluster
-(run r10).
+tree, route and sign-off figures come from the committed floorplan, with the link register files in a row
+(run r12). The final layout of run r12 was made by the committed final stage from the detailed route's
+database in a scratch build folder, because the ECO stage between them did not end (record r12, section 6).
 
 ## What is here
 
@@ -107,14 +112,16 @@ route and the ECO, which run alone, `ROUTE_THREADS`) changes.
 
 `make signoff` is the whole sign-off: it builds the layout and views from a clean checkout, runs `signoff
 run signoff/comber_rxo.toml --record` (both modes, every corner), then `make own-checks`, and fails when
-either fails. No run has yet gone through it to the end. At the present size, placement took 2,356 s and
-the clock tree stage 13,280 s on 8 threads (run r12), global route 5,513 s (run r10), most of the last two
-in hold repair, and the detailed route's first ten passes about 3 h 40 min on 14 threads (run r10), so a
-whole pass spans more than one working day.
+either fails. No run has yet gone through it to the end: in run r12 it passed the detailed route and
+stopped in the ECO stage, whose route did not converge (record r12, section 6). At the present size,
+placement took 2,356 s and the clock tree stage 13,280 s on 8 threads, global route 3,785 s, most of the
+last two in hold repair, the detailed route 4,674 s on 14 threads and the final stage 913 s (run r12), so a
+whole pass spans more than one working day. `make layout-picture` draws the cells and signal routing of a
+routed database (`runs/routed.png`, the final stage of run r12 without the ECO).
 
 `make drc-map-test` checks `flow/drc_map.py`, which counts the detailed router's markers or the global
 router's overflowing gcells in bins of the die, on a known report and on two that it must refuse; CI runs
-it as the sixth step. The CI run of commit 07c5fa8 passed the other five in 3,836 s. `build/` holds every generated file and is never committed.
+it as the sixth step. The CI run of commit 5e5a45c passed all six in 2,316 s. `build/` holds every generated file and is never committed.
 
 ## Sign-off
 

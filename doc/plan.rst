@@ -1112,22 +1112,32 @@ The weaknesses of the design as it stands are listed below.
   section 7). They now stand in one row at the band top (section 17), where a global route of the global
   placement with the platform's reserve on every layer left 1 overflowing gcell against 2,208 (record
   r11). On that floorplan placement repair ended at -6.8 ps and the clock tree's repair at -0.2 ps of
-  setup and -32.5 ps of hold (run r12); no detailed route has run on it yet.
+  setup and -32.5 ps of hold (run r12), and the detailed route ended with no violation after 13 passes
+  (record r12, section 5).
 * The placed logic of some paths crosses the die several times. The worst path after the clock tree of run
   r12 runs from a queue's count flop into a bank's meta macro address through cells at x = 75, 24, 140,
   188, 178, 159, 87, 105 and 143 um, with two nets over 200 um. The global route as first committed put
   such nets partly on M2 to M5 and read -232.9 ps of setup and -138.4 ps of hold at its entry, against
   -0.2 ps and -32.5 ps with placement parasitics. A resistance-aware route of the same database reads
   -37.7 ps and -17.7 ps (record r12, section 3), and the flow now routes that way, but the gap between
-  placement parasitics and routed wires stays larger on such paths than the stage margins assume.
+  estimated and routed wires stays larger on such paths than the stage margins assume: after the detailed
+  route of run r12, extraction read -119.9 ps of setup against the global route's +3.0 ps, with up to 1.7
+  times the estimated wire delay on long nets, and the placement estimate of the 1,000 worst data paths
+  lies 14.05% below the extracted delay at the median and up to 34.58% (record r12, sections 5 and 9).
+* The scan-safe core reset (the NAND of ``test_mode`` and ``core_rst_n``) drives about 100 loads from one
+  gate without a buffer tree, since case analysis holds ``test_mode`` wherever the flow repairs; sign-off
+  reads 403 pins over the slew limit behind it (record r12, section 8). Eighteen input ports also meet
+  logic with no buffer between.
+* The shift constraints time the clock-domain crossings and the reset ports for hold, which the
+  functional constraints exempt, and shift-mode hold misses by up to 314.5 ps at the core synchronizers'
+  first stages on run r12's final layout (record r12, section 8).
 * The scan chains link neighbouring flops, whose hops have almost no wire delay, so clock skew and derates
   decide their hold slack at FF. On run r10's global-route database 10,930 of its 14,403 hold buffers lie
   on scan hops, and hold repair, which asks the timer for the worst setup slack around every buffer, took
   about 3 h 10 min of run r12's clock tree stage (record r12, section 4).
-* The power grid joins its M5 landing straps to M8 with via stacks of ten cut rows, whose M6 pads are
-  0.756 um tall, above the 0.64 um that the DRC deck allows for M6 (rule M6.W.2, found on a GDS of the
-  global-route database of run r09). The flow now uses seven rows, whose pads are 0.522 um tall on a GDS of
-  the floorplan, but no routed layout has been built with them yet.
+* The power grid joins its M5 landing straps to M8 with via stacks, which broke rule M6.W.2 with ten cut
+  rows (run r09); with seven rows the DRC deck found no judged marker on run r12's final layout (record
+  r12, section 8). The grid's static drop on VDD is 3.03% there, just over the 3% limit.
 * The macros are clocked late. Fed one level above the leaves' feed, each clock pin through its own
   buffers (run r10), they see 25 to 27 ps of slew at SS but are clocked 354 to 412 ps after the root,
   against about 315 to 345 ps at the flops that take their data.

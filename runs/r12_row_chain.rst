@@ -293,3 +293,87 @@ Cell area                           17,552.3 um2
 Macro area                          10,767.7 um2
 Utilization of the core             59.6%
 ==================================  ====================
+
+8. Sign-off of the final layout without the ECO
+===============================================
+
+``signoff run`` ran on 8 cores with ``--record`` on a copy of ``signoff/comber_rxo.toml`` that names the
+final database and GDS of section 7 (the copy differs in those two file names only). It is the first
+sign-off run on a routed layout of the block. It did not end (see the end of this section); the items below
+come from the checks that had reported, as the run printed them.
+
+Function and logic passed as before: bench (16 of 16), coverage (3 of 3), mutants (2 of 2, six named
+survivors), gatesim, size, structure (7 of 7), crossings (8 of 8), equiv (6 of 6) and rtl (6 of 6). The
+layout checks placement (4 of 4), macros (19 of 19) and grid (7 of 7) passed on the routed layout.
+
+Five checks found nothing wrong in their own items and failed only on a stale row of ``signoff/pending``
+("nothing fails under the pending row: remove the row"): parasitics (3 of 4 items), corners (11 of 12),
+power (4 of 5), drc (3 of 4) and lvs (7 of 8). So the DRC deck, on 104 of the die's 520 windows as
+sign-off samples them, found no marker in the rules it judges (123,029 markers lie in 14 rules that stock
+blocks break too and are not judged), including M6.W.2, which run r09's grid broke 692 times before the via
+stacks were cut to seven rows; and the layout check traced the GDS's metal and vias to the cells' pins
+with the four macros as black boxes (the kit has no LVS deck and no device was extracted). Those five rows
+are removed.
+
+The misses:
+
+- slack (29 of 36 items): setup in functional mode at SS -119.9 ps, ``u_release.pop_select[16]`` to
+  ``u_depmatrix.age[873]``, 6,061 of 28,542 endpoints by 238.5 ns in all (the path of section 5). Hold in
+  functional mode misses at SS (-15.4 ps, 37 endpoints, on the scan hop into ``u_depmatrix.dep[114]/SI``),
+  TT (-6.7 ps, 12) and FF (-10.1 ps, 11, from ``scan_in[0]`` into ``u_queues.g_queue[10].count[5]/SI``).
+  Hold in shift mode misses by -314.5 ps at SS (459 endpoints, 63.1 ns in all), -241.4 ps at TT and
+  -204.5 ps at FF, the worst from the APB domain's ``u_apb_bridge.req`` into the core synchronizer
+  ``u_apb_bridge.u_req_sync.stage[0]/D``: in shift mode both clocks run at 10 ns, and the crossing's data
+  pin is held for hold against a core clock that arrives about 400 ps after the APB clock. The shift
+  constraints give the crossings no hold exception, unlike the functional ones.
+- electrical (3 of 13 items): 403 pins over the 320 ps slew limit at SS (224 at TT, 221 at FF), up to
+  3.445 ns, all behind one net: ``_142573_``, the NAND of ``test_mode`` and ``core_rst_n`` that makes the
+  scan-safe core reset, drives about 100 loads with 220.1 fF against a 46.1 fF limit (shift mode). Case
+  analysis holds ``test_mode`` in the flow's constraints, so no repair built a buffer tree for it, as was
+  done for ``scan_en`` before the clock tree. And 18 input ports meet logic with no buffer between
+  (``apb_penable``, ``apb_psel``, ``apb_rst_n``, ``core_rst_n``, ``ing_valid`` and 13 more).
+- ir (1 of 2 items): the static drop on VDD is 3.03% (21.2 mV), against 3%, at bank 2's link register file
+  (131.7, 88.4 um), with the 32 VDD and 34 VSS bump points of ``signoff/comber_rxo.bumps.toml``.
+- clocks, sdc, constrained and exceptions (0 of 1 item each): the timing audit in functional mode at SS,
+  one OpenROAD session on one thread, had not ended after the default time-out of 60 minutes (its table
+  had about 30,000 rows by then), so these four checks could not run. The configuration now multiplies
+  every time-out by four (``patience = 4``). The own clock tree check of section 9 gives the tree's skew
+  and insertion in their place, but no clock slew or port skew figure of sign-off exists for this layout.
+
+The routing check had not reported when the working day ended: it checks the layout in tiles with the
+detailed router's rules, and its first tile (17, cut into four) listed 67 to 144 markers each, led by
+Corner Spacing on M3 to M5, several at one height (y = 52.97 um) that may be a tile edge; whether they are
+real has not been checked. The run was stopped before its routing, goals, faults and record checks ended,
+so it reached no verdict and wrote no figures: ``runs/signoff.csv`` still holds those of the run on run
+r09's global-route database. The checks that did end are final for this layout and stand in
+``signoff/pending``.
+
+9. The project's own checks on the final layout
+===============================================
+
+The own checks (``doc/checks.rst``) ran on the final database of section 7 by their make targets, with
+``CHECK_ODB`` naming it and the parasitics of the sign-off run of section 8; they ran beside that run.
+
+=======================  ====================  ==============  ======  =============================================
+Check                    Result                Limit           Status  Detail
+=======================  ====================  ==============  ======  =============================================
+scan                     16 of 16 chains       all             pass    every chain shifted through (842 to 843 flops)
+SLVT share               7.17%                 at most 32%     pass    10,506 of 146,617 cells
+hold buffers             5.34%                 under 10%       pass    12,857 buffers, 937.3 of 17,552.3 um2
+correlation              14.05% / 34.58%       5% / 15%        miss    median / worst of 1,000 endpoints
+idle power               13.91%                at most 15%     pass    5.345 against 38.421 mW at TT, extracted
+clock tree, SS           110.6 / 519.6 ps      recorded        pass    core_clk skew / insertion, 13,418 sinks
+clock tree, FF           79.9 / 319.3 ps       recorded        pass    core_clk skew / insertion
+=======================  ====================  ==============  ======  =============================================
+
+The correlation check compares the placement estimate with the sign-off SS parasitics: the data path
+delays differ from -34.58% to +6.36%, the extracted delay being the longer nearly everywhere, and for 993
+of the 1,000 endpoints the estimate's worst path takes other pins. The worst endpoint is
+``u_depmatrix.age[274]/D``. The placement estimate was the flow's reading when the clock tree stage closed
+setup at -0.2 ps, so the 5% target is far from met on this block. At SS ``apb_clk`` reaches its 83 sinks in
+61.2 to 64.6 ps and ``core_clk`` its 13,418 sinks in 409.1 to 519.6 ps; the constraints set no clock path
+slew limit.
+
+The stage slack check reads sign-off's ``report.json``, which the stopped run did not write, so it was not
+run. From the stages' own reports the global route stage lost 122.9 ps of setup to the detailed route
+against its 20 ps margin, and 21.5 ps of hold against 15 ps.

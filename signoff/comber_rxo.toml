@@ -6,6 +6,11 @@
 include = ["signoff/comber_rxo.limits.toml", "signoff/comber_rxo.bumps.toml"]
 design  = "design.json"
 
+# The timing audit of one mode at SS had not ended after the default hour on
+# the routed layout of run r12 (146,617 cells, 28,542 endpoints), so every
+# tool's time-out is multiplied by four
+patience = 4
+
 [files]
 synth = "build/comber_rxo/1_synth.v"
 odb   = "build/comber_rxo/6_final.odb"

@@ -342,8 +342,11 @@ The misses:
 
 The routing check had not reported when the working day ended: it checks the layout in tiles with the
 detailed router's rules, and its first tile (17, cut into four) listed 67 to 144 markers each, led by
-Corner Spacing on M3 to M5, several at one height (y = 52.97 um) that may be a tile edge; whether they are
-real has not been checked. The run was stopped before its routing, goals, faults and record checks ended,
+Corner Spacing on M3 to M5. They are in the layout as written, not an effect of sign-off reading it back
+from DEF: ``drt::check_drc`` on the final database itself, over the same strip (x below 51.282 um, a
+fifth of the die), found 281 markers (172 end-of-line keep-out, 36 end-of-line spacing, 35 corner
+spacing, 34 metal spacing, 4 minimum width), where the router had counted none at the end of its last
+pass. Why the router's own count and its checker disagree has not been found. The run was stopped before its routing, goals, faults and record checks ended,
 so it reached no verdict and wrote no figures: ``runs/signoff.csv`` still holds those of the run on run
 r09's global-route database. The checks that did end are final for this layout and stand in
 ``signoff/pending``.

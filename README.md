@@ -137,7 +137,7 @@ section 8). The figures come from the checks that had reported when the run was 
 | layout | placement (4 of 4), macros (19 of 19), grid (7 of 7) | ir (VDD 3.03% against 3%); power (only a stale pending row) |
 | decks | none | drc and lvs (only stale pending rows: no judged DRC marker in 104 sampled windows, metal traced to every pin) |
 | timing | none | slack (setup -119.9 ps at SS; hold -15.4 ps functional, -314.5 ps shift), electrical (403 slew pins behind one unbuffered reset net, 18 unbuffered input ports); parasitics and corners (only stale pending rows); clocks, sdc, constrained, exceptions (their audit at SS timed out after 60 minutes) |
-| routing | none | not reported when the run was stopped |
+| routing | none | not reported when the run was stopped; its tile reports and an own `check_drc` of one fifth of the die (281 markers) show spacing violations that the router's final count (0) missed |
 
 There is no verdict: the run was stopped at the end of the working day while the routing check was still
 checking tiles, before its goals, faults and record checks, so `runs/signoff.csv` still holds the figures

@@ -17,8 +17,12 @@ comber_rxo,bench_throttle_head_taken_after_oldest,16386
 comber_rxo,bench_throttle_taken_after_oldest,16387
 comber_rxo,bench_workload_end_ns,24359
 comber_rxo,bench_workload_start_ns,5244
-comber_rxo,cell_area_um2,17648.4
+comber_rxo,cell_area_um2,17552.3
 comber_rxo,core_area_um2,47515.1
 comber_rxo,die_area_um2,48469.6
+comber_rxo,hold_slack_ns,-0.314484
+comber_rxo,period_ns,1.176
+comber_rxo,power_mw,92.1594
+comber_rxo,setup_slack_ns,-0.119888
 comber_rxo,synth_cells,125616
-comber_rxo,wire_length_um,0
+comber_rxo,wire_length_um,1.15213e+06

@@ -84,50 +84,186 @@ proc report_electrical {name} {
 set electrical [report_electrical 5_3_eco_entry]
 
 # ----------------------------------------------------------------------------
-# Repair on extracted parasitics
+# Footprints
 # ----------------------------------------------------------------------------
-# A clean block passes through unchanged
-set changed [expr {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0}]
-if {$changed} {
-    set snapshot [routing_snapshot]
-    global_route -start_incremental
+# In the kit's cell LEFs the three threshold flavours of a cell have the same
+# size, pins and obstructions and differ only in their implant layers (all
+# 212 cells compared). A threshold swap therefore keeps every wire, and a
+# cell's footprint is its master's name without the flavour.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} name
+    return $name
+}
 
-    if {$electrical > 0} {
-        repair_design
+# Each net's pins with their instance's location and footprint. This
+# replaces the routing library's signature, which names the master, so that
+# threshold swaps do not count as changes.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient] \
+            [footprint [$inst getMaster]]]
     }
+    return [lsort $pins]
+}
 
-    # Setup is repaired without clock reconvergence pessimism removal, as
-    # at the earlier stages, and hold with it
-    sta::set_crpr_enabled 0
-    repair_timing -setup -setup_margin 0
-    sta::set_crpr_enabled 1
-    repair_timing -hold -hold_margin 0
-    detailed_placement
+proc footprint_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list [footprint [$inst getMaster]] [[$inst getMaster] getName]]
+    }
+    return $snapshot
+}
 
-    # Only the changed nets would need new wires, but on this block an
-    # incremental route of the 5,543 nets that the first ECO changed, most of
-    # them at cells swapped to another threshold voltage, left 113,335, 67,208
-    # and 62,260 violations after its first three passes and 59,765 at 80% of
-    # the fourth, against 1,892 after the full route's fourth pass (record
-    # r12, section 6).
-    # Every signal wire is therefore removed and the router starts again from
-    # the updated guides, as the detailed route stage does.
-    set changed_nets [destroy_changed_wires $snapshot]
-    global_route -end_incremental -resistance_aware
-    set removed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
+# Cells that kept their footprint are locked while the new and resized cells
+# are legalized, so that no unchanged cell moves and loses its wires; the
+# locked cells are set back to placed afterwards. Counts of the repair's
+# changes go to a report.
+proc legalize_changed {snapshot name} {
+    set locked {}
+    set counts {new 0 resized 0 threshold 0}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set inst_name [$inst getName]
+        if {![dict exists $snapshot $inst_name]} {
+            dict incr counts new
             continue
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr removed
+        lassign [dict get $snapshot $inst_name] old_footprint old_master
+        if {[footprint [$inst getMaster]] ne $old_footprint} {
+            dict incr counts resized
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $old_master} {
+            dict incr counts threshold
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    puts "changed nets: $changed_nets; wires of $removed more nets removed for a full route"
-    # Bounded as in the detailed route stage, so that violations left on the
-    # congested strip end the stage with a count rather than 64 iterations
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set channel [open $::report_dir/${name}_changes.rpt w]
+    puts $channel [format "%-28s %12d" "new cells" [dict get $counts new]]
+    puts $channel [format "%-28s %12d" "resized cells" [dict get $counts resized]]
+    puts $channel [format "%-28s %12d" "threshold swaps" [dict get $counts threshold]]
+    puts $channel [format "%-28s %12d" "cells locked" [llength $locked]]
+    close $channel
+    puts [exec cat $::report_dir/${name}_changes.rpt]
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches gets a buffer between it and the logic. No stage
+# before the ECO inserted them, and buffer_ports skips inputs that case
+# analysis holds, so one is placed at the pin of each port whose net reaches
+# a cell other than a buffer or an inverter, and legalized with the repair's
+# cells. An input's buffer drives all of its loads, an output's only the
+# port. The clock ports keep the tree's own buffers.
+proc is_buffer {master} {
+    return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in [list $::core_clock $::apb_clock]} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {![is_buffer [[$iterm getInst] getMaster]]} {
+                set logic 1
+            }
+        }
+        if {$logic} {
+            lappend ports $bterm
+        }
+    }
+    return $ports
+}
+
+# The port keeps its net, whose name is the port's. Its cells move to a new
+# net, and the buffer joins the two at the port's pin, driven by the port for
+# an input and driving it for an output.
+proc buffer_ports {bterms buffer_cell} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set names {}
+    foreach bterm $bterms {
+        set index [llength $names]
+        set net [$bterm getNet]
+        set inner [odb::dbNet_create $block port_net_$index]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        set buffer [odb::dbInst_create $block $master port_buffer_$index]
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend names [$bterm getName]
+    }
+    set channel [open $::report_dir/5_3_eco_port_buffers.rpt w]
+    puts $channel "[llength $names] ports buffered: $names"
+    close $channel
+    puts [exec cat $::report_dir/5_3_eco_port_buffers.rpt]
+}
+
+# ----------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------------
+# The scan-safe reset is a NAND of test_mode and core_rst_n that drives the
+# reset multiplexers. In this mode case analysis holds test_mode, so no
+# repair saw the net, while in shift mode it switches with core_rst_n (220 fF
+# on one NAND in run r12). Its buffers come from repair_design with the case
+# analysis of test_mode and scan_en lifted, as at the clock tree stage; the
+# constraints are read again after it, which keeps the parasitics.
+set test_mode_port test_mode
+
+set ports_to_buffer [unbuffered_ports]
+set changed [expr {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [llength $ports_to_buffer]}]
+if {$changed} {
+    set snapshot [routing_snapshot]
+    set footprints [footprint_snapshot]
+    global_route -start_incremental
+
+    buffer_ports $ports_to_buffer BUFx4_ASAP7_75t_R
+
+    unset_case_analysis [get_ports $test_mode_port]
+    unset_case_analysis [get_ports $scan_enable]
+    repair_design
+    read_constraints $sdc_func
+    report_electrical 5_3_eco_repair_design
+
+    # Setup is repaired without clock reconvergence pessimism removal, as
+    # at the earlier stages, and hold with it. No buffer is removed, so the
+    # port buffers stay.
+    sta::set_crpr_enabled 0
+    repair_timing -setup -setup_margin 5 -skip_buffer_removal
+    sta::set_crpr_enabled 1
+    repair_timing -hold -hold_margin 3 -skip_buffer_removal
+    legalize_changed $footprints 5_3_eco
+
+    # Only nets whose pins moved, changed or are new lose their wires. In run
+    # r12 the first ECO counted threshold swaps as changes and also let
+    # detailed placement move unchanged cells; its incremental route of
+    # 5,543 nets left 62,260 violations after three passes (record r12,
+    # section 6).
+    set changed_nets [destroy_changed_wires $snapshot]
+    global_route -end_incremental -resistance_aware
     route_with_access_retry -droute_end_iter 24 \
         -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
     set violations [drt::detailed_route_num_drvs]
@@ -136,9 +272,11 @@ if {$changed} {
         utl::error FLW 60 "nets left unrouted after the ECO"
     }
     set channel [open $report_dir/5_3_eco_drc_count.rpt w]
+    puts $channel [format "%-28s %12d" "nets routed again" $changed_nets]
     puts $channel [format "%-28s %12d" "router violations" $violations]
     close $channel
     puts [exec cat $report_dir/5_3_eco_drc_count.rpt]
+    check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 } else {
     puts "no setup, hold, slew or capacitance violation after routing, no ECO"
 }

@@ -116,12 +116,8 @@ proc footprint_snapshot {} {
     return $snapshot
 }
 
-# Cells that kept their footprint are locked while the new and resized cells
-# are legalized, so that no unchanged cell moves and loses its wires; the
-# locked cells are set back to placed afterwards. Counts of the repair's
-# changes go to a report.
-proc legalize_changed {snapshot name} {
-    set locked {}
+# Counts of the repair's changes against the snapshot, to a report
+proc report_changes {snapshot name} {
     set counts {new 0 resized 0 threshold 0}
     foreach inst [[ord::get_db_block] getInsts] {
         set inst_name [$inst getName]
@@ -132,10 +128,29 @@ proc legalize_changed {snapshot name} {
         lassign [dict get $snapshot $inst_name] old_footprint old_master
         if {[footprint [$inst getMaster]] ne $old_footprint} {
             dict incr counts resized
-            continue
-        }
-        if {[[$inst getMaster] getName] ne $old_master} {
+        } elseif {[[$inst getMaster] getName] ne $old_master} {
             dict incr counts threshold
+        }
+    }
+    set channel [open $::report_dir/${name}_changes.rpt w]
+    foreach {key label} {new "new cells" resized "resized cells" threshold "threshold swaps"} {
+        puts $channel [format "%-28s %12d" $label [dict get $counts $key]]
+    }
+    close $channel
+    puts [exec cat $::report_dir/${name}_changes.rpt]
+    return $counts
+}
+
+# Cells that kept their footprint are locked while the new and resized cells
+# are legalized, so that no unchanged cell moves and loses its wires; the
+# locked cells are set back to placed afterwards.
+proc legalize_changed {snapshot} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set inst_name [$inst getName]
+        if {![dict exists $snapshot $inst_name]
+            || [footprint [$inst getMaster]] ne [lindex [dict get $snapshot $inst_name] 0]} {
+            continue
         }
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -146,13 +161,7 @@ proc legalize_changed {snapshot name} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set channel [open $::report_dir/${name}_changes.rpt w]
-    puts $channel [format "%-28s %12d" "new cells" [dict get $counts new]]
-    puts $channel [format "%-28s %12d" "resized cells" [dict get $counts resized]]
-    puts $channel [format "%-28s %12d" "threshold swaps" [dict get $counts threshold]]
-    puts $channel [format "%-28s %12d" "cells locked" [llength $locked]]
-    close $channel
-    puts [exec cat $::report_dir/${name}_changes.rpt]
+    puts "cells locked during legalization: [llength $locked]"
 }
 
 # ----------------------------------------------------------------------------
@@ -225,6 +234,17 @@ proc buffer_ports {bterms buffer_cell} {
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------------
+# New and resized cells need their nets routed again, and on this block the
+# detailed router does not bring such a route to an end: it keeps every
+# existing wire fixed in its first three passes, and with 178 new and 380
+# resized cells (1,481 nets without wires) it left 65,718 violations after
+# the first pass and about 42,000 during the second (record r13, section 1).
+# The ECO therefore swaps threshold flavours only, which keeps every wire,
+# and leaves hold, the port buffers and the scan-safe reset net open. With
+# eco_new_cells set, it also buffers the ports and that net, repairs hold
+# and routes the changed nets again.
+set eco_new_cells 0
+
 # The scan-safe reset is a NAND of test_mode and core_rst_n that drives the
 # reset multiplexers. In this mode case analysis holds test_mode, so no
 # repair saw the net, while in shift mode it switches with core_rst_n (220 fF
@@ -233,9 +253,13 @@ proc buffer_ports {bterms buffer_cell} {
 # constraints are read again after it, which keeps the parasitics.
 set test_mode_port test_mode
 
-set ports_to_buffer [unbuffered_ports]
-set changed [expr {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [llength $ports_to_buffer]}]
-if {$changed} {
+if {$eco_new_cells} {
+    set ports_to_buffer [unbuffered_ports]
+    set changed [expr {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [llength $ports_to_buffer]}]
+} else {
+    set changed [expr {$setup_slack < 0}]
+}
+if {$changed && $eco_new_cells} {
     set snapshot [routing_snapshot]
     set footprints [footprint_snapshot]
     global_route -start_incremental
@@ -255,13 +279,10 @@ if {$changed} {
     repair_timing -setup -setup_margin 5 -skip_buffer_removal
     sta::set_crpr_enabled 1
     repair_timing -hold -hold_margin 3 -skip_buffer_removal
-    legalize_changed $footprints 5_3_eco
+    report_changes $footprints 5_3_eco
+    legalize_changed $footprints
 
-    # Only nets whose pins moved, changed or are new lose their wires. In run
-    # r12 the first ECO counted threshold swaps as changes and also let
-    # detailed placement move unchanged cells; its incremental route of
-    # 5,543 nets left 62,260 violations after three passes (record r12,
-    # section 6).
+    # Only nets whose pins moved, changed or are new lose their wires
     set changed_nets [destroy_changed_wires $snapshot]
     global_route -end_incremental -resistance_aware
     route_with_access_retry -droute_end_iter 24 \
@@ -277,8 +298,31 @@ if {$changed} {
     close $channel
     puts [exec cat $report_dir/5_3_eco_drc_count.rpt]
     check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
+} elseif {$changed} {
+    # Threshold swaps only, without clock reconvergence pessimism removal as
+    # at the earlier stages. Any other change fails the stage, since no
+    # net is routed again.
+    set snapshot [routing_snapshot]
+    set footprints [footprint_snapshot]
+    sta::set_crpr_enabled 0
+    repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
+    sta::set_crpr_enabled 1
+    set counts [report_changes $footprints 5_3_eco]
+    if {[dict get $counts new] || [dict get $counts resized]} {
+        utl::error FLW 64 "the threshold repair added [dict get $counts new] and resized [dict get $counts resized] cells"
+    }
+    set moved 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && (![dict exists $snapshot [$net getName]]
+                                  || [dict get $snapshot [$net getName]] ne [net_signature $net])} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        utl::error FLW 65 "the threshold repair changed the pins of $moved nets"
+    }
 } else {
-    puts "no setup, hold, slew or capacitance violation after routing, no ECO"
+    puts "no setup violation after routing, no ECO"
 }
 
 # ----------------------------------------------------------------------------

@@ -94,15 +94,16 @@ set_output_delay {*}$apb_outside  -min 0    $apb_outputs
 # core_rst_n reaches the first flop of its synchronizer and, with test_mode
 # held at 1, the reset multiplexers directly. The tester holds it while
 # shifting, so no path from it switches in this mode, and every flop that it
-# reaches takes SI. Its wire keeps a bound of one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+# reaches takes SI. Its wire keeps the functional bound of one core_clk
+# period.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 
 # core_rst_n: held while shifting, it has no hold relation
 set_false_path -hold -from [get_ports core_rst_n]
 
 # apb_rst_n reaches the first flop of its synchronizer and the APB-domain
 # reset multiplexers. It gets the same bound as core_rst_n.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
+set_max_delay 1176 -ignore_clock_latency -from [get_ports apb_rst_n]
 
 # apb_rst_n: held while shifting, it has no hold relation
 set_false_path -hold -from [get_ports apb_rst_n]
@@ -115,8 +116,8 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # runs that way: chain 15 passes from core_clk to apb_clk at its lockup latch
 # and ends in the APB domain, and the other chains stay in the core domain.
 # The core-to-APB direction, which holds the lockup hop, keeps its hold
-# check. The paths keep a bound of one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# check. The paths keep the functional bound of one core_clk period.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # APB to core: no scan hop runs from apb_clk to core_clk, and the functional
 # paths capture nothing while shifting, so they have no hold relation

@@ -302,8 +302,13 @@ if {$changed && $eco_new_cells} {
     # Threshold swaps only, without clock reconvergence pessimism removal as
     # at the earlier stages. Any other change fails the stage, since no
     # net is routed again.
+    # The global router's incremental mode is opened so that its database
+    # callbacks have routes to mark (a master swap without it stopped the
+    # stage with a segmentation fault in GlobalRouter::addDirtyNet), and it
+    # is not closed, since closing it would remove the marked nets' wires.
     set snapshot [routing_snapshot]
     set footprints [footprint_snapshot]
+    global_route -start_incremental
     sta::set_crpr_enabled 0
     repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
     sta::set_crpr_enabled 1

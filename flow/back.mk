@@ -13,7 +13,7 @@ DROUTE_INPUTS := $(SETUP) flow/lib/common.tcl flow/lib/route.tcl \
                  flow/$(DESIGN)/droute.tcl constraints/func.sdc
 
 ECO_INPUTS    := $(SETUP) flow/lib/common.tcl flow/lib/route.tcl \
-                 flow/$(DESIGN)/eco.tcl constraints/func.sdc
+                 flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_apply.tcl constraints/func.sdc
 
 VIEWS_INPUTS  := $(SETUP) flow/lib/common.tcl flow/$(DESIGN)/views.tcl constraints/func.sdc
 

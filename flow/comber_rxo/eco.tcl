@@ -300,12 +300,14 @@ if {$changed && $eco_new_cells} {
     check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 } elseif {$changed} {
     # Threshold swaps only, without clock reconvergence pessimism removal as
-    # at the earlier stages. Any other change fails the stage, since no
-    # net is routed again.
-    # The global router's incremental mode is opened so that its database
-    # callbacks have routes to mark (a master swap without it stopped the
-    # stage with a segmentation fault in GlobalRouter::addDirtyNet), and it
-    # is not closed, since closing it would remove the marked nets' wires.
+    # at the earlier stages. The resizer's master swaps in this session
+    # remove the wires of the nets that they touch: in run r13 8,680 nets of
+    # the saved database had none. Without the global router's incremental
+    # mode the first swap stopped the stage with a segmentation fault in
+    # GlobalRouter::addDirtyNet. The swaps are therefore written to a list,
+    # and a fresh session applies them to the routed database by odb alone
+    # (eco_apply.tcl), checks that every net keeps its wires, saves the stage
+    # and extracts it.
     set snapshot [routing_snapshot]
     set footprints [footprint_snapshot]
     global_route -start_incremental
@@ -326,6 +328,16 @@ if {$changed && $eco_new_cells} {
     if {$moved} {
         utl::error FLW 65 "the threshold repair changed the pins of $moved nets"
     }
+    set channel [open $build_dir/5_3_eco_swaps.txt w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ne [lindex [dict get $footprints [$inst getName]] 1]} {
+            puts $channel [list [$inst getName] $master]
+        }
+    }
+    close $channel
+    exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/$design_name/eco_apply.tcl >@ stdout 2>@ stderr
+    exit
 } else {
     puts "no setup violation after routing, no ECO"
 }

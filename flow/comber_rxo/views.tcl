@@ -40,7 +40,7 @@ if {$view_corner eq "layout"} {
         }
     }
     puts "views written to $view_dir"
-    return
+    exit
 }
 
 # ----------------------------------------------------------------------------

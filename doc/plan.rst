@@ -748,7 +748,9 @@ Interrupt level              core to APB     ``u_irq_sync``                   ``
 ``crx_sync`` has two flops for each bit (``STAGES`` = 2), all cleared while its synchronous reset is low at
 a clock edge. Its first stage's input is gated by that reset, which the crossing check must accept as the
 allowed gating signal. The constraints bound each crossing with a maximum delay of one ``core_clk`` period
-and no hold check.
+and no hold check. In shift mode, where both clocks run in phase, the APB-to-core crossings and the two
+reset ports keep that bound without a hold check, because every flop takes SI and the tester holds the
+resets; the core-to-APB direction, which holds chain 15's lockup hop, keeps its hold check.
 
 11.2 Root clock gates
 ---------------------
@@ -1128,9 +1130,11 @@ The weaknesses of the design as it stands are listed below.
   gate without a buffer tree, since case analysis holds ``test_mode`` wherever the flow repairs; sign-off
   reads 403 pins over the slew limit behind it (record r12, section 8). Eighteen input ports also meet
   logic with no buffer between.
-* The shift constraints time the clock-domain crossings and the reset ports for hold, which the
-  functional constraints exempt, and shift-mode hold misses by up to 314.5 ps at the core synchronizers'
-  first stages on run r12's final layout (record r12, section 8).
+* The ECO on the routed block can only swap threshold flavours. With new and resized cells (port buffers,
+  the reset net's buffers, hold buffers, upsized gates) the detailed router, which holds every net that
+  still has wires fixed for its first three passes, left 65,718 violations after its first pass on 1,481
+  nets (record r13, section 1). Hold misses on scan hops that already carry a hold buffer of the slowest
+  flavour, and the electrical misses above, therefore stay after routing.
 * The scan chains link neighbouring flops, whose hops have almost no wire delay, so clock skew and derates
   decide their hold slack at FF. On run r10's global-route database 10,930 of its 14,403 hold buffers lie
   on scan hops, and hold repair, which asks the timer for the worst setup slack around every buffer, took

@@ -25,10 +25,11 @@ GDS and the first whole sign-off of a routed layout were made from the detailed 
 the ECO (sections 7 to 9). The sign-off and the project's own checks on that layout are given under
 Sign-off below.
 
-![Routed layout, run r12](runs/routed.png)
+![Routed layout, run r13](runs/routed.png)
 
-The second picture (`make layout-picture`) shows that layout's cells and signal routing, with the M8 and
-M9 supply mesh hidden.
+The second picture (`make layout-picture`) shows the final layout's cells and signal routing, with the M8
+and M9 supply mesh hidden. Drawn from run r13's final database, it is byte for byte the picture of run
+r12's, since the ECO between them changed no wire and no cell outline.
 
 ## Targets and results
 
@@ -101,8 +102,9 @@ failed:
 6. `make drc-map-test` (the violation map reader on its test reports)
 
 Other targets: `make synth`, `make floorplan`, `make gplace`, `make place` (legalization and timing
-repair), `make cts` (clock tree and its repair), `make groute`, `make droute`, `make eco` (timing repair on
-the extracted routed database, which passes a clean one through), `make final` (fill, checks and GDS),
+repair), `make cts` (clock tree and its repair), `make groute`, `make droute`, `make eco` (setup repair by
+threshold swaps on the extracted routed database, applied without touching a wire; a clean database passes
+through), `make final` (fill, checks and GDS),
 `make views` (netlist, abstract, constraints, parasitics and one timing model for each of SS, TT and FF),
 `make bumps` (the bump
 feed points for the IR analysis), `make bench`, `make model` and `make own-checks` (the project's own

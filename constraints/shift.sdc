@@ -89,24 +89,15 @@ set_output_delay {*}$apb_outside  -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside  -min 0    $apb_outputs
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ----------------------------------------------------------------------------
-# core_rst_n reaches the first flop of its synchronizer and, with test_mode
-# held at 1, the reset multiplexers directly. The tester holds it while
-# shifting, so no path from it switches in this mode, and every flop that it
-# reaches takes SI. Its wire keeps the functional bound of one core_clk
-# period.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
-
-# core_rst_n: held while shifting, it has no hold relation
-set_false_path -hold -from [get_ports core_rst_n]
-
-# apb_rst_n reaches the first flop of its synchronizer and the APB-domain
-# reset multiplexers. It gets the same bound as core_rst_n.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports apb_rst_n]
-
-# apb_rst_n: held while shifting, it has no hold relation
-set_false_path -hold -from [get_ports apb_rst_n]
+# With test_mode held at 1 the reset synchronizers are bypassed, so
+# core_rst_n reaches every reset multiplexer of the core domain and
+# apb_rst_n every one of the APB domain. The tester drives both at the shift
+# rate, so they stay clocked inputs with the budget above, for setup and for
+# hold. The functional bound of one core_clk period does not fit this mode:
+# 9,527 paths from core_rst_n and 81 from apb_rst_n missed it (record r13,
+# section 5).
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -748,9 +748,10 @@ Interrupt level              core to APB     ``u_irq_sync``                   ``
 ``crx_sync`` has two flops for each bit (``STAGES`` = 2), all cleared while its synchronous reset is low at
 a clock edge. Its first stage's input is gated by that reset, which the crossing check must accept as the
 allowed gating signal. The constraints bound each crossing with a maximum delay of one ``core_clk`` period
-and no hold check. In shift mode, where both clocks run in phase, the APB-to-core crossings and the two
-reset ports keep that bound without a hold check, because every flop takes SI and the tester holds the
-resets; the core-to-APB direction, which holds chain 15's lockup hop, keeps its hold check.
+and no hold check. In shift mode, where both clocks run in phase, the APB-to-core crossings keep that
+bound without a hold check, because every flop takes SI; the core-to-APB direction, which holds chain
+15's lockup hop, keeps its hold check. The reset ports are clocked inputs at the shift rate there, since
+``test_mode`` bypasses the synchronizers and they reach every reset multiplexer.
 
 11.2 Root clock gates
 ---------------------

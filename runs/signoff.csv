@@ -20,9 +20,13 @@ comber_rxo,bench_workload_start_ns,5244
 comber_rxo,cell_area_um2,17552.3
 comber_rxo,core_area_um2,47515.1
 comber_rxo,die_area_um2,48469.6
-comber_rxo,hold_slack_ns,-0.314484
+comber_rxo,excepted_endpoints,21006
+comber_rxo,exceptions,18
+comber_rxo,hold_slack_ns,-0.015403
+comber_rxo,max_delays_ns,1.176
 comber_rxo,period_ns,1.176
-comber_rxo,power_mw,92.1594
-comber_rxo,setup_slack_ns,-0.119888
+comber_rxo,power_mw,92.2213
+comber_rxo,setup_slack_ns,-8.5269
 comber_rxo,synth_cells,125616
+comber_rxo,timed_endpoints,57567
 comber_rxo,wire_length_um,1.15213e+06

@@ -1129,8 +1129,8 @@ The weaknesses of the design as it stands are listed below.
   lies 14.05% below the extracted delay at the median and up to 34.58% (record r12, sections 5 and 9).
 * The scan-safe core reset (the NAND of ``test_mode`` and ``core_rst_n``) drives about 100 loads from one
   gate without a buffer tree, since case analysis holds ``test_mode`` wherever the flow repairs; sign-off
-  reads 403 pins over the slew limit behind it (record r12, section 8). Eighteen input ports also meet
-  logic with no buffer between.
+  reads 406 pins over the slew limit behind it on run r13's final layout (record r13, section 5).
+  Eighteen ports also meet logic with no buffer between.
 * The ECO on the routed block can only swap threshold flavours. With new and resized cells (port buffers,
   the reset net's buffers, hold buffers, upsized gates) the detailed router, which holds every net that
   still has wires fixed for its first three passes, left 65,718 violations after its first pass on 1,481

@@ -19,11 +19,11 @@ took the netlist on the row floorplan (the four link register files in one row a
 band, record r11) through placement, the clock tree, a resistance-aware global route and the first
 detailed route to end with no violation (13 passes, 4,674 s on 14 threads). Extraction then read setup at
 -119.9 ps against the global route's +3.0 ps, since long nets carry up to 1.7 times the estimated wire
-delay (record r12, section 5). The ECO stage's repair on the extracted parasitics reached -2.8 ps of setup
-and +0.7 ps of hold, but its route did not converge in the time left (section 6), so the final stage, a
-GDS and the first whole sign-off of a routed layout were made from the detailed route's database without
-the ECO (sections 7 to 9). The sign-off and the project's own checks on that layout are given under
-Sign-off below.
+delay (record r12, section 5). Run r13 continued from that database in `make signoff`: the ECO stage
+swaps threshold flavours only, which keeps every wire, and took setup to -84.1 ps (TNS -103.3 ns) with
+3,413 swaps; an ECO with new and resized cells did not route to an end (record r13, sections 1 and 2).
+The final stage, the hand-off views and the whole sign-off in both modes ran on that layout (sections 3
+to 5); the sign-off and the project's own checks are given under Sign-off below.
 
 ![Routed layout, run r13](runs/routed.png)
 
@@ -51,19 +51,19 @@ the commit and run it comes from (run records in `runs/`).
 | `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | +3.0 ps, TNS 0 | run r12, global-route parasitics |
 | Hold at FF, after global route and its repair | met | +15.0 ps | run r12, global-route parasitics |
 | Detailed route | no violation | 0 violations after 13 passes | run r12, detailed route stage |
-| `core_clk` setup at SS, extracted | met | -119.9 ps, TNS -238.5 ns (miss); -2.8 ps after the ECO's repair, whose route did not end | run r12, sign-off of the final layout without the ECO |
-| Hold at every corner, extracted | met | functional -15.4 ps (SS), shift -314.5 ps (SS) (miss) | run r12, sign-off without the ECO |
-| SLVT share of cells | at most 32% | 7.17% | own check on run r12's final layout |
-| Idle standard-cell power against full load | at most 15% | 13.91% (5.345 of 38.421 mW at TT) | own check on run r12's final layout, sign-off's TT parasitics |
-| Hold buffers against cell area | under 10% | 5.34% | own check on run r12's final layout |
-| Static IR drop per rail | within 3% | VDD 3.03% (miss) | run r12, sign-off without the ECO |
-| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 14.05%, 34.58% (miss) | own check on run r12's final layout |
-| WNS lost between stages against margin | within each margin | global route to detailed route: 122.9 ps setup, 21.5 ps hold, against 20 and 15 ps; placement to clock tree 24.3 ps hold against 20 (miss) | own check on run r12 |
+| `core_clk` setup at SS, extracted | met | -84.1 ps, TNS -102 ns on 4,329 endpoints (miss), after the threshold ECO; -119.9 ps before it | run r13, sign-off of the final layout |
+| Hold at every corner, extracted | met | -15.4 ps (SS), -6.7 ps (TT), -10.1 ps (FF), scan hops in both modes (miss) | run r13, sign-off |
+| SLVT share of cells | at most 32% | 9.49% | own check on run r13's final layout |
+| Idle standard-cell power against full load | at most 15% | 14.01% (5.394 of 38.489 mW at TT) | own check on run r13's final layout, sign-off's TT parasitics |
+| Hold buffers against cell area | under 10% | 5.34% | own check on run r13's final layout |
+| Static IR drop per rail | within 3% | VDD 3.028%, VSS 2.581% (miss) | run r13, sign-off |
+| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 23.38%, 34.34% (miss) | own check on run r13's final layout |
+| WNS lost between stages against margin | within each margin | global route to detailed route: 122.9 ps setup, 21.5 ps hold, against 20 and 15 ps; placement to clock tree 24.3 ps hold against 20 (miss); detailed route to ECO within margin | own check on run r13 |
 
 Figures that rest on the fakeram macros' typical-only Liberty views are estimates. The placement, clock
 tree, route and sign-off figures come from the committed floorplan, with the link register files in a row
-(run r12). The final layout of run r12 was made by the committed final stage from the detailed route's
-database in a scratch build folder, because the ECO stage between them did not end (record r12, section 6).
+(runs r12 and r13). Run r13's final layout is run r12's detailed route with 3,413 threshold swaps from the
+ECO stage, made by `make signoff` (record r13).
 
 ## What is here
 
@@ -114,12 +114,16 @@ route and the ECO, which run alone, `ROUTE_THREADS`) changes.
 
 `make signoff` is the whole sign-off: it builds the layout and views from a clean checkout, runs `signoff
 run signoff/comber_rxo.toml --record` (both modes, every corner), then `make own-checks`, and fails when
-either fails. No run has yet gone through it to the end: in run r12 it passed the detailed route and
-stopped in the ECO stage, whose route did not converge (record r12, section 6). At the present size,
-placement took 2,356 s and the clock tree stage 13,280 s on 8 threads, global route 3,785 s, most of the
-last two in hold repair, the detailed route 4,674 s on 14 threads and the final stage 913 s (run r12), so a
-whole pass spans more than one working day. `make layout-picture` draws the cells and signal routing of a
-routed database (`runs/routed.png`, the final stage of run r12 without the ECO).
+either fails. Run r13 went through it from the saved detailed route of run r12 to a whole verdict: the
+ECO stage took 2,034 s, the final stage 997 s, the views 846 s, the sign-off run 2 h 13 min and
+the own checks 1 h 32 min; the sign-off run was started by hand with the same command as soon as
+the final stage had ended, beside the views, and the own checks beside the sign-off once its parasitics
+were written, and the views stage had first stopped on a script fault, now
+mended (record r13, section 4). At the present size, placement took 2,356 s and the clock tree stage
+13,280 s on 8 threads, global route 3,785 s, most of the last two in hold repair, and the detailed route
+4,674 s on 14 threads (run r12), so a whole pass from a clean checkout spans more than one working day.
+`make layout-picture` draws the cells and signal routing of a routed database (`runs/routed.png`, the
+final layout of run r13).
 
 `make drc-map-test` checks `flow/drc_map.py`, which counts the detailed router's markers or the global
 router's overflowing gcells in bins of the die, on a known report and on two that it must refuse; CI runs
@@ -127,52 +131,57 @@ it as the sixth step. The CI run of commit 5e5a45c passed all six in 2,316 s. `b
 
 ## Sign-off
 
-The whole sign-off has run on a routed layout for the first time: run r12's final stage made from its
-detailed route's database without the ECO (`signoff run` with `--record` on a copy of
-`signoff/comber_rxo.toml` that names that layout's database and GDS, both modes, every corner; record r12,
-section 8). The figures come from that run's report.
+The whole sign-off has run on run r13's final layout, the threshold ECO's database after the final stage
+(`signoff run signoff/comber_rxo.toml -j 8 --record`, the command of `make signoff`, both modes, every
+corner; record r13, section 5). The figures come from that run's report.
 
 | Group | Checks that passed | Checks that failed or are open |
 |---|---|---|
-| function | bench (16 of 16), coverage (3 of 3), mutants (2 of 2), gatesim | none |
+| function | bench (16 of 16), coverage (3 of 3), mutants (2 of 2), gatesim (24 of 24) | none |
 | logic | size, structure (7 of 7), crossings (8 of 8), equiv (6 of 6), rtl (6 of 6) | none |
-| layout | placement (4 of 4), macros (19 of 19), grid (7 of 7) | ir (VDD 3.03% against 3%); power (only a stale pending row) |
-| decks | none | drc and lvs (only stale pending rows: no judged DRC marker in 104 sampled windows, metal traced to every pin) |
-| timing | none | slack (setup -119.9 ps at SS; hold -15.4 ps functional, -314.5 ps shift), electrical (403 slew pins behind one unbuffered reset net, 18 unbuffered input ports); parasitics and corners (only stale pending rows); clocks, sdc, constrained, exceptions (their audit at SS timed out after 60 minutes) |
-| routing | routing (6 of 7 items: no open, short or rule violation in 148,018 nets; only a stale pending row failed) | an own `check_drc` of one fifth of the die lists 281 spacing markers that neither sign-off nor the router counts (record r12, section 8) |
+| layout | placement (4 of 4), macros (19 of 19), grid (7 of 7), power (92.22 mW at TT) | ir (VDD 3.028% against 3%) |
+| decks | drc (258 rules, no judged marker), lvs (7 of 7) | none |
+| timing | parasitics (3 of 3), corners (11 of 11) | slack (functional setup -84.1 ps at SS; hold -15.4 ps at SS on scan hops in both modes; shift setup from a reset-port bound, since removed), clocks (one clock pin at 79.4 ps of slew at TT against 60), electrical (406 slew pins behind one unbuffered reset net, 18 unbuffered ports); sdc, constrained and exceptions failed only on stale pending rows, now removed |
+| routing | routing (6 of 6: no open, short or rule violation in 148,018 nets) | none |
 
-The verdict is SIGNOFF FAIL: 15 checks passed; routing, power, drc, lvs, corners and parasitics failed only
-on their stale pending rows, now removed; ir, slack, clocks, electrical, sdc, constrained and exceptions
-are open. The run wrote its figures to `runs/signoff.csv` (generated by signoff), and
-`signoff/comber_rxo.toml` now multiplies every tool's time-out by four.
+The verdict is SIGNOFF FAIL: 21 checks passed; sdc, constrained and exceptions failed only on their stale
+pending rows; ir, slack, clocks and electrical are open with their rows in `signoff/pending`. The run wrote
+its figures to `runs/signoff.csv` (generated by signoff). Its shift-mode setup misses came from a bound on
+the reset ports in the shift constraints, now removed: the reset ports are clocked inputs at the shift
+rate again. The slack check alone, run again on the same layout with the corrected constraints, passes
+shift setup at every corner and leaves functional setup, the scan-hop hold misses and shift hold at the
+two reset synchronizers' first flops (-45.5 ps at SS); the placed-database run passes sdc, constrained and
+exceptions with them (record r13, section 5). The timing audits behind those three checks have not run
+again on the routed layout with the corrected shift constraints.
 
-The project's own checks ran on the same layout (`doc/checks.rst`; record r12, section 9): all 16 scan
-chains shift, SLVT share 7.17%, hold buffers 5.34% of cell area and idle power 13.91% of the workload's
-pass; the placement estimate of the 1,000 worst data paths is 14.05% off the extracted delay at the
-median and 34.58% at worst, against 5% and 15% (miss). Clock skew and insertion are recorded: 110.6 ps and
-409.1 to 519.6 ps for `core_clk` at SS. The stage slack check misses on three steps: the global route
-stage lost 122.9 ps of setup and 21.5 ps of hold to the detailed route against margins of 20 and 15 ps,
-and placement lost 24.3 ps of hold to the clock tree against 20 ps; the routed stage and sign-off agree on
-setup.
+The project's own checks ran on the same layout with the sign-off run's parasitics (`doc/checks.rst`;
+record r13, section 6): all 16 scan chains shift, SLVT share 9.49%, hold buffers 5.34% of cell area and
+idle power 14.01% of the workload's (5.394 of 38.489 mW at TT) pass; the placement estimate of the 1,000
+worst data paths is 23.38% off the extracted delay at the median and 34.34% at worst, against 5% and 15%
+(miss). Clock skew and insertion are recorded: 110.6 ps and 409.1 to 519.6 ps for `core_clk` at SS. The
+stage slack check misses on three steps: the global route stage lost 122.9 ps of setup and 21.5 ps of hold
+to the detailed route against margins of 20 and 15 ps, and placement lost 24.3 ps of hold to the clock
+tree against 20 ps; the ECO lost nothing.
 
 ## Open items
 
 Every known miss stands in `signoff/pending` with its figure and reason. In order of work:
 
-- The ECO stage: its repair on the extracted parasitics of run r12 reaches -2.8 ps of setup and +0.7 ps of
-  hold, but neither an incremental route of the 5,543 changed nets nor a full route from the updated
-  guides converged in the time left (record r12, section 6). Most changed nets belong to cells swapped to
-  another threshold voltage, whose pins do not move; the net comparison still counts a new master as a
-  change.
 - Timing after routing: long nets carry up to 1.7 times the global route's estimated wire delay (record
-  r12, section 5), so the stages before routing repair against too optimistic parasitics; the placed logic
-  of some paths crosses the die several times (Comber-RXO Specification, section 19).
-- The scan-safe reset net behind `test_mode`, which no repair buffers while case analysis holds
-  `test_mode`, and 18 input ports without a buffer (electrical); shift-mode hold at the crossings and reset
-  ports, which the shift constraints time and the functional ones exempt.
+  r12, section 5), so the stages before routing repair against too optimistic parasitics, and the
+  threshold ECO on the routed block leaves -84.1 ps of setup at SS (record r13, section 2). The stages
+  before routing need parasitics calibrated to the extracted ones, or margins that cover long nets; the
+  placed logic of some paths crosses the die several times (Comber-RXO Specification, section 19).
+- An ECO that can add and resize cells on the routed block: the detailed router holds existing wires
+  fixed for its first three passes and did not bring the route of 1,481 changed nets to an end (record
+  r13, section 1). The hold misses on scan hops (-15.4 ps at SS), the scan-safe reset net behind
+  `test_mode` (406 slew pins) and the 18 unbuffered ports (electrical) wait for it, or for repairs in the
+  stages before routing.
+- One clock pin (`u_alloc.free_map[343]/CLK`) over the clock slew limit at TT, not yet read.
+- The timing audits of the corrected shift constraints on a routed layout.
 - Hold repair is slow at this size (about 3 h 10 min of the clock tree stage), and 76% of run r10's hold
   buffers lie on scan chain hops between neighbouring flops (record r12, section 4).
 - The size (about 2.5 times the planned 50,000 cells), the power grid's M5 landing straps under the M8 and
-  M9 mesh, and the grid's static drop (3.03% on VDD against 3%).
+  M9 mesh, and the grid's static drop (3.028% on VDD against 3%).
 
 The known weaknesses of the design are listed in the Comber-RXO Specification, section 19.

@@ -4,9 +4,9 @@ r13: the threshold ECO and sign-off
 
 This run continues run r12 from its saved detailed route database (record r12, section 5), with the
 netlist of commit 671e3b8 and the row floorplan. It is ``make signoff`` on 8 threads (14 for the ECO),
-with every stage up to the detailed route skipped as unchanged. The ECO stage ran three times: with new
-and resized cells and an incremental route (section 1), which was stopped, then with threshold swaps only
-(section 2), whose first start stopped on a tool fault.
+with every stage up to the detailed route skipped as unchanged. The ECO stage ran four times: with new
+and resized cells and an incremental route (section 1), which was stopped, then three times with
+threshold swaps only (section 2), of which the third stands.
 
 1. ECO with new cells and an incremental route
 ==============================================
@@ -93,13 +93,14 @@ outline.
 4. Hand-off views
 =================
 
-``make signoff`` stopped at the views stage's first step, which had written the netlist, abstract,
-constraints and parasitics and then ended on a ``return`` outside a procedure. With ``exit`` in its place
-(commit a112324) the views were made again beside the sign-off run: the layout views in 318 s and the
-timing models of SS, TT and FF in 200, 167 and 161 s, each in a session of its own. The sign-off run
-itself was started by hand with the command that ``make signoff`` runs (``signoff run
-signoff/comber_rxo.toml -j 8 --record``), as soon as the final stage had ended, so that it did not wait for
-the views; ``make own-checks`` followed it.
+After the final stage the ``make signoff`` run was stopped, and the views stage (``make views``) and the
+sign-off run were started side by side, the latter outside make with the command that ``make signoff``
+runs (``signoff run signoff/comber_rxo.toml -j 8 --record``), so that the sign-off did not wait for the
+views. The views stage's first step wrote the netlist, abstract, constraints and parasitics and then
+stopped on a ``return`` outside a procedure. With ``exit`` in its place (commit a112324) the stage ran
+again: the layout views in 318 s and the timing models of SS, TT and FF in 200, 167 and 161 s, each in a
+session of its own. ``make own-checks`` ran beside the sign-off once its parasitics were written
+(section 6).
 
 5. Sign-off
 ===========

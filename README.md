@@ -116,7 +116,7 @@ route and the ECO, which run alone, `ROUTE_THREADS`) changes.
 run signoff/comber_rxo.toml --record` (both modes, every corner), then `make own-checks`, and fails when
 either fails. Run r13 went through it from the saved detailed route of run r12 to a whole verdict: the
 ECO stage took 2,034 s, the final stage 997 s, the views 846 s, the sign-off run 2 h 13 min and
-the own checks 1 h 32 min; the sign-off run was started by hand with the same command as soon as
+the own checks 1 h 32 min; the sign-off run was started outside make with the same command as soon as
 the final stage had ended, beside the views, and the own checks beside the sign-off once its parasitics
 were written, and the views stage had first stopped on a script fault, now
 mended (record r13, section 4). At the present size, placement took 2,356 s and the clock tree stage
@@ -127,7 +127,7 @@ final layout of run r13).
 
 `make drc-map-test` checks `flow/drc_map.py`, which counts the detailed router's markers or the global
 router's overflowing gcells in bins of the die, on a known report and on two that it must refuse; CI runs
-it as the sixth step. The CI run of commit 5e5a45c passed all six in 2,316 s. `build/` holds every generated file and is never committed.
+it as the sixth step. The CI run of commit 30932e3 passed all six in 2,665 s. `build/` holds every generated file and is never committed.
 
 ## Sign-off
 

@@ -111,3 +111,9 @@ min    = 85
 [[goal]]
 figure = "bench_single_queue_rate_pct"
 min    = 85
+
+# Outline fixed at RTL freeze: core 248.562 x 191.160 um at 53% starting
+# utilization and aspect 1.3, die 250.722 x 193.320 um
+[[goal]]
+figure = "die_area_um2"
+max    = 48470

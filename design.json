@@ -70,17 +70,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=single_queue",
+      "+test=single_queue+bank_share",
       "+test=interleave",
       "+test=backpressure",
       "+test=old_read",
-      "+test=ordering",
-      "+test=functions",
+      "+test=ordering+functions",
       "+test=ecc",
       "+test=slot_map",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=throttle"
+      "+test=throttle",
+      "+test=class_limits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -176,7 +176,8 @@ The findings of the review of the revised plan are listed in the next table.
      - Three 5-entry FIFOs, one per class, so posted TLPs always have the 5 entries of the pick loop. A
        non-posted or completion entry records the posted entries that it may not pass and waits for them.
      - Bench run back-pressure holding non-posted and completion ready low while posted writes stream, and
-       the message model with class FIFOs.
+       the message model with class FIFOs. The posted rate with both classes held is measured by bench run
+       class_limits (row 21).
    * - 17
      - The throttle watched every queue head, so a read that the router holds off stops all admission after
        2^16 admissions, including the posted writes that the router waits for, and the block deadlocks.
@@ -203,3 +204,36 @@ The findings of the review of the revised plan are listed in the next table.
      - The new map takes effect only when the release stages, the output buffer and the east output register
        are empty too.
      - Bench run slot map update with the router holding TLPs in the output buffer.
+   * - 20
+     - Every entry of a posted queue lies in the bank of the entry three places ahead, as when the queue
+       takes every fourth admission while the allocator deals the banks in turn. At each pick the refill
+       read of the new second successor meets the release read on one meta macro and is deferred, so the
+       promoted heads stay pending. A lone queue still streams, but while another posted head is present
+       each pending head gets a conservative row and waits for a retry read, and the rate falls to half or
+       less.
+     - high
+     - The allocator prefers a bank other than that of the entry three places ahead in the same queue
+       (Comber-RXO Specification, section 7.4), so the two reads of a pick never share a bank while another
+       permitted bank has a free entry. The preference yields only when every other bank is full or read
+       in that cycle, so a queue can still share a bank in a nearly full store.
+     - Bench run single_queue+bank_share: 240 writes of one queue at every fourth admission between RO
+       completions, with one younger write of another slot behind them, drain at 1.00 (figure
+       bank_share_rate_pct). A copy of the allocator without the preference puts all 240 entries in one
+       bank and drains the same case at 0.25. No test forces the nearly full store.
+   * - 21
+     - Reads or completions that the router holds off fill the 1,024-entry store. Admission then stalls for
+       every class, ``ing_ready`` falls for posted writes too, and a router that waits for a posted write
+       before it takes a read hangs.
+     - high
+     - The Comber-RXO Interface Specification, section 4.4, limits the TLPs of each class in the block to
+       512 posted, 256 non-posted and 256 completions, 1,024 in all, as the transaction layer's initial
+       header credits and the read requester's completion reservation keep them. Held reads and
+       completions then never take the entries that posted writes need. Known limitation: after every
+       posted transfer the east port shows the next held class, so with both classes held posted writes
+       leave at 0.60 per cycle, below the required 0.85. The RTL is frozen. The change that keeps the rate,
+       in which a refused class rejoins the round robin only after seven transfers without it, is given
+       in section 5.2 of that specification.
+     - Bench run class_limits, listed as a miss: reads and completions fill to their limits with their
+       ready bits low while posted writes stream against their credits. The block holds 1,022 TLPs or more,
+       no posted TLP meets a low ``ing_ready``, and posted writes leave at 0.60 (bar 0.85). A copy of the
+       RTL with the change of section 5.2 gives 0.89 and passes.

@@ -142,7 +142,8 @@ applied core reset, which makes it low in every cycle of the reset (section 12).
 
 Admission stalls, and ``ing_ready`` can fall, only in the following cases:
 
-* the store has no free entry in a bank that may be written in that cycle (section 13),
+* the store has no free entry in a bank that may be written in that cycle (section 13), which within the
+  class limits of section 4.4 needs two full banks,
 * the age throttle holds admission (section 6.3),
 * a fatal error has stopped the block (section 11.3),
 * the core reset is applied.
@@ -163,6 +164,37 @@ For every TLP transferred on the east port in cycle k, ``crd_valid`` is high in 
 and is low in every other cycle. ``crd_class`` is meaningful only while ``crd_valid`` is high. The credit of
 a transfer in the last cycle before the applied core reset is still returned, in the first cycle of the
 reset (section 12.2).
+
+4.4 Class limits
+----------------
+
+A read or completion that the router holds off keeps its entry in the store for as long as it is held. If
+such TLPs could fill the store, admission would stall for posted TLPs too, and a router that waits for a
+posted write before it takes a read would never be served. The transaction layer therefore keeps the TLPs of
+each class in the block within the limits in the next table. A TLP counts against its class from the cycle
+in which it is taken on the west port to the cycle in which its credit is returned on ``crd_valid``.
+
+============  ======  ====================================================================================
+Class         Limit   Enforced by
+============  ======  ====================================================================================
+posted        512     Initial posted header credits of the transaction layer
+non-posted    256     Initial non-posted header credits of the transaction layer
+completion    256     The read requester, which reserves room for every completion TLP of a read before
+                      it issues the read
+all           1,024   Sum of the three limits, the size of the store
+============  ======  ====================================================================================
+
+Lower limits are allowed. Within the limits the block never holds more than 1,024 TLPs, so a TLP offered on
+the west port always finds a free entry, and held reads and completions never take the entries that posted
+TLPs need. While every class is within its limit, ``ing_ready`` must be high in every cycle in which a posted
+TLP is offered, except while the age throttle holds admission (section 6.3), after a fatal error and while
+the core reset is applied. The bank stall of section 13 would need two full banks with the remaining free
+entries all in the banks read in that cycle. The class limits run of the testbench keeps 1,022 TLPs or
+more in the block through the last 3,000 cycles of its measuring window, and no posted TLP meets a low
+``ing_ready`` there. This part of the contract rests on that run rather than on a proof.
+
+The posted TLPs must also keep the rate of section 7 while the router holds reads and completions at their
+limits. The frozen RTL does not, as section 5.2 describes.
 
 5. East interface
 =================
@@ -205,6 +237,23 @@ Classes follow the order posted, non-posted, completion and back to posted, and 
 moves only with the choices of the first row. A class whose ready bit is
 held low therefore does not stop the other classes. With two classes held off, posted TLPs are shown in
 more than half of the cycles, and every held class is still shown in turn.
+
+Known limitation. After every posted transfer the round robin moves on to the next class, even when that
+class was refused and is still held. With non-posted and completion ready both held low, the east port
+therefore shows non-posted, posted, completion, posted, posted and then repeats, so posted TLPs leave in 3
+of every 5 cycles. The class limits run of the testbench measures 0.60, below the 0.85 of section 7, and
+stays listed as a miss. The RTL is frozen. The change that keeps the rate is made in ``crx_release``:
+
+* a 3-bit count of transfers since a transfer last moved the east port to a refused class, saturating at 7,
+  is loaded through ``u_select_east`` with the refused flags, so ``rel_ready`` reaches no new logic,
+* after a transfer, a class whose refused flag is set takes part in the round robin only when the count is 7
+  or no other class is a candidate, and showing it clears the count,
+* a choice that leaves a refused class out does not move the round-robin pointer, so the held classes still
+  take their turns in order.
+
+With both classes held, each is then shown at least once in every 19 cycles, and posted TLPs leave in at
+least 8 of every 9. A copy of the RTL with this change gives 0.89 in the class limits run, shows the two held
+classes equally often, and passes every other run of the testbench.
 
 5.3 Released fields
 -------------------
@@ -293,6 +342,9 @@ mixed classes, slots, attributes and prefixes                         0.85      
 posted writes from two or three slots, strictly ordered (RO, IDO 0)   0.85      to be measured
 ingress alone, store not full                                         1.0       to be measured
 ====================================================================  ========  ================
+
+Posted TLPs must keep 0.85 also while the router holds reads and completions at their class limits (section
+4.4), with ``rel_ready[0]`` high and posted TLPs offered as fast as their credits allow.
 
 8. APB interface
 ================
@@ -690,7 +742,9 @@ Link write and link read of one entry in one cycle   Does not occur. A link is r
                                                      a queue of six or more, and the admission writes the link
                                                      of the tail
 Two picks from one queue in consecutive cycles       Allowed. Order within the queue is kept
-Store full (1,024 entries)                           Admission stalls until an entry is freed
+Store full (1,024 entries)                           Admission stalls until an entry is freed. Within the
+                                                     class limits (section 4.4) an offered TLP always finds
+                                                     a free entry
 Slot map or DEFAULT_SLOT write during traffic        Section 9.7
 FUNC_EN write during traffic                         A TLP uses the enables in force in its last cycle in I0.
                                                      TLPs taken after ``apb_pready`` use the new enables. TLPs

@@ -122,6 +122,10 @@ package crx_tb_env_pkg;
     int               stall_count;
     int               posted_stall;
     int               max_latency;
+    longint unsigned  posted_refusals;
+
+    // Header credits held by TLPs that were taken and not yet returned
+    int               credits_out [3];
 
     // Latency of a TLP admitted into an empty block
     bit               solo_valid;
@@ -191,6 +195,8 @@ package crx_tb_env_pkg;
       stall_count = 0;
       posted_stall = 0;
       max_latency = 0;
+      posted_refusals = 0;
+      foreach (credits_out[c]) credits_out[c] = 0;
       solo_valid = 1'b0;
       solo_serial = 0;
       log_releases = 1'b0;
@@ -382,6 +388,7 @@ package crx_tb_env_pkg;
 
       // West handshake
       if (vif.ing_valid && !vif.ing_ready) ingress_stalls++;
+      if (vif.ing_valid && !vif.ing_ready && tlp_class(offer.hdr) == CLASS_POSTED && model.within_limits()) posted_refusals++;
       if (!vif.ing_ready && reset_low == 0 && since_rise > READY_RISE_LIMIT && !fatal_allowed && !stall_explained())
         fail($sformatf("ing_ready is low with %0d TLPs in the block and no posted TLP near the throttle point", model.in_block));
       if (vif.ing_valid && vif.ing_ready) begin
@@ -432,6 +439,8 @@ package crx_tb_env_pkg;
           fail($sformatf("crd_valid is %0d, a transfer %s in the previous cycle", vif.crd_valid, prev_transfer ? "happened" : "did not happen"));
         else if (vif.crd_valid && vif.crd_class !== prev_class)
           fail($sformatf("crd_class is %0d for a released TLP of class %0d", vif.crd_class, prev_class));
+        else if (vif.crd_valid)
+          credits_out[vif.crd_class]--;
       end
 
       check_liveness(transfer, transfer_class);
@@ -457,6 +466,7 @@ package crx_tb_env_pkg;
       empty_after_write = 1'b0;
       prev_valid = 1'b0;
       prev_transfer = 1'b0;
+      foreach (credits_out[c]) credits_out[c] = 0;
     endfunction
 
     function void admit();
@@ -494,6 +504,7 @@ package crx_tb_env_pkg;
       solo_serial = e.serial;
 
       model.admit(e);
+      credits_out[e.cls]++;
       check_throttle_bound();
       if (trace) note($sformatf("cycle %0d admit %s", cycle, model.describe(e.serial)));
       regs.admit_count++;
@@ -672,6 +683,11 @@ package crx_tb_env_pkg;
       foreach (expected[k]) if (same && release_log[k] != expected[k]) same = 1'b0;
       if (!same)
         fail($sformatf("%s released %s, expected %s", name, serial_list(release_log), serial_list(expected)));
+    endfunction
+
+    // A transaction layer sends a TLP only while it holds a header credit
+    function bit credit_free(int cls);
+      return credits_out[cls] < class_limit(cls);
     endfunction
 
     function void set_deadline(int unsigned serial, int cycles);

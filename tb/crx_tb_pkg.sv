@@ -20,6 +20,12 @@ package crx_tb_pkg;
   localparam int MAP_ENTRIES   = 16;
   localparam int CLASS_FIFO    = 5;
 
+  // Most TLPs of each class in the block at once, as the transaction layer's
+  // initial header credits and the read requester's reservation keep them
+  localparam int POSTED_MAX     = 512;
+  localparam int NONPOSTED_MAX  = 256;
+  localparam int COMPLETION_MAX = 256;
+
   // Register map
   localparam logic [11:0] REG_ID            = 12'h000;
   localparam logic [11:0] REG_PARAM         = 12'h004;
@@ -131,6 +137,14 @@ package crx_tb_pkg;
     if (kind == 5'b00000 && fmt[2:1] == 2'b01) return CLASS_POSTED;
     if (kind == 5'b01010 || kind == 5'b01011) return CLASS_COMPLETION;
     return CLASS_NONPOSTED;
+  endfunction
+
+  function automatic int class_limit(int cls);
+    case (cls)
+      CLASS_POSTED:    return POSTED_MAX;
+      CLASS_NONPOSTED: return NONPOSTED_MAX;
+      default:         return COMPLETION_MAX;
+    endcase
   endfunction
 
   function automatic string class_name(int cls);
@@ -364,6 +378,8 @@ package crx_tb_pkg;
     longint unsigned next_seq;
     int              in_block;
     int              class_count [3];
+    int              class_peak [3];
+    int              over_limit;
 
     function new(int num_slots);
       this.num_slots = num_slots;
@@ -376,7 +392,9 @@ package crx_tb_pkg;
       entries.delete();
       queue_list.delete();
       in_block = 0;
+      over_limit = 0;
       foreach (class_count[c]) class_count[c] = 0;
+      foreach (class_peak[c]) class_peak[c] = 0;
     endfunction
 
     function int queue_of(int cls, int slot);
@@ -395,6 +413,15 @@ package crx_tb_pkg;
       queue_list[e.queue].push_back(e.serial);
       in_block++;
       class_count[e.cls]++;
+      if (class_count[e.cls] > class_peak[e.cls]) class_peak[e.cls] = class_count[e.cls];
+      if (class_count[e.cls] > class_limit(e.cls)) over_limit++;
+    endfunction
+
+    // Admission limits of the interface. A full store or a bank stall never
+    // explains a refused posted TLP while every class is within its limit.
+    function bit within_limits();
+      foreach (class_count[c]) if (class_count[c] > class_limit(c)) return 1'b0;
+      return 1'b1;
     endfunction
 
     function int depth(int queue);

@@ -14,10 +14,13 @@ package crx_tb_test_pkg;
   localparam int READ_WAIT      = 110;
   localparam int BACKLOG        = 900;
   localparam int AGED_POINT     = 32768;
+  localparam int BANK_ROUNDS    = 240;
+  localparam int LIMIT_WINDOW   = 4000;
 
   class crx_tb_tests extends crx_tb_env;
 
     longint unsigned watchdog_limit;
+    longint unsigned test_start;
     int              old_read_cycles;
     int              aged_admissions;
     logic [15:0]     id_pool [$];
@@ -26,6 +29,7 @@ package crx_tb_test_pkg;
     function new(virtual crx_tb_if vif);
       super.new(vif);
       watchdog_limit  = 400000;
+      test_start      = 0;
       old_read_cycles = 4000;
       void'($value$plusargs("old_read_cycles=%d", old_read_cycles));
       aged_admissions = 131072 + 16384;
@@ -35,8 +39,30 @@ package crx_tb_test_pkg;
     // Run control
     // ========================================================================
 
+    // A run may chain tests with '+' (single_queue+bank_share), each from
+    // a drained block, because the sign-off bench takes at most twelve runs
     task run();
+      string tests [$];
       start();
+      tests.push_back("");
+      for (int k = 0; k < test_name.len(); k++) begin
+        if (test_name[k] == "+") tests.push_back("");
+        else tests[tests.size() - 1] = {tests[tests.size() - 1], test_name.substr(k, k)};
+      end
+      foreach (tests[k]) begin
+        if (k > 0) begin
+          stop_traffic();
+          router(READY_ALL);
+          wait_drained(100000);
+        end
+        test_name = tests[k];
+        test_start = cycle;
+        run_test();
+      end
+      finish();
+    endtask
+
+    task run_test();
       case (test_name)
         "workload":     test_workload();
         "single_queue": test_single_queue();
@@ -50,11 +76,12 @@ package crx_tb_test_pkg;
         "core_reset":   test_core_reset();
         "apb_reset":    test_apb_reset();
         "throttle":     test_throttle();
+        "bank_share":   test_bank_share();
+        "class_limits": test_class_limits();
         "aged":         test_aged();
         "stress":       test_stress();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
-      finish();
     endtask
 
     task start();
@@ -131,7 +158,7 @@ package crx_tb_test_pkg;
     task watchdog();
       forever begin
         wait_core(1000);
-        if (cycle > watchdog_limit) fail($sformatf("watchdog: the run went past %0d cycles", watchdog_limit));
+        if (cycle - test_start > watchdog_limit) fail($sformatf("watchdog: the test went past %0d cycles", watchdog_limit));
       end
     endtask
 
@@ -2195,6 +2222,130 @@ package crx_tb_test_pkg;
       wait_drained();
       reg_read(REG_STATUS, status);
       if (status[STATUS_THROTTLED]) fail($sformatf("STATUS reads %h after the throttle ended", status));
+    endtask
+
+    // ========================================================================
+    // 13. One queue with its entries dealt into one bank
+    // ========================================================================
+
+    // With no reads in flight the allocator deals the banks out in turn, so
+    // a queue that takes every fourth admission would find each entry in the
+    // bank of the one three places ahead. Its release read and refill read
+    // would then meet on one meta macro at every pick, and with a younger
+    // posted head of another slot behind it, each pending head would wait
+    // for a retry read. Only the bank preference keeps them apart. The
+    // completions around the writes pass them by RO and leave first.
+    task test_bank_share();
+      crx_tlp_t tlps [$];
+      int       rate;
+      int       waited;
+
+      watchdog_limit = 30000;
+      setup_map();
+      router(READY_ALL, 3'b111);
+      for (int k = 0; k < CLASS_FIFO; k++) send(posted_write(id_for_slot(3)));
+      for (int k = 0; k < CLASS_FIFO; k++) send(build(TLP_CPL, id_for_slot(4), 1'b1));
+      wait_sent();
+      wait_core(40);
+      reg_expect(REG_STORE_LEVEL, 0);
+
+      for (int k = 0; k < BANK_ROUNDS; k++) begin
+        send(posted_write(id_for_slot(1)));
+        for (int n = 0; n < 3; n++) send(build(TLP_CPL, id_for_slot(5 + n), 1'b1));
+      end
+      send(posted_write(id_for_slot(2)));
+      wait_sent();
+      wait_core(40);
+      reg_expect(REG_STORE_LEVEL, 4 * BANK_ROUNDS + 1);
+
+      router(READY_ALL, 3'b011);
+      waited = 0;
+      while (model.class_count[CLASS_COMPLETION] != 0) begin
+        wait_core(1);
+        if (++waited > 8 * BANK_ROUNDS) fail("the completions around the bank-aligned writes did not leave");
+      end
+      wait_core(40);
+      measure_backlog(tlps, "bank_share_rate_pct", rate);
+    endtask
+
+    // ========================================================================
+    // 14. Class limits with reads and completions held
+    // ========================================================================
+
+    // The transaction layer sends only against its header credits. Reads and
+    // completions fill to their limits while the router holds them, and the
+    // posted writes around them must keep their rate and never meet a low
+    // ing_ready.
+    task test_class_limits();
+      logic [15:0]     ids [$];
+      int              turn;
+      int              rate;
+      longint unsigned start_cycle;
+      longint unsigned start_posted;
+      longint unsigned refused_fill;
+      int              low_level;
+      int              high_level;
+      int              held;
+
+      watchdog_limit = 40000;
+      setup_map();
+      for (int slot = 0; slot < 4; slot++) ids.push_back(id_for_slot(slot));
+      router(READY_ALL, 3'b110);
+      posted_refusals = 0;
+
+      // Fill, one read or completion in every four TLPs
+      turn = 0;
+      while (credit_free(CLASS_NONPOSTED) || credit_free(CLASS_COMPLETION)) begin
+        if (ingress_idle()) begin
+          if (turn % 4 == 3 && credit_free(CLASS_NONPOSTED) && (turn % 8 == 3 || !credit_free(CLASS_COMPLETION)))
+            send(build(tlp_kind_e'($urandom_range(int'(TLP_ODD), int'(TLP_MRD32))), id_pool[$urandom_range(id_pool.size() - 1)]));
+          else if (turn % 4 == 3 && credit_free(CLASS_COMPLETION))
+            send(build(tlp_kind_e'($urandom_range(int'(TLP_CPLDLK), int'(TLP_CPL))), id_pool[$urandom_range(id_pool.size() - 1)]));
+          else if (credit_free(CLASS_POSTED))
+            send(posted_write(ids[turn % ids.size()], $urandom_range(3) == 0, $urandom_range(3) == 0));
+          turn++;
+        end
+        wait_core(1);
+        if (cycle - test_start > watchdog_limit / 2) fail("the held classes did not reach their limits");
+      end
+      wait_sent();
+      held = model.class_count[CLASS_NONPOSTED] + model.class_count[CLASS_COMPLETION];
+      refused_fill = posted_refusals;
+
+      // Writes alone, as fast as the posted credits allow
+      start_cycle = cycle;
+      start_posted = transfers;
+      low_level = STORE_ENTRIES;
+      high_level = 0;
+      while (cycle < start_cycle + LIMIT_WINDOW) begin
+        if (ingress_idle() && credit_free(CLASS_POSTED)) begin
+          send(posted_write(ids[turn % ids.size()], $urandom_range(3) == 0, $urandom_range(3) == 0));
+          turn++;
+        end
+        wait_core(1);
+        if (model.in_block > high_level) high_level = model.in_block;
+        if (cycle >= start_cycle + LIMIT_WINDOW / 4 && model.in_block < low_level) low_level = model.in_block;
+      end
+      rate = int'((transfers - start_posted) * 100 / (cycle - start_cycle));
+      wait_sent();
+
+      figure("class_limits_held", held);
+      figure("class_limits_posted_peak", model.class_peak[CLASS_POSTED]);
+      figure("class_limits_high_in_block", high_level);
+      figure("class_limits_low_in_block", low_level);
+      figure("class_limits_posted_rate_pct", rate);
+      figure("class_limits_fill_refusals", longint'(refused_fill));
+      figure("class_limits_window_refusals", longint'(posted_refusals - refused_fill));
+      if (model.over_limit != 0) fail($sformatf("testbench: %0d TLPs were sent beyond their class limit", model.over_limit));
+      if (held != NONPOSTED_MAX + COMPLETION_MAX) fail($sformatf("testbench: %0d reads and completions held, not their limits", held));
+      if (posted_refusals != 0)
+        fail($sformatf("ing_ready was low for a posted TLP in %0d cycles with every class within its limit (%0d while the held classes filled)",
+                       posted_refusals, refused_fill));
+      if (rate < RATE_MIN_PCT)
+        fail($sformatf("posted release rate %0d%% with reads and completions held at their limits, below %0d%%", rate, RATE_MIN_PCT));
+
+      router(READY_ALL);
+      wait_drained();
     endtask
 
     // Reads held for longer than the stamp window while posted writes

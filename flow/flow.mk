@@ -16,19 +16,20 @@ YOSYS    := yosys
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
-SETUP := flow/lib/setup.tcl flow/$(DESIGN)/setup.tcl
+SETUP     := flow/lib/setup.tcl flow/$(DESIGN)/setup.tcl
+PNR_SETUP := $(SETUP) flow/$(DESIGN)/layer_rc.tcl
 
 SYNTH_INPUTS := $(SETUP) flow/lib/synth.tcl constraints/func.sdc \
                 $(sort $(shell find rtl -type f 2>/dev/null))
 
-FLOORPLAN_INPUTS := $(SETUP) flow/lib/common.tcl flow/lib/floorplan.tcl \
+FLOORPLAN_INPUTS := $(PNR_SETUP) flow/lib/common.tcl flow/lib/floorplan.tcl \
                     flow/lib/pdn.tcl flow/lib/scan.tcl \
                     flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl
 
-GPLACE_INPUTS := $(SETUP) flow/lib/common.tcl flow/lib/place.tcl \
+GPLACE_INPUTS := $(PNR_SETUP) flow/lib/common.tcl flow/lib/place.tcl \
                  flow/lib/scan.tcl flow/$(DESIGN)/gplace.tcl constraints/func.sdc
 
-PLACE_INPUTS := $(SETUP) flow/lib/common.tcl flow/lib/place.tcl \
+PLACE_INPUTS := $(PNR_SETUP) flow/lib/common.tcl flow/lib/place.tcl \
                 flow/$(DESIGN)/place.tcl constraints/func.sdc
 
 # ----------------------------------------------------------------------------
@@ -65,7 +66,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan gplace place check-floorplan drc-map-test picture layout-picture
+.PHONY: synth floorplan gplace place check-floorplan drc-map-test picture layout-picture layer-rc
 
 synth:
 	$(call run_stage,1_synth,$(BUILD)/1_synth.v,$(SYNTH_INPUTS),,$(YOSYS) -V,$(YOSYS) -c flow/lib/synth.tcl)
@@ -78,6 +79,26 @@ gplace: floorplan
 
 place: gplace
 	$(call run_stage,3_place,$(BUILD)/3_place.odb,$(PLACE_INPUTS),3_1_gplace,$(OPENROAD) -version,$(OPENROAD) flow/$(DESIGN)/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Layer RC
+# ----------------------------------------------------------------------------
+# The estimates' layer and wire RC are fitted to a routed layout and its
+# sign-off extraction. The fit records the tech LEF and the extraction rules
+# that it holds for, and a stage stops when either has changed.
+RC_RUN  ?= r13
+RC_ODB  ?= $(BUILD)/6_final.odb
+RC_DEF  ?= $(BUILD)/6_final.def
+RC_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+
+layer-rc:
+	@mkdir -p $(BUILD)/logs
+	RC_ODB=$(RC_ODB) RC_STEINER=$(BUILD)/steiner_lengths.txt \
+	    $(OPENROAD) flow/lib/steiner_lengths.tcl > $(BUILD)/logs/steiner_lengths.log 2>&1
+	python3 flow/lib/layer_rc.py $(RC_DEF) $(RC_SPEF) \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	    flow/$(DESIGN)/layer_rc.tcl --run $(RC_RUN) --steiner $(BUILD)/steiner_lengths.txt
 
 # ----------------------------------------------------------------------------
 # Checks

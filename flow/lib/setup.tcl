@@ -19,7 +19,7 @@ set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 
 # Threshold voltages
 # ----------------------------------------------------------------------------
 # Synthesis maps every cell, flops and clock gates included, to LVT. Repair
-# may move cells to RVT or SLVT, and SLVT is held to 32% of the cells.
+# may move cells to RVT or SLVT.
 set vt_synth LVT
 set vt_flow  {LVT RVT SLVT}
 set vt_tag   {LVT L RVT R SLVT SL}
@@ -138,14 +138,16 @@ proc read_libraries {} {
     }
 }
 
-# Needs a linked design. Layer RC comes from the kit's setRC.tcl, which has
-# no M8 or M9. Their resistance is taken from the kit's extraction rules,
-# because the power grid analysis stops without it (PSM-0021). The clock
-# tree is estimated on M5 instead of the kit's blended 51 ohm/um.
+# Needs a linked design. The block's layer_rc.tcl, written by layer_rc.py
+# from an extracted layout, gives the layer and wire RC, and stops the flow
+# when the tech LEF or the extraction rules have changed since its fit.
+# The kit's setRC.tcl is read first, for M1, and serves alone without a fit,
+# with the clock tree on M5. M8 and
+# M9 resistance always comes from the kit's extraction rules, because the
+# power grid analysis stops without it (PSM-0021). LAYER_RC names another
+# fit for a trial.
 proc apply_kit_settings {} {
     set_dont_use $::dont_use_cells
-
-    source $::platform_dir/setRC.tcl
 
     set channel [open $::platform_dir/rcx_patterns.rules]
     set rules [read $channel]
@@ -157,7 +159,22 @@ proc apply_kit_settings {} {
         set_layer_rc -layer $layer -resistance $resistance
     }
 
-    set_wire_rc -clock -layer M5
+    set fit $::design_dir/layer_rc.tcl
+    if {[info exists ::env(LAYER_RC)]} {
+        set fit [file normalize $::env(LAYER_RC)]
+    }
+    source $::platform_dir/setRC.tcl
+    if {![file exists $fit]} {
+        set_wire_rc -clock -layer M5
+        return
+    }
+    uplevel #0 [list source $fit]
+    foreach {name path} [list tech $::tech_lef rules $::platform_dir/rcx_patterns.rules] {
+        set sum [lindex [exec sha256sum $path] 0]
+        if {$sum ne [set ::layer_rc_${name}_sha256]} {
+            error "$fit was fitted for another $name file than $path: run flow/lib/layer_rc.py again"
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------

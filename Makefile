@@ -41,15 +41,34 @@ include checks/checks.mk
 ci:
 	bash .ci/steps.sh
 
-# The whole sign-off: layout and views, signoff's checks, then the project's
-# own checks, which read signoff's parasitics. Both always run; either one
-# failing fails the target.
+# The whole sign-off. After the final stage three jobs run side by side:
+# the hand-off views, signoff's checks, and the project's own checks, which
+# start once signoff has written its parasitics. Each job logs to its own
+# file, all three always run to their end, and any one failing fails the
+# target.
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_OUT   := build/signoff/$(DESIGN)
+SIGNOFF_WAIT  ?= 7200
 
-signoff: final views
-	@status=0; \
-	signoff run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+signoff: final
+	@mkdir -p $(BUILD)/logs; rm -f $(SIGNOFF_OUT)/parasitics/*.spef; status=0; \
+	$(MAKE) --no-print-directory views > $(BUILD)/logs/signoff_views.log 2>&1 & views=$$!; \
+	signoff run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_run.log 2>&1 & run=$$!; \
+	waited=0; \
+	until [ -s $(SIGNOFF_OUT)/parasitics/FF.spef ] \
+	      && [ $$(stat -c %s $(SIGNOFF_OUT)/parasitics/SS.spef) = $$(stat -c %s $(SIGNOFF_OUT)/parasitics/FF.spef) ]; do \
+	    if ! kill -0 $$run 2>/dev/null || [ $$waited -ge $(SIGNOFF_WAIT) ]; then \
+	        echo "signoff wrote no parasitics"; status=1; break; \
+	    fi; \
+	    sleep 30; waited=$$((waited + 30)); \
+	done; \
+	sleep 30; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/logs/signoff_own_checks.log 2>&1 || status=1; \
+	wait $$run || status=1; \
+	wait $$views || status=1; \
+	tail -n 40 $(BUILD)/logs/signoff_run.log; \
+	grep -E '^(own checks|[a-z_]+ +.* (pass|MISS) )' $(BUILD)/logs/signoff_own_checks.log || true; \
+	tail -n 5 $(BUILD)/logs/signoff_views.log; \
 	exit $$status
 
 clean:

@@ -750,8 +750,16 @@ a clock edge. Its first stage's input is gated by that reset, which the crossing
 allowed gating signal. The constraints bound each crossing with a maximum delay of one ``core_clk`` period
 and no hold check. In shift mode, where both clocks run in phase, the APB-to-core crossings keep that
 bound without a hold check, because every flop takes SI; the core-to-APB direction, which holds chain
-15's lockup hop, keeps its hold check. The reset ports are clocked inputs at the shift rate there, since
-``test_mode`` bypasses the synchronizers and they reach every reset multiplexer.
+15's lockup hop, keeps its hold check. The tester holds both reset ports deasserted from the first shift of
+a pattern to the last and applies a reset only outside shift mode, because ``test_mode`` bypasses the
+synchronizers and a reset while shifting would clear the chains. The shift constraints therefore hold both
+ports at 1 by case analysis.
+
+Clock-path slew is held to 60 ps at TT at every clock pin. The kit's clock buffers drive a 1.40 times slower
+edge at SS than at TT over their whole load range, while the wire part of a slew does not change with the
+corner, so a slew of S at SS leaves at most S / 1.40 plus 0.29 of its wire part at TT. Both constraint sets
+hold clock-path slew to 75 ps at every corner, which keeps TT at 57 ps with 10 ps of wire slew. The tree is
+built to 65 ps at SS, which leaves 10 ps for the routed wires.
 
 11.2 Root clock gates
 ---------------------
@@ -814,7 +822,8 @@ section 12.
 13. Scan
 ========
 
-Full scan uses 16 chains, balanced within 5% and stitched by placement. At the 12,910 flops of the first
+Full scan uses 16 chains, balanced within 5%, stitched by placement and stitched again along the clock tree
+once it is built. At the 12,910 flops of the first
 synthesis (section 18) a chain holds about 810 flops, so a load takes about 8.1 us at the 100 MHz shift
 clock. The flow replaces every
 ``DFFHQN`` flop by the kit's ``SDFH`` scan flop of the same drive. These have only an inverted output, so the
@@ -824,6 +833,14 @@ The flops of the APB domain form one segment at the end of chain 15, behind a lo
 skew between the two clocks in shift mode cannot cause a hold failure. No chain ends on the first stage of a
 synchronizer. The clock gates take ``scan_en`` as their test enable, and ``test_mode`` bypasses the reset
 synchronizers. ``scan_out`` is tied low in the RTL and rewired by the scan stitch.
+
+A scan hop carries the skew between the clock leaves of its two flops as a hold margin, and the stripes of
+the first stitch put neighbours on different leaves on most hops (run r12 left 12,520 hold buffers, 76% of
+them on scan hops, and its clock tree stage took 13,280 s, mostly in hold repair). After the tree is built,
+the flow walks it from each clock port, taking the flops of a leaf in nearest-neighbour order and then the
+branches, the nearest first, and cuts the walk into chains of the first stitch's lengths in the order of
+their ``scan_in`` pins. Neighbours then share a leaf buffer except where the walk moves on, which on run
+r12's tree left 1,403 of 13,484 hops between leaves.
 
 The flow's cell list is derived from the kit's libraries. It removes the fractional-drive cells (``*xp*``,
 ``*x1p*``) for pin access, as the platform does, and keeps the kit's ``SDFH*`` scan flops and ``ICG*`` clock
@@ -929,6 +946,41 @@ Clock tree         40 ps    20 ps   global route parasitics
 Global route       20 ps    15 ps   detailed route parasitics
 Detailed route     20 ps    10 ps   extraction at sign-off
 =================  =======  ======  ================================================
+
+The estimates that placement, the clock tree and global routing time with are fitted to the sign-off
+extraction of a routed layout of this block, because the kit's own ``setRC.tcl``, a correlation over other
+designs, left placement estimates 23.4% short of the extracted data-path delay at the median on run r13's
+layout. ``flow/lib/layer_rc.py`` reads the routed DEF and the SS SPEF, and fits each routing layer's
+resistance and capacitance per micron and each cut layer's resistance by non-negative least squares over
+every signal and clock net of 5 um or more, on relative error so that long and short nets count alike. It also derives the placement
+wire RC from the routed layer mix. A signal net, mostly of two or three pins, takes its vias in series, so
+its resistance per micron includes them, and both values are stretched by the ratio of routed length to
+the placement estimate's Steiner length. The sinks of a clock net take their own vias in parallel, so clock
+wires carry the layers' resistance alone. The fit from run r13 is given in the next table (via resistance
+17.4 to 17.7 ohm on V1 to V3, 12.1 to 12.2 on V4 and V5, 8.7 on V6). The layer resistances are those of the
+kit's extraction rules within 0.1%. The kit's ``setRC.tcl`` gives 46.2 ohm/um and 0.185 fF/um for M2, and
+32.3 ohm/um and 0.173 fF/um for placement signals.
+
+===========================  ==============  ==============
+Layer or use                 ohm/um          fF/um
+===========================  ==============  ==============
+M2                           29.8            0.184
+M3                           31.3            0.159
+M4                           18.0            0.214
+M5                           19.0            0.193
+M6                           11.9            0.200
+M7                           12.5            0.199
+Placement signal             42.5            0.213
+Placement clock              18.1            0.194
+===========================  ==============  ==============
+
+Signal nets run 1.097 times longer routed than their Steiner trees. The fit records the SHA-256 of the tech
+LEF and the extraction rules, and every stage stops when either differs, so the fit is made again
+(``make layer-rc``) whenever the stack changes. On run r13's layout the own correlation check gave 23.38%
+median and 34.34% worst error with the kit's values, and 3.42% and 20.17% with the fit (record r14, section
+1). The paths still short by up to 20% carry long nets of high fanout, such as a 14-load net of 55.6 fF whose
+far pin sees 395 ps of slew, which the placement estimate underrates. With the fit, placement repair sees
+such nets as they will be routed.
 
 The admission take signal (``i1_take``) fans out to about 420 flop enables in the ingress stages.
 ``crx_ingress`` was synthesized alone on the ASAP7 RVT SS libraries without the fractional-drive cells and

@@ -3,21 +3,21 @@
 # Clock tree, routing and finishing stages
 # ============================================================================
 
-CTS_INPUTS    := $(SETUP) flow/lib/common.tcl flow/lib/cts.tcl \
+CTS_INPUTS    := $(PNR_SETUP) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/scan.tcl \
                  flow/$(DESIGN)/clock.tcl constraints/func.sdc
 
-GROUTE_INPUTS := $(SETUP) flow/lib/common.tcl flow/lib/route.tcl \
+GROUTE_INPUTS := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl \
                  flow/$(DESIGN)/groute.tcl constraints/func.sdc
 
-DROUTE_INPUTS := $(SETUP) flow/lib/common.tcl flow/lib/route.tcl \
+DROUTE_INPUTS := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl \
                  flow/$(DESIGN)/droute.tcl constraints/func.sdc
 
-ECO_INPUTS    := $(SETUP) flow/lib/common.tcl flow/lib/route.tcl \
+ECO_INPUTS    := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl \
                  flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_apply.tcl constraints/func.sdc
 
-VIEWS_INPUTS  := $(SETUP) flow/lib/common.tcl flow/$(DESIGN)/views.tcl constraints/func.sdc
+VIEWS_INPUTS  := $(PNR_SETUP) flow/lib/common.tcl flow/$(DESIGN)/views.tcl constraints/func.sdc
 
-FINAL_INPUTS  := $(SETUP) flow/lib/common.tcl flow/lib/route.tcl \
+FINAL_INPUTS  := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl \
                  flow/lib/finish.tcl flow/$(DESIGN)/finish.tcl constraints/func.sdc
 
 # The detailed route and the ECO's route are the longest stages and run

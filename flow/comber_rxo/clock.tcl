@@ -5,6 +5,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
 source $flow_dir/lib/cts.tcl
+source $flow_dir/lib/scan.tcl
 
 load_stage 3_place
 separate_net_names
@@ -35,12 +36,20 @@ fix_root_gates $clock_gate 4
 set macro_clock_pins [detach_macro_clocks $core_clock]
 repair_clock_inverters
 
+# The constraints hold clock-path slew to 75 ps at every corner. The tree
+# is built to 65 ps at SS, which leaves room for the routed wires.
+configure_cts_characterization -max_slew 65e-12
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 check_root_gates $clock_gate 4
 attach_macro_clocks $macro_clock_pins
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+scan_restitch $report_dir/scan_chains.txt
 
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1

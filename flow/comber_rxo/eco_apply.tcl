@@ -1,11 +1,9 @@
 # ============================================================================
 # eco_apply.tcl
-# Comber-RXO threshold swaps of the ECO applied to the routed block
+# Comber-RXO ECO changes applied to the routed block
 # ============================================================================
-# Sourced by eco.tcl in a session of its own: reads the list of threshold
-# swaps that the ECO's repair chose, applies them to the routed database by
-# odb, checks that every net keeps its wires, then saves, extracts and
-# reports the stage.
+# Started by eco.tcl in a session of its own with ECO_SCOPE set to
+# "threshold" or "all"
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
 source $flow_dir/lib/route.tcl
@@ -15,46 +13,101 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 route_layers
 
-# Nets that have pins on two or more objects but no wire
-proc nets_without_wires {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL"
-            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr count
+set scope $::env(ECO_SCOPE)
+set changes $build_dir/5_3_eco_changes.txt
+set footprints [footprint_snapshot]
+
+# ----------------------------------------------------------------------------
+# Detailed route with pin access retry
+# ----------------------------------------------------------------------------
+# On a routed database the router can stop with DRT-1231 (a pin without an
+# access point) on a net that the ECO did not touch, when a new or moved
+# neighbour blocks the access that its old wire used. The wires of each net
+# named are removed and the route is run again, at most three times. The
+# router's output goes to a side log during each attempt and is copied into
+# the stage log after it; a stop that is recovered is logged as a warning
+# naming the pin, and any other stop, or a fourth, fails the stage.
+proc route_with_access_retry {args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        set side $::build_dir/logs/5_3_eco_route_attempt$attempt.log
+        utl::redirectFileBegin $side
+        set failed [catch {detailed_route {*}$args} message]
+        utl::redirectFileEnd
+        set channel [open $side]
+        set text [read $channel]
+        close $channel
+        set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {!$failed} {
+            puts -nonewline $text
+            return
+        }
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+            puts -nonewline $text
+            utl::error FLW 61 "detailed route of the ECO stopped on attempt $attempt: $message"
+        }
+        regsub -all {\[ERROR DRT-1231\]} $text {[router stop DRT-1231]} text
+        puts -nonewline $text
+        foreach {line pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                utl::error FLW 62 "DRT-1231 names pin $pin, which has no net"
+            }
+            set net [$iterm getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            utl::warn FLW 63 "attempt $attempt stopped on pin $pin without access point: wires of net [$net getName] removed, routing again"
         }
     }
-    return $count
 }
 
-# The global router's incremental mode is opened only so that its database
-# callback has routes to mark; it is never closed, so no wire is removed
-global_route -start_incremental
-
+# ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+# Applied before the global router's incremental mode opens, so that no net
+# of a swapped cell is marked for routing again
 set before [nets_without_wires]
-set block [ord::get_db_block]
-set channel [open $build_dir/5_3_eco_swaps.txt]
-set swaps 0
-foreach line [split [string trim [read $channel]] \n] {
-    lassign $line name master_name
-    set inst [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-        utl::error FLW 66 "threshold swap $line names no instance or master"
-    }
-    if {![$inst swapMaster $master]} {
-        utl::error FLW 67 "threshold swap $line was refused"
-    }
-    incr swaps
-}
-close $channel
+set swaps [eco_apply_changes $changes threshold]
 set after [nets_without_wires]
 puts "threshold swaps applied: $swaps; nets without wires before $before, after $after"
 if {$before || $after} {
     utl::error FLW 68 "$after nets have no wires after the threshold swaps ($before before)"
 }
+
+# ----------------------------------------------------------------------------
+# New and resized cells
+# ----------------------------------------------------------------------------
+# Only the nets whose pins changed lose their wires. The new and resized
+# cells are legalized with every other cell locked, so they take free sites
+# next to where the repair put them.
+set snapshot [routing_snapshot]
+set rerouted 0
+if {$scope eq "all"} {
+    global_route -start_incremental
+    eco_apply_changes $changes all
+    legalize_changed $footprints
+    set rerouted [destroy_changed_wires $snapshot]
+    global_route -end_incremental -resistance_aware
+    if {$rerouted} {
+        route_with_access_retry -droute_end_iter 24 \
+            -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    }
+}
+set counts [report_changes $footprints 5_3_eco]
+set violations [expr {$rerouted ? [drt::detailed_route_num_drvs] : 0}]
+set channel [open $report_dir/5_3_eco_drc_count.rpt w]
+puts $channel [format "%-28s %12s" "scope" $scope]
+puts $channel [format "%-28s %12d" "nets routed again" $rerouted]
+puts $channel [format "%-28s %12d" "router violations" $violations]
+close $channel
+puts [exec cat $report_dir/5_3_eco_drc_count.rpt]
 if {![design_is_routed -verbose]} {
     utl::error FLW 60 "nets left unrouted after the ECO"
+}
+if {$rerouted} {
+    check_antennas -report_file $report_dir/5_3_eco_antennas.rpt
 }
 
 # ----------------------------------------------------------------------------

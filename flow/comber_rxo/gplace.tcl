@@ -35,7 +35,7 @@ global_placement -timing_driven -routability_driven -density $density
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-scan_stitch $report_dir/scan_chains.txt
+scan_stitch $report_dir/scan_chains_place.txt
 
 global_connect
 save_stage 3_1_gplace

@@ -14,12 +14,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Legalization and repair
 # ----------------------------------------------------------------------------
 detailed_placement
+buffer_ports [unbuffered_ports] BUFx4_ASAP7_75t_R $report_dir/3_place_port_buffers.rpt
+detailed_placement
 estimate_parasitics -placement
 
 # scan_en and the synchronized resets reach thousands of flops, and the
-# kit's Liberty sets no fanout limit, so one is set here for buffer trees
+# kit's Liberty sets no fanout limit, so one is set here for buffer trees.
+# Case analysis holds scan_en and test_mode, and with them the scan-safe
+# reset (a NAND of test_mode and core_rst_n), constant in functional mode,
+# so repair would skip those nets. The case is lifted for repair_design and
+# the constraints are read again afterwards.
 set_max_fanout 32 [current_design]
+unset_case_analysis [get_ports [list $scan_enable $test_mode_port]]
 repair_design
+read_constraints $sdc_func
 detailed_placement
 estimate_parasitics -placement
 

@@ -13,10 +13,6 @@ if {[info exists ::env(BUILD_DIR)]} {
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Signals stay on M7 and below, M8 and M9 carry the supply mesh
-set signal_layers M2-M7
-set clock_layers  M4-M7
-
 # ----------------------------------------------------------------------------
 # Loading
 # ----------------------------------------------------------------------------
@@ -135,6 +131,76 @@ proc check_supplies {} {
         check_power_grid -net $net
     }
     puts "supplies: every supply pin connected, grid checked"
+}
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches gets a buffer between it and the logic. The
+# resizer's buffer_ports skips inputs that case analysis holds, so a buffer
+# is placed at the pin of each port whose net reaches a cell other than a
+# buffer or an inverter, and legalized afterwards. An input's buffer drives
+# all of its loads, an output's only the port. The clock ports keep the
+# tree's own buffers.
+proc is_buffer {master} {
+    return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $::clock_ports} {
+            continue
+        }
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {![is_buffer [[$iterm getInst] getMaster]]} {
+                set logic 1
+            }
+        }
+        if {$logic} {
+            lappend ports $bterm
+        }
+    }
+    return $ports
+}
+
+# The port keeps its net, whose name is the port's. Its cells move to a new
+# net, and the buffer joins the two at the port's pin, driven by the port for
+# an input and driving it for an output.
+proc buffer_ports {bterms buffer_cell report} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_cell]
+    set names {}
+    foreach bterm $bterms {
+        set index [llength $names]
+        while {[$block findInst port_buffer_$index] ne "NULL" || [$block findNet port_net_$index] ne "NULL"} {
+            incr index
+        }
+        set net [$bterm getNet]
+        set inner [odb::dbNet_create $block port_net_$index]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        set buffer [odb::dbInst_create $block $master port_buffer_$index]
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend names [$bterm getName]
+    }
+    set channel [open $report w]
+    puts $channel "[llength $names] ports buffered: $names"
+    close $channel
+    puts [exec cat $report]
 }
 
 # ----------------------------------------------------------------------------

@@ -97,12 +97,11 @@ proc net_driver_location {net} {
 # that point. The branch point keeps the tree's nets short, the buffer at the
 # pin keeps its slew sharp, and the level above makes up for the two buffers,
 # so that the macro is clocked about when the flops are that take its data.
-# Run r07 hung the macros on shared leaf nets (188 ps of slew), and run r09 put
-# one buffer at the pin, fed from the leaves' feed net, which stretched that
-# net by up to 70 um and cost its leaf buffers 243.7 ps with global route
-# parasitics.
+# Macros hung on shared leaf nets see a slow edge, and one buffer at the pin
+# fed from the leaves' feed net stretches that net and slows its leaf
+# buffers. The block sets macro_clock_reach, the distance in um beyond which
+# the second buffer is placed.
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
-set macro_clock_reach  20.0
 
 # The buffer that drives a net, and the net at its input
 proc clock_net_driver {net} {
@@ -223,7 +222,7 @@ proc report_macro_clock_slew {name} {
         if {![[$inst getMaster] isBlock]} {
             continue
         }
-        foreach pin_name {clk rclk wclk} {
+        foreach pin_name $::macro_clock_pin_names {
             if {[$inst findITerm $pin_name] eq "NULL"} {
                 continue
             }

@@ -18,10 +18,6 @@ foreach vt $vt_flow {
     lappend gds_files $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_tag $vt]_220121a.gds
 }
 
-# The kit ships no layout for the fakeram and fakeregfile macros, so their
-# cells stay empty in the GDS
-set gds_allow_empty fake.*
-
 # ----------------------------------------------------------------------------
 # KLayout technology
 # ----------------------------------------------------------------------------

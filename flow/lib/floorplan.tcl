@@ -45,8 +45,8 @@ proc core_outline {utilization aspect} {
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# Instance names of one macro master in dictionary order, which is bank
-# order for generate loops indexed by bank
+# Instance names of one macro master in dictionary order, which follows the
+# index of a generate loop
 proc macro_instances {master count} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {

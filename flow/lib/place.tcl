@@ -39,7 +39,7 @@ proc place_density {headroom} {
 # Picture
 # ----------------------------------------------------------------------------
 # save_image needs the GUI, so a second session draws the saved database
-# offscreen. At this scale the cells are drawn as a placement density map.
+# offscreen. The cells are drawn as a placement density map.
 proc save_layout_image {name} {
     set script $::build_dir/logs/${name}_image.tcl
     set die [[ord::get_db_block] getDieArea]

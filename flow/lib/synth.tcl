@@ -32,20 +32,23 @@ foreach path [concat $synth_lib $macro_lib] {
     yosys read_liberty -lib $path
 }
 
-# The transfer select is read apart from the rest, which read_slang would
-# flatten, and keeps its own module until ABC is done. rel_ready then meets
-# only the select in front of the east registers.
-yosys read_verilog -sv $repo_dir/rtl/crx_output_select.sv
-
-# crx_clock_gate stays a black box here and becomes an ICG below
-yosys read_slang --top $design_name -G NUM_SLOTS=$num_slots \
+# A kept module is read apart from the rest, which read_slang would flatten,
+# and keeps its own module until ABC is done. The clock gate module stays a
+# black box here and becomes the kit's ICG below.
+foreach {module path} $synth_kept_modules {
+    yosys read_verilog -sv $repo_dir/$path
+}
+set parameters [concat {*}[dict values [dict map {name value} $synth_parameters {list -G $name=$value}]]]
+set black_boxes [concat {*}[lmap module [concat $clock_gate_module [dict keys $synth_kept_modules]] {list --blackboxed-module $module}]]
+yosys read_slang --top $design_name {*}$parameters \
     --threads $num_threads -D SYNTHESIS --ignore-assertions \
-    --blackboxed-module crx_clock_gate \
-    --blackboxed-module crx_output_select \
+    {*}$black_boxes \
     --dir-prefix $repo_dir/ --dir-prefix [file dirname $rtl_list]/ \
     -f $rtl_list
 yosys hierarchy -check -top $design_name
-yosys setattr -mod -set keep_hierarchy 1 *crx_output_select*
+foreach module [dict keys $synth_kept_modules] {
+    yosys setattr -mod -set keep_hierarchy 1 *$module*
+}
 yosys setattr -set keep 1 {*}[lmap name $macros {string cat t:$name}]
 
 # ----------------------------------------------------------------------------
@@ -53,8 +56,8 @@ yosys setattr -set keep 1 {*}[lmap name $macros {string cat t:$name}]
 # ----------------------------------------------------------------------------
 yosys synth -top $design_name -flatten -noabc -run :fine
 
-# Registers are synchronous and the only latch sits in the clock gate, which
-# is still a black box
+# Registers are synchronous, and a latch may only sit in the clock gate,
+# which is still a black box
 yosys select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
 yosys select -assert-none t:\$adff t:\$adffe t:\$aldff t:\$aldffe t:\$dffsr t:\$dffsre
 
@@ -72,14 +75,15 @@ yosys rename -wire -move-to-cell t:*DFF*
 # ----------------------------------------------------------------------------
 set gate_map $build_dir/clock_gate_map.v
 set channel [open $gate_map w]
-puts $channel "module crx_clock_gate (input clk, input enable, input test_enable, output gated_clk);"
-puts $channel "  $clock_gate _TECHMAP_REPLACE_ (.CLK(clk), .ENA(enable), .SE(test_enable), .GCLK(gated_clk));"
+lassign $clock_gate_ports clock_port enable_port test_port gated_port
+puts $channel "module $clock_gate_module (input $clock_port, input $enable_port, input $test_port, output $gated_port);"
+puts $channel "  $clock_gate _TECHMAP_REPLACE_ (.CLK($clock_port), .ENA($enable_port), .SE($test_port), .GCLK($gated_port));"
 puts $channel "endmodule"
 close $channel
-yosys techmap -map $gate_map t:crx_clock_gate
-yosys delete =crx_clock_gate
+yosys techmap -map $gate_map t:$clock_gate_module
+yosys delete =$clock_gate_module
 
-# Every gate keeps its test enable on scan_en
+# Every gate keeps its test enable on the scan enable
 set gates [lindex [yosys tee -q -s result.string select -count t:$clock_gate] 0]
 yosys select -assert-count $gates w:$scan_enable %co1:+\[SE\] t:$clock_gate %i
 
@@ -103,14 +107,14 @@ puts $channel "set_driving_cell BUFx2_ASAP7_75t_$vt_suffix"
 puts $channel "set_load 4"
 close $channel
 
-# ABC sees no uncertainty, derate or wire, so its target is the core_clk
+# ABC sees no uncertainty, derate or wire, so its target is the main clock's
 # period less the uncertainty and the synthesis margin, over the late derate
 set channel [open $sdc_func]
 set constraints [read $channel]
 close $channel
-if {![regexp {create_clock\s+-name\s+core_clk\s+-period\s+(\d+)} $constraints -> period]
+if {![regexp "create_clock\\s+-name\\s+$core_clock\\s+-period\\s+(\\d+)" $constraints -> period]
         || ![regexp {set_clock_uncertainty\s+-setup\s+(\d+)} $constraints -> uncertainty]} {
-    error "no core_clk period or setup uncertainty in $sdc_func"
+    error "no $core_clock period or setup uncertainty in $sdc_func"
 }
 set abc_target [expr {round(($period - $uncertainty - $setup_margin_synth) / 1.05)}]
 
@@ -121,7 +125,9 @@ yosys abc -script $abc_script -constr $constraint_file -D $abc_target \
     {*}[concat {*}[lmap path $synth_lib {list -liberty $path}]] {*}$dont_use
 
 # One flat netlist for the later stages
-yosys setattr -mod -unset keep_hierarchy *crx_output_select*
+foreach module [dict keys $synth_kept_modules] {
+    yosys setattr -mod -unset keep_hierarchy *$module*
+}
 yosys flatten
 
 yosys splitnets

@@ -1,0 +1,446 @@
+============================
+Comber-RXO Integration Notes
+============================
+
+1. Block
+========
+
+Comber-RXO is the receive TLP ordering engine of a Gen5 x16 multi-function PCIe endpoint controller. It is
+hardened as one flat block, ``comber_rxo``, on the ASAP7 kit, with an 850 MHz core clock and an APB register
+port on its own 100 MHz clock. TLPs enter on the west edge from the transaction layer, wait in a 1,024-entry
+store of 16 SRAM macros and leave on the east edge to the application router. What is seen at the ports and
+registers is specified in the Comber-RXO Interface Specification, and the design behind it in the
+Comber-RXO Specification.
+
+The block is not signed off. The sign-off run on the final layout of run r13 ended SIGNOFF FAIL with 21
+checks passed, and the items still open are listed in section 10. Every figure in this document comes from
+run r13 (record r13) unless another run is named. Timing figures rest on typical-only SRAM models and are
+estimates (section 8).
+
+The physical figures of the final layout of run r13 are given in the next table.
+
+=================================  ==========================================================
+Item                               Value
+=================================  ==========================================================
+Die                                250.722 x 193.320 um (48,469.6 um2)
+Core                               248.562 x 191.160 um, 1.08 um inside the die on every side
+Standard cells                     146,617 (17,552.3 um2), fillers and taps not counted
+Macros                             16 (10,767.7 um2)
+Utilization of the core            59.6%
+Signal routing                     M2 to M7, nothing above M7
+Supply mesh                        M8 and M9, supply pins on M9
+Power at TT, sign-off workload     92.22 mW
+=================================  ==========================================================
+
+2. Ports and budgets
+====================
+
+2.1 Pins
+--------
+
+The 489 signal pins are placed by edge as in the next table. The west and east pins lie beside the logic
+band, below the macro row. ``core_clk`` is at the middle of the south edge (x = 125.36 um), under the root
+of its clock tree.
+
+=====  ======================================================================  ====  =====
+Edge   Ports                                                                   Pins  Layer
+=====  ======================================================================  ====  =====
+West   ``ing_*``, ``crd_*``                                                    181   M4
+East   ``rel_*``                                                               188   M4
+South  ``apb_*``, ``scan_*``, ``test_mode``, ``core_clk``, ``core_rst_n``      120   M5
+=====  ======================================================================  ====  =====
+
+The APB group on the south edge includes ``apb_clk`` and ``apb_rst_n``. The width, direction and function of
+every port are listed in the Comber-RXO Interface Specification, section 2. Every output is driven by a
+flop, and every input except ``rel_ready`` goes straight to a flop. Run r13's layout has no port buffers,
+and 18 ports meet logic with no buffer between (section 10).
+
+2.2 Functional mode
+-------------------
+
+In functional mode ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and the top must keep
+them low. The port budgets of the functional constraints are given in the next table. A budget is the
+delay outside the block, counted from the mean arrival of the port's clock at the block's registers
+(section 3.2), and the minimum delay is 0 on every port.
+
+====================================================================  ====  ========  =======
+Ports                                                                 Dir   Clock     Outside
+====================================================================  ====  ========  =======
+``ing_valid``, ``ing_hdr``, ``ing_prefix``, ``ing_prefix_valid``,     in    core_clk  470 ps
+``ing_ptr``, ``ing_func``
+``ing_ready``, ``crd_valid``, ``crd_class``                           out   core_clk  470 ps
+``rel_ready``                                                         in    core_clk  590 ps
+``rel_valid``, ``rel_hdr``, ``rel_prefix``, ``rel_prefix_valid``,     out   core_clk  590 ps
+``rel_ptr``, ``rel_func``, ``rel_slot``, ``rel_class``, ``rel_err``
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,         in    apb_clk   4.0 ns
+``apb_pwdata``
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``          out   apb_clk   4.0 ns
+``scan_in``, ``scan_en``, ``test_mode``                               in    core_clk  470 ps
+``scan_out[14:0]``                                                    out   core_clk  470 ps
+``scan_out[15]``                                                      out   apb_clk   470 ps
+``core_rst_n``, ``apb_rst_n``                                         in    own       section 4
+====================================================================  ====  ========  =======
+
+The block keeps the rest of the period, 706 ps on the west ports, 586 ps on the east ports and 6.0 ns on the
+APB ports, from which the setup uncertainty of 35 ps is taken. ``rel_ready`` passes the choice of its class
+bit, an AND with ``rel_valid`` and a 2:1 select in front of every register that a transfer changes
+(Comber-RXO Interface Specification, section 5.1), and its 586 ps covers that logic.
+
+The budgets hold for the drives and loads in the next table, which are the same in both modes.
+
+=====================================  ===========================
+Ports                                  Drive or load
+=====================================  ===========================
+Every input                            ``BUFx2_ASAP7_75t_R``
+East outputs (``rel_*``)               20 fF
+Every other output                     6 fF
+=====================================  ===========================
+
+2.3 Shift mode
+--------------
+
+In shift mode ``scan_en`` and ``test_mode`` are held at 1, and both clock ports run at 10 ns in phase
+(section 6). Every port is timed at the shift rate with the budgets in the next table.
+
+=====================================================================  ====  ========  =======
+Ports                                                                  Dir   Clock     Outside
+=====================================================================  ====  ========  =======
+``scan_in``                                                            in    core_clk  4.0 ns
+``scan_out[14:0]``                                                     out   core_clk  4.0 ns
+``scan_out[15]``                                                       out   apb_clk   4.0 ns
+``ing_*``, ``rel_ready``, ``scan_en``, ``test_mode``, ``core_rst_n``   in    core_clk  4.0 ns
+``ing_ready``, ``crd_*``, ``rel_*`` outputs                            out   core_clk  4.0 ns
+``apb_*`` inputs, ``apb_rst_n``                                        in    apb_clk   4.0 ns
+``apb_*`` outputs                                                      out   apb_clk   4.0 ns
+=====================================================================  ====  ========  =======
+
+The tester holds both reset ports deasserted from the first shift of a pattern to the last, because
+``test_mode`` bypasses the reset synchronizers and a reset while shifting would clear the chains. The shift
+constraints hold ``core_rst_n`` and ``apb_rst_n`` at 1 by case analysis, so they carry no timing in this
+mode, and a reset is applied only outside shift mode.
+
+3. Clocks
+=========
+
+3.1 Clock definitions
+---------------------
+
+The clocks of the two modes are given in the next table.
+
+========  ========  ====================  ========================  =============================
+Mode      Clock     Period                Uncertainty               Relation
+========  ========  ====================  ========================  =============================
+func      core_clk  1,176 ps (850 MHz)    35 ps setup, 8 ps hold    asynchronous to ``apb_clk``
+func      apb_clk   10 ns (100 MHz)       35 ps setup, 8 ps hold    asynchronous to ``core_clk``
+shift     both      10 ns (100 MHz)       35 ps setup, 8 ps hold    driven in phase by the tester
+========  ========  ====================  ========================  =============================
+
+Every crossing between the two functional clocks passes a synchronizer (Comber-RXO Specification, section
+11.1). The constraints bound each crossing by one ``core_clk`` period (1,176 ps) without clock latency and
+remove its hold check. In shift mode the APB-to-core crossings keep that treatment, while the core-to-APB
+direction, which holds the lockup hop of chain 15, is timed for setup and hold. Cell and net delays carry a
+5% early and late derate, and the macro arcs 10% (section 8). Sign-off times setup and hold at SS, TT and
+FF.
+
+3.2 Latency and skew
+--------------------
+
+Port budgets count from the mean arrival of the clock at the block's registers and not from the clock
+port, so the top must include the block's insertion delay when it balances its own clock tree against the
+block. The timing models carry each clock pin's insertion as minimum and maximum clock tree path arcs
+(section 9).
+
+The clock figures of run r13's final layout, with the sign-off parasitics, are given in the next table.
+Insertion and skew come from the project's own clock tree check, which reads the late rising arrival at
+every register and macro clock pin (Comber-RXO Own Sign-off Checks, section 3.6). Its skew is the spread
+of those arrivals over the whole tree and not that of one launch and capture pair. Port skew is sign-off's
+spread of the port registers around their mean arrival, and it was within its limit in both modes at
+every corner.
+
+=====================================  ===========================  ===============================
+Figure                                 ``core_clk``                 ``apb_clk``
+=====================================  ===========================  ===============================
+Insertion delay at SS                  409.1 to 519.6 ps            not measured in run r13 (61.2
+                                                                    to 64.6 ps in run r12)
+Tree skew at SS                        110.6 ps                     not measured
+Insertion delay at FF                  239.4 to 319.3 ps            not measured
+Tree skew at FF                        79.9 ps                      not measured
+Insertion delay and skew at TT         not measured                 not measured
+Port skew at SS                        27.6 ps (limit 58.8 ps)      within its limit, not recorded
+Port skew at TT and FF                 within limits, not recorded  within limits, not recorded
+Mean arrival at the port registers     not recorded                 not recorded
+Clock pin slew at TT                   one pin over (below)         within the 60 ps limit
+=====================================  ===========================  ===============================
+
+One clock pin of ``core_clk``, ``u_alloc.free_map[343]/CLK``, sees 79.4 ps of slew at TT against the 60 ps
+limit in both modes, and its cause has not been read. Both constraint sets now hold clock-path slew to 75 ps
+at every corner, which keeps TT under 60 ps (Comber-RXO Specification, section 11.1), and the flow builds
+the tree to 65 ps at SS. Run r13 was built before that limit. The ``apb_clk`` figure of run r12 was taken before
+the threshold ECO of run r13, on the same clock tree.
+
+4. Resets
+=========
+
+Both resets are active low and asynchronous at the port. Each is synchronized in its own domain by two
+flops and applied synchronously, so its assertion and its release reach the logic two or three cycles of
+that domain after they reach the port. The resets and their minimum assertion lengths are given in the
+next table.
+
+==============  ========  ==================================  ============================================
+Reset           Domain    Synchronizer                        Minimum time low
+==============  ========  ==================================  ============================================
+``core_rst_n``  core_clk  ``u_core_reset``                    8 ``apb_clk`` periods (80 ns, 68 ``core_clk``
+                                                              periods)
+``apb_rst_n``   apb_clk   ``u_apb_bridge.u_apb_reset``        4 ``apb_clk`` periods (40 ns)
+==============  ========  ==================================  ============================================
+
+Both clocks must run during either reset, and ``core_clk`` must run at least as fast as ``apb_clk``. The
+two resets may be asserted and released in any order and at any distance in time. The derivation of the
+lengths is given in the Comber-RXO Interface Specification, section 12.3, and the behaviour of the ports
+during and after each reset in sections 12.1 and 12.2.
+
+In functional mode the wire from each reset port to the first flop of its synchronizer is bounded by one
+``core_clk`` period (1,176 ps) without clock latency, and has no hold check. In shift mode the tester holds
+both reset ports deasserted, and the constraints hold them at 1 (section 2.3).
+The scan-safe core reset that ``test_mode`` selects has no buffer tree at run r13 (section 10).
+
+5. Credit contract
+==================
+
+The block returns one header credit to the transaction layer for every TLP that it releases. The contract
+is specified in the Comber-RXO Interface Specification, section 4.3, and its rules are summarized in the
+next table.
+
+============================================  ==============================================================
+Event                                         Credit
+============================================  ==============================================================
+Transfer on the east port in cycle k          ``crd_valid`` high in cycle k + 1, with ``crd_class`` equal to
+                                              that TLP's ``rel_class``
+Any other cycle                               ``crd_valid`` low, so exactly one credit per released TLP
+``crd_class``                                 Meaningful only while ``crd_valid`` is high (0 posted, 1
+                                              non-posted, 2 completion)
+Transfer in the last cycle before the         Credit returned in the first cycle of the reset
+applied core reset
+Core reset                                    TLPs held in the block are discarded and return no credit.
+                                              ``crd_valid`` is low from the second cycle of the reset
+Fatal error                                   Credit returned for every transfer made before ``rel_valid``
+                                              fell. A TLP not transferred by then never returns one
+APB reset alone                               No effect on the TLP ports or the credits
+============================================  ==============================================================
+
+Admission is held back by ``ing_ready`` alone and does not depend on the credits. ``ing_ready`` falls only
+when no bank that may be written has a free entry, while the age throttle holds, after a fatal error and
+during the core reset (Comber-RXO Interface Specification, section 4.1), and no TLP offered while it is
+high is lost. The number of TLPs of each class that the transaction layer may keep in the block against the
+1,024-entry store is given in the Comber-RXO Interface Specification, in its section on per-class TLP
+limits.
+
+6. Scan and test pins
+=====================
+
+The block has full scan in 16 chains, stitched by the flow after synthesis. The test pins are listed in the
+next table.
+
+=============  =====  ======================================================================================
+Pin            Width  Function
+=============  =====  ======================================================================================
+``scan_en``    1      Shift enable of every scan flop and test enable of every root clock gate
+``scan_in``    16     Chain inputs
+``scan_out``   16     Chain outputs, tied low in the RTL and connected to the chains by the flow
+``test_mode``  1      Static, bypasses both reset synchronizers so that each reset port acts directly
+=============  =====  ======================================================================================
+
+The chains are given in the next table. The 13,484 scan flops are ``SDFH`` flops, which have only an
+inverted output, so a chain of odd length returns its bits inverted. The lengths are those of run r12,
+whose scan flops run r13 kept, and the library's stitch puts the longer chains first.
+
+=========  ==========  =================================================  ============
+Chains     Flops       Clock                                              Polarity
+=========  ==========  =================================================  ============
+0 to 11    843 each    ``core_clk``                                       inverted
+12 to 14   842 each    ``core_clk``                                       not inverted
+15         842         759 on ``core_clk``, lockup latch, 83 on           not inverted
+                       ``apb_clk``
+=========  ==========  =================================================  ============
+
+In run r13's layout the core-domain flops are cut into vertical stripes, one a chain, taken from west to
+east in the order of the ``scan_in`` pins, and each chain runs up the west half of its stripe and down the
+east half, so that both ends lie near the south edge. The APB-domain flops close chain 15 behind the lockup
+latch ``scan_lockup_15`` (a ``DLLx1`` on an ungated ``core_clk`` leaf, transparent while ``core_clk`` is
+low, with its output net ``scan_lockup_15_q``). Because the tester drives both clocks in phase, a bit
+crosses the latch within the cycle. No chain ends on the first flop of a synchronizer or on a flop that
+drives a port. The flow writes each chain's flops in order, with its length and polarity, to
+``build/comber_rxo/reports/scan_chains.txt``.
+
+A load of the longest chain takes 843 shift cycles (8.43 us at 10 ns). The project's own scan check
+shifted random bits through all 16 chains on run r13's final netlist in simulation (Comber-RXO Own Sign-off
+Checks, section 3.1). Only the shift mode is constrained, so capture with ``test_mode`` high and
+``scan_en`` low is not timed. The hold misses on scan hops and at the reset synchronizers in shift mode
+are listed in section 10.
+
+7. Power
+========
+
+7.1 Supply pins and grid
+------------------------
+
+The block has one supply domain with the pins ``VDD`` and ``VSS``. Each pin is the set of M9 straps of its
+net, 47 for each net in run r13's abstract, running the height of the core. The grid is given in the next
+table.
+
+=======  ==========  ========  ========  ===========================================================
+Layer    Direction   Width     Pitch     Use
+=======  ==========  ========  ========  ===========================================================
+M1, M2   horizontal  0.018 um  0.27 um   Cell rails at every row edge, VDD and VSS alternating
+M5       vertical    0.12 um   5.4 um    Landing straps for the rails, and the macros' M4 supply bars
+M8       horizontal  1.6 um    5.4 um    Mesh, VDD and VSS alternating
+M9       vertical    1.6 um    5.4 um    Mesh and supply pins, VDD and VSS alternating
+=======  ==========  ========  ========  ===========================================================
+
+Via stacks join M2 to M5, M5 to M8 (at most seven cut rows) and M8 to M9. The M5 landing straps are a
+departure from the requirement that power use M8 and M9 only (section 10). The abstract blocks every layer
+from M1 to M9 over the whole die, so the top routes no signal over the block and connects to the supply
+only at the M9 pins.
+
+7.2 Bump assumptions
+--------------------
+
+The IR analysis feeds the mesh at bump sites with ideal supplies. The assumptions are given in the next
+table, and ``make bumps`` writes the feed points from the floorplan database to
+``signoff/comber_rxo.bumps.toml``.
+
+============================  ========================================================================
+Item                          Assumption
+============================  ========================================================================
+Bump grid                     50 um pitch, first row and column 25 um from the die origin
+Nets                          VDD and VSS alternating as a checkerboard, VDD where the column and row
+                              numbers add up to an even number
+Pad                           16 um wide, feeding every M9 strap of its net under it, at the bump's
+                              centre line
+Sites                         20, 10 for each net
+Feed points                   32 for VDD, 34 for VSS
+Macro power                   1.6 mW for each 256x128, 0.9 mW for each 256x64 and 0.5 mW for each
+                              other macro, 14.0 mW in all
+============================  ========================================================================
+
+The VDD sites are at (25, 25), (25, 125), (75, 75), (75, 175), (125, 25), (125, 125), (175, 75), (175,
+175), (225, 25) and (225, 125) um, and the VSS sites at the other points of the grid. A chip that feeds
+the block elsewhere, or through a grid of its own, must repeat the analysis with its own feed points.
+
+7.3 IR drop
+-----------
+
+Static IR drop must stay within 3% on each rail. The figures of run r13's sign-off, with 92.22 mW at TT on
+the workload and the feed points of section 7.2, are given in the next table.
+
+=====  ====================  ======  ================================================
+Rail   Drop                  Limit   Result
+=====  ====================  ======  ================================================
+VDD    3.028% (21.2 mV)      3%      not met, worst at bank 2's link register file
+VSS    2.581%                3%      met
+=====  ====================  ======  ================================================
+
+These figures take the supply as ideal at the feed points. In a chip the drop of the top's grid, bumps and
+package up to those points adds to the block's, so the 3% must be divided between the top and the block. At
+run r13 the block uses all of it on VDD and 86% of it on VSS, which leaves the top nothing on VDD. A chip
+budget that gives the block a smaller share needs a stronger block grid (section 10).
+
+8. SRAM macro models
+====================
+
+The store uses the kit's macros in the next table, four of each, one in each bank.
+
+=========================  =====  ============================================
+Macro                      Count  Content
+=========================  =====  ============================================
+``fakeram_256x128``        4      TLP headers
+``fakeram_256x64``         4      Meta words (stamp, queue, pointer, checks)
+``fakeram7_256x32``        4      PASID prefixes
+``fakeregfile_64x64``      4      Next links, written by mask
+=========================  =====  ============================================
+
+The kit gives these macros a typical Liberty view only, and the flow, sign-off and the timing models use
+that one view at SS, TT and FF. The constraints derate the macro arcs by 10% early and late, against 5%
+elsewhere. Every figure that rests on a macro arc is therefore an estimate, which includes the block's setup
+slack, the worst paths of the store and the arcs of the timing models that pass through a macro. The
+macro power of the IR analysis is an assumption, not a measurement.
+
+The kit ships no layout for these macros, so their cells are empty in the GDS, and sign-off's LVS check
+traced the metal to their pins with the macros as black boxes. A gate-level simulation of the block needs the
+project's own models of the four macros, which have the kit's module and pin names.
+
+9. Views
+========
+
+9.1 Files
+---------
+
+``make views`` runs the final stage first and then writes the hand-off views. The GDS is written by the
+final stage to ``build/comber_rxo/``, and every other view to ``build/comber_rxo/views/``, as in the next
+table. None of them is committed.
+
+=======================================  ===========  ==================================================
+File                                     View         Content
+=======================================  ===========  ==================================================
+``6_final.gds``                          GDS          Final layout with fillers, macro cells empty
+``views/comber_rxo.lef``                 Abstract     Pins, M9 supply pins, every layer blocked
+``views/comber_rxo.v``                   Netlist      Flat, with scan, clock tree, fillers and taps
+``views/comber_rxo.spef``                Parasitics   One extraction with the kit's single rule set
+``views/comber_rxo.sdc``                 Constraints  Functional mode, ideal clocks
+``views/comber_rxo_ss.lib``              Timing       SS corner
+``views/comber_rxo_tt.lib``              Timing       TT corner
+``views/comber_rxo_ff.lib``              Timing       FF corner
+=======================================  ===========  ==================================================
+
+9.2 Reading the views
+---------------------
+
+The kit has one set of extraction rules, so one SPEF stands for every corner and is read once for each.
+Each timing model is written by an OpenROAD run with only its own corner loaded, from that SPEF and the
+functional constraints without their driving cells, so that the top's own drivers are counted once. The
+models cover the functional mode only, and their clock pins carry the block's insertion delay as minimum
+and maximum clock tree path arcs.
+
+The SDC view holds the functional constraints as read for the layout views, with ideal clocks, so its
+port delays count from the clock edge at the port. Sign-off counts them from the mean clock arrival at the
+registers (section 3.2) through the sign-off installation's ``sdc.tcl``, which ``constraints/func.sdc`` and
+``constraints/shift.sdc`` source. The shift mode has no view of its own and is given by
+``constraints/shift.sdc``.
+
+The netlist keeps the flop names of the RTL (``u_release.rel_hdr[0]`` and so on), with the scan
+connections and the clock tree that the flow added.
+
+10. Open items
+==============
+
+The block is not signed off. Every known miss stands as a row of ``signoff/pending``, and every row at run
+r13 is given in the next table.
+
+=========================  ======================================================================================
+Row                        Status at run r13
+=========================  ======================================================================================
+``comber_rxo:slack``       Functional setup at SS -84.1 ps on 4,329 endpoints (TNS 102 ns), on long nets whose
+                           cells already have the fastest threshold flavour. Hold -15.4 ps at SS, -6.7 ps at TT
+                           and -10.1 ps at FF on scan hops in both modes. With the corrected shift constraints,
+                           shift hold -45.5 ps at SS at the reset synchronizers' first flops
+``comber_rxo:clocks``      One clock pin (``u_alloc.free_map[343]/CLK``) at 79.4 ps of slew at TT against
+                           60 ps, cause not read. Port skew passes
+``comber_rxo:electrical``  406 pins over the 320 ps slew limit at SS (up to 3.45 ns), all behind the
+                           unbuffered scan-safe reset net (220.3 fF against 46.08 fF in shift mode), and 18
+                           ports meeting logic with no buffer
+``comber_rxo:ir``          VDD 3.028% (21.2 mV) against 3% at bank 2's link register file, VSS 2.581%
+``power_grid_layers``      M5 landing straps under the M8 and M9 mesh, because the grid generator refused
+                           every via stack from the rails through an M8 strap
+``ir_sizing``              The grid holds 3% only up to about 52 mW with point feeds at the 50 um bumps
+                           (run r05), and the block draws 92.22 mW at TT
+``eco_stage``              The routed ECO swaps threshold flavours only (setup -119.9 to -84.1 ps). With new
+                           and resized cells its incremental route left 65,718 violations after one pass
+``correlation``            Placement estimate 23.38% off the extracted delay at the median and 34.34% at
+                           worst, against 5% and 15%
+``stage_wns``              Global to detailed route lost 122.9 ps of setup and 21.5 ps of hold against 20 and
+                           15 ps, and placement to clock tree 24.3 ps of hold against 20 ps
+=========================  ======================================================================================
+
+The sdc, constrained and exceptions checks failed at run r13 only on pending rows that have since been
+removed. The timing audits behind them have passed on the placed database with the corrected shift
+constraints but have not run again on a routed layout.

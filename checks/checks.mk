@@ -23,7 +23,10 @@ CORR_SPEF        ?= $(CHECK_SIGNOFF)/parasitics/SS.spef
 CORR_ESTIMATE    ?= placement
 POWER_SPEF       ?= $(CHECK_SIGNOFF)/parasitics/TT.spef
 CLOCK_SPEF_SS    ?= $(CHECK_SIGNOFF)/parasitics/SS.spef
+CLOCK_SPEF_TT    ?= $(CHECK_SIGNOFF)/parasitics/TT.spef
 CLOCK_SPEF_FF    ?= $(CHECK_SIGNOFF)/parasitics/FF.spef
+CLOCK_SDC_FUNC   ?=
+CLOCK_SDC_SHIFT  ?=
 POWER_PLUSARGS   ?= +test=workload +period_ns=1.176
 
 CHECK_ENV := BUILD_DIR=$(BUILD) CHECK_ODB=$(CHECK_ODB) CHECK_SIGNOFF=$(CHECK_SIGNOFF) \
@@ -80,10 +83,11 @@ BENCH_FILES  := tb/crx_tb_if.sv tb/crx_tb_pkg.sv tb/crx_tb_env.sv tb/crx_tb_test
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-OWN_CHECKS := check-scan check-slvt check-idle-power check-hold-buffers check-correlation \
-              check-stage-wns check-clock-tree
+OWN_CHECKS  := check-scan check-slvt check-idle-power check-hold-buffers check-correlation \
+               check-stage-wns check-clock-tree
+CLOCK_TREES := clock-tree-ss clock-tree-tt clock-tree-ff
 
-.PHONY: own-checks gate-netlist $(OWN_CHECKS)
+.PHONY: own-checks gate-netlist $(OWN_CHECKS) $(CLOCK_TREES) check-clock-tree-test
 
 own-checks:
 	@failed=0; for target in $(OWN_CHECKS); do \
@@ -118,6 +122,7 @@ check-idle-power: gate-netlist
 	$(call own_check,idle_power,ulimit -s unlimited \
 	    && $(CHECK_PYTHON) checks/power_activity.py --simulator $(CHECK_WORK)/power_model/simulation \
 	        --netlist $(GATES)/netlist.v --work $(CHECK_WORK)/power --plusargs '$(POWER_PLUSARGS)' \
+	        --jobs $(CHECK_THREADS) \
 	    && $(CHECK_ENV) POWER_SPEF=$(POWER_SPEF) $(CHECK_OPENROAD) checks/idle_power.tcl)
 
 check-correlation:
@@ -130,8 +135,42 @@ check-stage-wns:
 	$(call own_check,stage_wns,$(CHECK_ENV) CHECK_REPORTS=$(CHECK_REPORTS) CHECK_STAGES='$(CHECK_STAGES)' \
 	    $(CHECK_OPENROAD) checks/stage_wns.tcl)
 
+# Each corner runs the functional mode, then the shift mode, whose session
+# judges the slew of both. A corner's miss does not stop the next corner.
+#   $(call clock_tree,corner,spef)
+define clock_tree
+	$(call own_check,clock_tree_$(1),$(CHECK_ENV) CLOCK_CORNER=$(1) CLOCK_MODE=func CLOCK_SPEF=$(2) \
+	    CLOCK_SDC=$(CLOCK_SDC_FUNC) $(CHECK_OPENROAD) checks/clock_tree.tcl)
+	$(call own_check,clock_slew_$(1),$(CHECK_ENV) CLOCK_CORNER=$(1) CLOCK_MODE=shift CLOCK_SPEF=$(2) \
+	    CLOCK_SDC=$(CLOCK_SDC_SHIFT) $(CHECK_OPENROAD) checks/clock_tree.tcl)
+endef
+
 check-clock-tree:
-	$(call own_check,clock_tree_ss,$(CHECK_ENV) CLOCK_CORNER=ss CLOCK_SPEF=$(CLOCK_SPEF_SS) \
-	    $(CHECK_OPENROAD) checks/clock_tree.tcl)
-	$(call own_check,clock_tree_ff,$(CHECK_ENV) CLOCK_CORNER=ff CLOCK_SPEF=$(CLOCK_SPEF_FF) \
-	    $(CHECK_OPENROAD) checks/clock_tree.tcl)
+	@failed=0; for target in $(CLOCK_TREES); do \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+clock-tree-ss:
+	$(call clock_tree,ss,$(CLOCK_SPEF_SS))
+
+clock-tree-tt:
+	$(call clock_tree,tt,$(CLOCK_SPEF_TT))
+
+clock-tree-ff:
+	$(call clock_tree,ff,$(CLOCK_SPEF_FF))
+
+# Bad inputs at TT on placement parasitics: functional constraints with no
+# clock-path limit and shift constraints with a limit of 1 ps. Both modes
+# must be reported and the corner must fail.
+CLOCK_TEST := $(CHECK_WORK)/clock_tree_test
+
+check-clock-tree-test:
+	@rm -rf $(CLOCK_TEST)
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-tt \
+	    CHECK_RESULTS=$(CLOCK_TEST)/results CHECK_WORK=$(CLOCK_TEST)/work CLOCK_SPEF_TT=placement \
+	    CLOCK_SDC_FUNC=tests/cases/clock_tree/no_limit.sdc CLOCK_SDC_SHIFT=tests/cases/clock_tree/limit_1ps.sdc
+	grep -q ' MISS .*func: no clock-path slew limit in no_limit.sdc' $(CLOCK_TEST)/results/clock_slew_tt.txt
+	grep -E -q 'shift: worst [0-9.]+ ps at .*, [1-9][0-9]* of [0-9]+ pins over \(limit apb_clk 1, core_clk 1 ps;' \
+	    $(CLOCK_TEST)/results/clock_slew_tt.txt
+	@echo "check-clock-tree-test: pass"

@@ -4,20 +4,22 @@
 # Workload and idle activity from the netlist simulation
 # ============================================================================
 """Runs the bench's workload on the netlist, once in full and once ending at
-each window edge that the run prints, and writes workload.saif and idle.saif
-per cell pin."""
+each window edge that the run prints, and writes workload.saif, idle.saif
+and run.saif (the whole run) per cell pin."""
 
 import argparse
 import os
 import re
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import saif_window  # noqa: E402
 
-WINDOWS = {"workload": ("workload_start_ns", "workload_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
+WINDOWS = {"workload": ("workload_start_ns", "workload_end_ns"), "idle": ("idle_start_ns", "idle_end_ns"),
+           "run": (None, None)}
 SCOPE = "crx_power_tb/bench/dut"
 
 
@@ -46,6 +48,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--plusargs", default="+test=workload +period_ns=1.176")
     parser.add_argument("--minutes", type=int, default=30)
+    parser.add_argument("--jobs", type=int, default=1, help="simulations run side by side")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     plusargs = arguments.plusargs.split()
@@ -55,29 +58,41 @@ def main():
     if "BENCH FAIL" in text or not re.search(r"^BENCH PASS$", text, re.M):
         sys.exit(f"power_activity: the workload fails on the netlist, see {arguments.work}/full.log")
     found = figures(text)
-    edges = sorted({found[name] for pair in WINDOWS.values() for name in pair if name in found})
-    absent = [name for pair in WINDOWS.values() for name in pair if name not in found]
+    names = [name for pair in WINDOWS.values() for name in pair if name]
+    absent = [name for name in names if name not in found]
     if absent:
         sys.exit(f"power_activity: the workload prints no {', '.join(absent)}")
 
-    # One run ending at each edge. Each must print the same figures up to there.
-    saif = {}
-    for edge in edges:
-        saif[edge] = os.path.join(arguments.work, f"stop_{edge}.saif")
+    # One run ending at each edge, and one to the end of the bench. Each must
+    # print the same figures up to its end, and the last must pass again.
+    edges = ["end"] + sorted({found[name] for name in names}, reverse=True)
+
+    def record(edge):
+        saif = os.path.join(arguments.work, f"stop_{edge}.saif")
         log = os.path.join(arguments.work, f"stop_{edge}.log")
-        text = simulate(arguments.simulator, [*plusargs, f"+saif={saif[edge]}", f"+stop_ns={edge}"], log,
-                        arguments.minutes)
+        stop = [] if edge == "end" else [f"+stop_ns={edge}"]
+        text = simulate(arguments.simulator, [*plusargs, f"+saif={saif}", *stop], log, arguments.minutes)
         for name, value in figures(text).items():
             if found.get(name) != value:
                 sys.exit(f"power_activity: {name} is {value} in {log} and {found.get(name)} in the full run")
-        if not os.path.isfile(saif[edge]) or os.path.getsize(saif[edge]) == 0:
-            sys.exit(f"power_activity: the run ending at {edge} ns wrote no SAIF")
+        if edge == "end" and not re.search(r"^BENCH PASS$", text, re.M):
+            sys.exit(f"power_activity: the run to the end does not pass, see {log}")
+        if not os.path.isfile(saif) or os.path.getsize(saif) == 0:
+            sys.exit(f"power_activity: the run ending at {edge} wrote no SAIF")
+        return saif
+
+    with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        saif = dict(zip(edges, pool.map(record, edges)))
 
     for window, (start, end) in WINDOWS.items():
+        first = saif[found[start]] if start else None
+        last = saif[found[end]] if end else saif["end"]
         sys.argv = ["saif_window", "--netlist", arguments.netlist, "--scope", SCOPE, "--top", "comber_rxo",
-                    "--start", saif[found[start]], "--end", saif[found[end]],
-                    "--output", os.path.join(arguments.work, f"{window}.saif")]
-        print(f"power_activity: {window} from {found[start]} to {found[end]} ns")
+                    "--end", last, "--output", os.path.join(arguments.work, f"{window}.saif")]
+        if first:
+            sys.argv += ["--start", first]
+        until = f"{found[end]} ns" if end else "the end"
+        print(f"power_activity: {window} from {found[start] if start else 0} ns to {until}")
         saif_window.main()
 
 

@@ -30,9 +30,9 @@ The checks are listed in the next table.
      - SLVT share of the standard cells
      - at most 32%
    * - ``check-idle-power``
-     - ``idle_power``
-     - Idle standard-cell power against the workload's
-     - at most 15%
+     - ``idle_power``, ``idle_power_run``
+     - Idle standard-cell power against full load, and the power of the whole run
+     - at most 15%, the whole run recorded
    * - ``check-hold-buffers``
      - ``hold_buffers``
      - Area of hold repair buffers against cell area
@@ -46,9 +46,10 @@ The checks are listed in the next table.
      - Setup and hold slack lost from each stage to the next
      - the stage's margin
    * - ``check-clock-tree``
-     - ``utilization``, ``clock_tree_ss``, ``clock_tree_ff``, ``clock_slew_ss``, ``clock_slew_ff``
-     - Utilization, clock skew, insertion delay and clock-path slew
-     - recorded, slew to the SDC's limit
+     - ``utilization``, ``clock_tree_ss``, ``clock_tree_tt``, ``clock_tree_ff``, ``clock_slew_ss``,
+       ``clock_slew_tt``, ``clock_slew_ff``, ``clock_pin_slew_tt``
+     - Utilization, clock skew, insertion delay, clock-path slew and clock pin slew at TT
+     - recorded, clock-path slew to the SDC's limit
 
 Standard cells are the cells of LEF class ``CORE``, ``CORE TIEHIGH`` and
 ``CORE TIELOW``. Macros, taps, fillers and decaps are not counted.
@@ -81,9 +82,12 @@ next table.
    * - ``CHECK_STAGES``
      - ``3_place:place 4_cts:cts 5_1_grt:grt 5_2_route:route 5_3_eco:route``
      - stage slack (stage and margin name)
-   * - ``CORR_SPEF``, ``POWER_SPEF``, ``CLOCK_SPEF_SS``, ``CLOCK_SPEF_FF``
+   * - ``CORR_SPEF``, ``POWER_SPEF``, ``CLOCK_SPEF_SS``, ``CLOCK_SPEF_TT``, ``CLOCK_SPEF_FF``
      - the sign-off SPEF of the corner
      - correlation, power, clock tree (``placement`` estimates instead)
+   * - ``CLOCK_SDC_FUNC``, ``CLOCK_SDC_SHIFT``
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - clock tree (other constraints of each mode)
    * - ``CORR_ESTIMATE``
      - ``placement``
      - correlation (``global_route`` routes globally in the session)
@@ -103,7 +107,9 @@ so the checks time the block as the flow does. Scratch files, logs and the
 simulation models go to ``build/comber_rxo/checks``. The two Verilator models
 are rebuilt only when the netlist or the bench changes. The scan model takes
 about 10 minutes to build and the power model, which traces every net, about
-40 minutes on 3 threads.
+40 minutes on 3 threads. The five power simulations take about 10 minutes
+each and run ``CHECK_THREADS`` at a time. The clock tree check opens six
+sessions, about 3 minutes each with the sign-off SPEF.
 
 3. Method
 =========
@@ -148,17 +154,33 @@ prints the edges of its steady traffic window (``workload_start_ns`` to
 store has drained (``idle_start_ns`` to ``idle_end_ns``, 2,000 cycles with the
 clock running and no TLPs). Verilator counts activity from time zero whatever
 the dump calls say, so each window is the difference of two runs that stop at
-its two edges (``power_activity.py``). Every run must print the same figures
-as a full run, which must end with ``BENCH PASS``. The simulator writes only
-the block's nets, because it inlines the cells, so ``saif_window.py`` writes
-each net's activity to the cell pins on it. OpenSTA's ``read_saif`` annotates
-pins only.
+its two edges (``power_activity.py``). One more run goes to the end of the
+bench and gives the whole run from time zero. Every run must print the same
+figures as a full run, which must end with ``BENCH PASS``. The simulator
+writes only the block's nets, because it inlines the cells, so
+``saif_window.py`` writes each net's activity to the cell pins on it.
+OpenSTA's ``read_saif`` annotates pins only.
 
-``idle_power.tcl`` reads both windows in turn at the typical corner with the
-sign-off TT parasitics, as the sign-off power figure is taken, and requires
-95% of the pins to take their activity from the SAIF. Standard-cell power is
-the total less the macro and pad groups of ``report_power``. The result is
-the idle figure over the workload figure.
+``idle_power.tcl`` reads the workload, idle and whole-run windows in turn at
+the typical corner with the sign-off TT parasitics, the functional
+constraints and the Liberty of every threshold voltage, and requires 95% of
+the pins to take their activity from the SAIF. Standard-cell power is the
+total less the macro and pad groups of ``report_power``, so it holds every
+standard cell and the clock tree. The result is the idle figure over the
+workload figure.
+
+The full-load figure is the workload window, in which one TLP is admitted
+and one released in every cycle. Sign-off's power figure is taken at the same
+corner with the same parasitics, cells and Liberty, but over the whole run
+from time zero to the end of the bench, because its configuration sets no
+power window. That run holds reset and configuration before the traffic
+starts, and the idle tail and the end after it, so its average is not full
+load and the idle target does not use it. Sign-off's figure also holds the
+macros, with the IR analysis macro power added to their Liberty power
+(14.0 mW for the 16 macros). The check records its own standard-cell power
+of the whole run as ``idle_power_run``, beside sign-off's power less its
+macro and pad groups when sign-off's report is of the same database, so that
+the two methods are compared on every run.
 
 3.4 Delay correlation
 ---------------------
@@ -194,12 +216,35 @@ check cannot run without it. The table of every step is written to
 Utilization is the area of the standard cells and macros over the core. Skew
 and insertion delay are the spread and the largest of the late rising clock
 arrivals at every register and macro clock pin, by clock, in functional mode
-with the sign-off parasitics, one session for each corner. This is the global
-skew of the tree. It matches ``report_clock_latency``. No limit is set for
-these figures, so they are recorded. Where an SDC sets
-``set_max_transition -clock_path``, every clock network pin is held to it in
-each mode. The current constraints set no such limit, and the result then
-says so.
+with the sign-off parasitics at SS, TT and FF. This is the global skew of the
+tree. It matches ``report_clock_latency``. No limit is set for these figures,
+so they are recorded.
+
+Clock-path slew is read in one session for each corner and mode, so that no
+constraint of one mode is left behind in the other. The functional session
+runs first and keeps its figures in ``clock_slew_CORNER_func.txt``. The shift
+session then reads its own and writes the result of both modes, which stops
+when a record is missing or comes from another database or SPEF. Every pin
+that a clock reaches is read: the clock ports, the inputs and outputs of the
+tree's buffers and inverters, the pins of the root clock gates, and the
+clock pins of the flops, the lockup latch and the macros. The slew of a pin
+is the larger of its rise and fall slews at the late analysis point.
+
+The limit of a pin is the lowest ``set_max_transition -clock_path`` of the
+clocks that reach it. OpenSTA applies that limit to ideal clocks only, so
+``report_check_types`` holds a propagated tree to the Liberty limit of each
+pin (320 ps) and lists none of the pins over 75 ps in run r13's layout. The
+check reads the limits back with ``write_sdc`` and compares every pin
+itself. The result misses when a pin is over its limit, when a mode sets no
+clock-path limit, or when a clock of the tree has none. It gives, for each
+mode, the worst pin, its slew and the count of pins over the limit. Every
+pin, with its slew, limit and kind, is listed in
+``clock_slew_CORNER_MODE.pins``, worst first.
+
+The specification holds every clock pin to 60 ps at TT (Comber-RXO
+Specification, section 11.1), which sign-off judges. The TT run records the
+worst register or macro clock pin against that figure as
+``clock_pin_slew_tt``.
 
 4. Results on the placed database
 =================================
@@ -326,12 +371,133 @@ tree (15.0 against 4.1 mW in the workload window), which this check does not
 break down further. This is not the final figure, which needs a routed
 layout and its extracted parasitics.
 
+4.3 Final layout of run r13
+---------------------------
+
+The clock tree and idle power checks ran on run r13's final layout with the
+parasitics that sign-off extracted from it. The idle power check took its
+activity from the power model of that layout's netlist. The clock tree
+figures are given in the next table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Figure
+     - Limit
+     - Note
+   * - ``clock_tree_ss``
+     - 110.6 / 519.6 ps
+     - recorded
+     - ``core_clk`` skew and insertion, 13,418 sinks
+   * - ``clock_tree_tt``
+     - 87.2 / 389.6 ps
+     - recorded
+     - ``apb_clk`` insertion 46.0 to 48.8 ps
+   * - ``clock_tree_ff``
+     - 79.9 / 319.3 ps
+     - recorded
+     - ``apb_clk`` insertion 37.4 to 40.2 ps
+   * - ``clock_slew_ss``
+     - 160.6 ps (MISS)
+     - 75 ps
+     - 58 of 16,797 pins over in each mode, worst at ``clkbuf_0_clk_alloc/A``
+   * - ``clock_slew_tt``
+     - 145.5 ps (MISS)
+     - 75 ps
+     - 54 pins over in each mode, worst at ``clkbuf_leaf_127_core_clk_regs/A``
+   * - ``clock_slew_ff``
+     - 146.0 ps (MISS)
+     - 75 ps
+     - 44 pins over in each mode, worst at ``clkbuf_leaf_127_core_clk_regs/A``
+   * - ``clock_pin_slew_tt``
+     - 79.4 ps
+     - recorded (60 ps)
+     - one pin over 60 ps, ``u_alloc.free_map[343]/CLK``
+
+The 16,797 pins are 2 clock ports, 3,282 buffer pins, 8 clock gate pins,
+13,485 flop and latch clock pins and 20 macro clock pins. Both modes give the
+same slews, because the shift constraints change no clock path. The pins over
+the limit lie in the upper levels of the tree: the inputs of the
+``core_clk_regs`` leaf buffers that ``BUFx12_ASAP7_75t_SL`` buffers feed over
+up to 170 um of wire (145.5 ps at TT), three of the four root clock gates'
+outputs and the buffers that they drive, because their ``ICGx1_ASAP7_75t_L``
+cells drive up to 51 um (106.2 ps at TT), and the ``core_clk`` port, which the
+constraints drive with a ``BUFx2_ASAP7_75t_R`` over 63 um (80.1 ps at TT). One
+register pin is over the limit at SS and TT, none at FF.
+
+That pin, the clock of ``u_alloc.free_map[343]``, sees 79.4 ps at TT and
+89.9 ps at SS. The tree builder's sink clustering put the flop, at
+(139.3, 9.5) um, in one cluster with three flops of ``u_alloc.level`` at about
+(4, 26) um, and placed the cluster's buffer (``clkbuf_leaf_97_clk_alloc``, a
+``BUFx8_ASAP7_75t_SL``) at their centroid, (38.0, 21.9) um. Its net has a
+fanout of 4 and 170.6 um of wire, 133 um of it on M6, with 31.4 fF of wire
+capacitance against 2.0 fF of pins. The buffer's output switches in 36.9 ps
+and the three near flops see 40.0 ps, so the rest is the RC of the 115 um
+branch to the far flop. Two other leaf buffers of the same root gate
+(``clkbuf_leaf_96_clk_alloc`` and ``clkbuf_leaf_93_clk_alloc``) lie 3 um
+from it. The flop has the same place and the same leaf in the clock tree
+stage's database, and its cluster is the smallest of the gate's 98 (4 sinks
+against 7 to 14).
+
+The idle power figures are given in the next table, in mW, at TT with 99.5%
+of the pins annotated in every window. The last column holds sign-off's
+figures of the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Idle
+     - Workload
+     - Whole run
+     - Sign-off, whole run
+   * - Sequential
+     - 2.074
+     - 15.052
+     - 11.608
+     - 11.634
+   * - Combinational
+     - 0.353
+     - 9.443
+     - 7.000
+     - 7.245
+   * - Clock tree
+     - 2.967
+     - 13.997
+     - 11.087
+     - 11.087
+   * - Standard cells
+     - 5.394
+     - 38.489
+     - 29.694
+     - 29.966
+   * - Macros
+     - 47.811
+     - 47.980
+     - 47.934
+     - 62.256
+   * - Window (ns)
+     - 2,352
+     - 19,115
+     - 29,317
+     - 29,317
+
+The result is 14.01%, under the 15% limit. Over the whole run the check
+reads 0.9% less standard-cell power than sign-off, with the same clock tree
+figure, so the two methods agree. Sign-off's 92.22 mW is higher than the
+workload figure because of its macros, and its standard cells are lower
+because its window averages reset, configuration and idle with the traffic.
+Against the whole-run figure the idle power would be 18.0% of it.
+
 5. Failure on bad input
 =======================
 
 Each check was run once on a bad input, with the message in the next table.
 Every failure also leaves a ``MISS`` line in the result file and a non-zero
-exit of make.
+exit of make. ``make check-clock-tree-test`` repeats the two clock tree cases
+at TT on run r13's final layout with placement parasitics, and fails unless
+the corner misses and both messages appear.
 
 .. list-table::
    :header-rows: 1
@@ -373,8 +539,11 @@ exit of make.
      - the placed run's reports
      - ``cannot run: .../4_cts_timing.rpt is missing or empty``
    * - clock tree
-     - a copy of func.sdc with ``set_max_transition -clock_path 60``
-     - ``clock_slew_ss over SDC limit MISS func_slew.sdc: worst 26249.4 ps, limit 60, 13513 pins over``
+     - functional constraints with no clock-path limit (``tests/cases/clock_tree/no_limit.sdc``)
+     - ``func: no clock-path slew limit in no_limit.sdc, worst 166.6 ps at clkbuf_leaf_129_core_clk_regs/A``
+   * - clock tree
+     - shift constraints with a clock-path limit of 1 ps (``tests/cases/clock_tree/limit_1ps.sdc``)
+     - ``shift: worst 166.6 ps at clkbuf_leaf_129_core_clk_regs/A (buffer), 16794 of 16797 pins over``
    * - clock tree
      - ``CLOCK_SPEF_SS`` naming a missing file
      - ``cannot run: .../missing.spef is missing or empty``
@@ -383,9 +552,10 @@ exit of make.
 =======================
 
 Activity comes from a simulation without cell delays, so glitch power is left
-out of both windows. The skew figure is the spread over the whole tree and
+out of every window. The skew figure is the spread over the whole tree and
 not the skew of each launch and capture pair, which sign-off judges at the
-port registers. The clock-path slew of the shift mode is read into the
-session after the functional constraints. None of the checks was run on a
-routed or extracted database, and the power and correlation figures above
-rest on placement parasitics.
+port registers. Sign-off extracts one set of parasitics and writes it for
+SS, TT and FF alike, so the corners of the clock tree check differ in cells
+only. The slew at a clock port comes from the driving cell that the
+constraints give every input (``BUFx2_ASAP7_75t_R``) and is judged with the
+tree. The figures of sections 4 to 4.2 rest on placement parasitics.

@@ -44,6 +44,18 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 check_root_gates $clock_gate 4
 attach_macro_clocks $macro_clock_pins
+
+# The constraints drive each clock port with a BUFx2. On run r13 the port
+# net ran from the pin to the root gates and the first tree buffer, and the
+# port saw 80.1 ps of slew at TT, so a root-size buffer at each clock pin
+# now takes the whole net.
+set clock_port_terms [lmap name $clock_ports {[ord::get_db_block] findBTerm $name}]
+buffer_ports $clock_port_terms $clock_root_buffer $report_dir/4_cts_clock_port_buffers.rpt
+foreach term $clock_port_terms {
+    foreach iterm [[$term getNet] getITerms] {
+        [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+    }
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -49,10 +49,11 @@ set ports_to_buffer [unbuffered_ports]
 # the first swap stopped the session with a segmentation fault in
 # GlobalRouter::addDirtyNet.
 #
-# Setup is repaired by threshold swaps first, without clock reconvergence
-# pessimism removal as at the earlier stages. What remains, hold at SS and
-# FF, slew and capacitance, and ports without a buffer, is then repaired
-# with new and resized cells. An incremental route of 1,481 changed nets did
+# Ports without a buffer, slew and capacitance are repaired first, since the
+# resizer cannot rebuild a net's parasitics from the global routes once a
+# timing repair has run and the net then changes (RSZ-0074). Setup follows,
+# by threshold swaps and then by any move, without clock reconvergence
+# pessimism removal as at the earlier stages, and hold last, at SS and FF. An incremental route of 1,481 changed nets did
 # not end in run r13 (record r13, section 1), so that part is meant for a
 # few dozen cells. When it changes more than eco_max_nets nets, only the
 # threshold swaps are applied, with a warning, and the rest stays open.
@@ -73,16 +74,14 @@ set snapshot [routing_snapshot]
 set footprints [footprint_snapshot]
 global_route -start_incremental
 
-sta::set_crpr_enabled 0
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
-sta::set_crpr_enabled 1
-report_changes $footprints 5_3_eco_swaps
-
 buffer_ports $ports_to_buffer BUFx4_ASAP7_75t_R $report_dir/5_3_eco_port_buffers.rpt
 unset_case_analysis [get_ports [list $test_mode_port $scan_enable]]
 repair_design
 read_constraints $sdc_func
+
 sta::set_crpr_enabled 0
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
+report_changes $footprints 5_3_eco_swaps
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin 3 -skip_buffer_removal

@@ -89,12 +89,15 @@ CLOCK_TREES := clock-tree-ss clock-tree-tt clock-tree-ff
 
 .PHONY: own-checks gate-netlist $(OWN_CHECKS) $(CLOCK_TREES) check-clock-tree-test
 
+# The checks run CHECK_JOBS at a time, and every one runs to its end
+CHECK_JOBS ?= 3
+
 own-checks:
-	@failed=0; for target in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed=$$((failed + 1)); \
-	done; \
-	echo "own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
-	[ $$failed -eq 0 ]
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(CHECK_JOBS) $(OWN_CHECKS) || status=1; \
+	missed=$$(cat $(CHECK_RESULTS)/*.txt 2>/dev/null | grep -c ' MISS ' || true); \
+	echo "own checks: $$missed results missed"; \
+	[ $$status -eq 0 ] && [ $$missed -eq 0 ]
 
 # Netlist of the database, cell models and scan chains
 gate-netlist:

@@ -52,7 +52,7 @@ SIGNOFF_WAIT  ?= 7200
 
 signoff: final
 	@mkdir -p $(BUILD)/logs; rm -f $(SIGNOFF_OUT)/parasitics/*.spef; status=0; \
-	$(MAKE) --no-print-directory views > $(BUILD)/logs/signoff_views.log 2>&1 & views=$$!; \
+	$(MAKE) --no-print-directory views views-check > $(BUILD)/logs/signoff_views.log 2>&1 & views=$$!; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_run.log 2>&1 & run=$$!; \
 	waited=0; \
 	until [ -s $(SIGNOFF_OUT)/parasitics/FF.spef ] \

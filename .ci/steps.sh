@@ -39,5 +39,7 @@ step "four-state reset simulation" make xcheck
 
 step "violation map reader" make drc-map-test
 
+step "views check on its test cases" make views-check-test
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

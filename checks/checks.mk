@@ -177,3 +177,43 @@ check-clock-tree-test:
 	grep -E -q 'shift: worst [0-9.]+ ps at .*, [1-9][0-9]* of [0-9]+ pins over \(limit apb_clk 1, core_clk 1 ps;' \
 	    $(CLOCK_TEST)/results/clock_slew_tt.txt
 	@echo "check-clock-tree-test: pass"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The port timing of each corner is redone on the views' own netlist and
+# SPEF, one corner at a time (about 5 minutes each). VIEWS and VIEWS_DEF
+# name another set of views and its layout.
+VIEWS         ?= $(BUILD)/views
+VIEWS_DEF     ?= $(BUILD)/6_final.def
+VIEWS_CORNERS := ss tt ff
+VIEWS_CASE    := --plan tests/cases/views/plan.toml --constraints constraints \
+                 --lef tests/cases/views/good.lef --netlist tests/cases/views/ports.v \
+                 --liberty ss=tests/cases/views/good_ss.lib --timing ss=tests/cases/views/timing_ss.rpt \
+                 --only lef_plan,lef_supplies,netlist_spec,netlist_lef,netlist_lib_ss,setup_ss,hold_ss,clock_to_output_ss
+
+.PHONY: views-check views-check-test
+
+views-check:
+	$(call own_check,views,for corner in $(VIEWS_CORNERS); do \
+	    $(CHECK_ENV) VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) VIEWS_TIMING=$(CHECK_WORK)/views_timing_$$corner.rpt \
+	        $(CHECK_OPENROAD) checks/views_timing.tcl || exit 1; \
+	    done; \
+	    $(CHECK_PYTHON) checks/views_check.py --plan checks/views_check.toml --constraints constraints \
+	        --views $(VIEWS) --def $(VIEWS_DEF) --result $(CHECK_RESULTS)/views.txt \
+	        $(foreach corner,$(VIEWS_CORNERS),--timing $(corner)=$(CHECK_WORK)/views_timing_$(corner).rpt))
+
+# The check on excerpts of five pins: the excerpt as written passes and each
+# bad one fails with the expected lines
+views-check-test:
+	@mkdir -p $(CHECK_WORK)
+	$(CHECK_PYTHON) checks/views_check.py $(VIEWS_CASE) | diff - tests/cases/views/good.expected
+	! $(CHECK_PYTHON) checks/views_check.py $(VIEWS_CASE) --lef tests/cases/views/pin_moved.lef > $(CHECK_WORK)/views_case.txt
+	diff $(CHECK_WORK)/views_case.txt tests/cases/views/pin_moved.expected
+	! $(CHECK_PYTHON) checks/views_check.py $(VIEWS_CASE) --liberty ss=tests/cases/views/port_missing_ss.lib > $(CHECK_WORK)/views_case.txt
+	diff $(CHECK_WORK)/views_case.txt tests/cases/views/port_missing.expected
+	! $(CHECK_PYTHON) checks/views_check.py $(VIEWS_CASE) --liberty ss=tests/cases/views/setup_shifted_ss.lib > $(CHECK_WORK)/views_case.txt
+	diff $(CHECK_WORK)/views_case.txt tests/cases/views/setup_shifted.expected
+	! $(CHECK_PYTHON) checks/views_check.py $(VIEWS_CASE) --liberty ss=tests/cases/views/cut_ss.lib > $(CHECK_WORK)/views_case.txt
+	diff $(CHECK_WORK)/views_case.txt tests/cases/views/cut.expected
+	@echo "views-check-test: pass"

@@ -257,7 +257,7 @@ def parse_liberty(path):
     position = 0
 
     def fail(message):
-        line = text.count("\n", 0, 0) + sum(1 for token in tokens[:position] if token == "\n") + 1
+        line = sum(1 for token in tokens[:position] if token == "\n") + 1
         raise Unreadable(f"{path} line {line}: {message}")
 
     def skip_newlines():
@@ -498,6 +498,9 @@ def clock_from_pin(rows, where, register=None):
     return clock, edge, port, rows[last]["time"] - rows[port_row]["time"], rows[last]["label"].split()[0], last
 
 
+EDGES = {"rise": "rising", "fall": "falling"}
+
+
 def read_timing(path, derate):
     text = read_text(path).splitlines()
     blocks = []
@@ -513,8 +516,14 @@ def read_timing(path, derate):
     if not blocks:
         raise Unreadable(f"{path}: no reports")
 
+    wires = {}
     early_clocks = {}
     for header, lines in blocks:
+        if header[0] == "wire":
+            if len(header) != 3 or lines:
+                raise Unreadable(f"{path}: wire line of {' '.join(header[1:])} is not a port and a delay")
+            wires[header[1]] = float(header[2])
+            continue
         if header[0] == "capture_clock":
             where = f"{path}, clock of {header[1]}"
             paths = parse_paths(lines, where)
@@ -530,7 +539,7 @@ def read_timing(path, derate):
     values = {}
     ports = {"input": set(), "output": set()}
     for header, lines in blocks:
-        if header[0] == "capture_clock":
+        if header[0] in ("capture_clock", "wire"):
             continue
         if header[0] not in ("input", "output") or len(header) < 3 or header[2] not in ("rise", "fall"):
             raise Unreadable(f"{path}: unknown report header {' '.join(header)}")
@@ -563,12 +572,13 @@ def read_timing(path, derate):
                 else:
                     clock, clock_edge, clock_port, latency, _, _ = clock_from_pin(required, where)
                 if report["type"] == "max":
-                    key = (port, f"setup_{clock_edge[:-1]}ing", clock_port, edge)
+                    key = (port, f"setup_{EDGES[clock_edge]}", clock_port, edge)
                     value = data / late - latency / early - check
                 else:
-                    key = (port, f"hold_{clock_edge[:-1]}ing", clock_port, edge)
+                    key = (port, f"hold_{EDGES[clock_edge]}", clock_port, edge)
                     value = latency / late - data / early + check
                 detail = f"data {data:.1f}, clock {latency:.1f}, check {abs(check):.1f} ps"
+                load = None
             else:
                 clock, clock_edge, clock_port, _, _, clock_last = clock_from_pin(arrival, where, report["start"])
                 port_row = row_index(arrival, rf"{re.escape(port)} \(out\)", where)
@@ -578,14 +588,14 @@ def read_timing(path, derate):
                     raise Unreadable(f"{where}: no load on the driver of {port}")
                 clock_row = row_index(arrival, rf"{re.escape(clock_port)} \(in\)", where)
                 delay = arrival[data_end]["time"] - arrival[clock_row]["time"]
-                key = (port, f"{clock_edge[:-1]}ing_edge", clock_port, edge)
+                key = (port, f"{EDGES[clock_edge]}_edge", clock_port, edge)
                 value = delay / late
                 detail = f"clock to port {delay:.1f} ps at {driver['cap']:.2f} fF"
-                values.setdefault(key + ("load",), driver["cap"])
+                load = driver["cap"]
             if key in values:
                 raise Unreadable(f"{where}: two paths for one arc")
-            values[key] = (value, detail)
-    return values, ports
+            values[key] = {"value": value, "detail": detail, "load": load}
+    return {"values": values, "ports": ports, "wires": wires}
 
 
 def read_derates(path):
@@ -630,12 +640,16 @@ class Views:
         return self.plan()["design"]
 
     def view(self, suffix):
+        if not self.options.views:
+            raise Unreadable(f"no views folder given for {suffix}")
         return Path(self.options.views) / f"{self.design()}{suffix}"
 
     def lef(self):
         return self.get("lef", lambda: read_lef(self.options.lef or self.view(".lef"), self.design()))
 
     def layout(self):
+        if not self.options.layout:
+            raise Unreadable("no final DEF given")
         return self.get("def", lambda: read_def_pins(self.options.layout))
 
     def netlist(self):
@@ -646,18 +660,65 @@ class Views:
         path = self.options.liberty.get(corner) or self.view(f"_{corner}.lib")
         return self.get(f"liberty {corner}", lambda: read_liberty(path, self.design()))
 
+    def constraints(self, mode):
+        return Path(self.options.constraints) / f"{mode}.sdc"
+
     def timing(self, corner):
         if corner not in self.options.timing:
             raise Unreadable(f"no port timing report given for {corner}")
-        derate = self.get("derate", lambda: read_derates(self.options.constraints))
+        derate = self.get("derate", lambda: read_derates(self.constraints("func")))
         return self.get(f"timing {corner}", lambda: read_timing(self.options.timing[corner], derate))
+
+
+# ----------------------------------------------------------------------------
+# Constraints and GDS
+# ----------------------------------------------------------------------------
+def sdc_summary(path):
+    text = read_text(path)
+    clocks = {name: (float(period), port) for name, period, port in re.findall(
+        r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)\s+\[get_ports\s+\{?([^\s}\]]+)\}?\]", text)}
+    propagated = set(re.findall(r"set_propagated_clock\s+\[get_clocks\s+\{?([^\s}\]]+)\}?\]", text))
+    if re.search(r"set_propagated_clock\s+\[all_clocks\]", text):
+        propagated |= set(clocks)
+    cases = {}
+    for value, ports in re.findall(r"set_case_analysis\s+(\d)\s+\[get_ports\s+(\{[^}]*\}|[^\s\]]+)\]", text):
+        cases.update({port: value for port in ports.strip("{}").split()})
+    if not clocks:
+        raise Unreadable(f"{path}: no create_clock")
+    return {"clocks": clocks, "propagated": propagated, "cases": cases}
+
+
+def read_gds_top(path):
+    try:
+        import klayout.db
+    except ImportError:
+        raise Unreadable("the klayout Python module is not installed; run with $PYTHON_EXE")
+    if not Path(path).is_file():
+        raise Unreadable(f"{path} is missing")
+    layout = klayout.db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise Unreadable(f"{path}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise Unreadable(f"{path}: {len(tops)} top cells")
+    box = tops[0].dbbox()
+    return tops[0].name, tuple(to_nm(f"{value:.6f}", Decimal(1000)) for value in
+                               (box.left, box.bottom, box.right, box.top))
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 
 
 def signal_pins(view):
     return {name: pin for name, pin in view["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
 
 
-def compare_bits(left, right, left_name, right_name):
+def compare_ports(left, right, left_name, right_name):
     faults = []
     for name in sorted(set(left) | set(right)):
         if name not in right:
@@ -665,31 +726,68 @@ def compare_bits(left, right, left_name, right_name):
         elif name not in left:
             faults.append(f"{name} only in {right_name}")
         elif left[name] != right[name]:
-            faults.append(f"{name} {left[name]} in {left_name}, {right[name]} in {right_name}")
+            faults.append(f"{name} {describe(left[name])} in {left_name}, {describe(right[name])} in {right_name}")
     return faults
 
 
-DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+def describe(port):
+    direction, msb, lsb = port
+    return direction if msb is None else f"{direction} [{msb}:{lsb}]"
 
 
 def lef_ports(lef):
     pins = signal_pins(lef)
-    shapes = bus_shape(pins)
     ports = {}
-    for name, (msb, lsb) in shapes.items():
-        bits = [name] if msb is None else [f"{name}[{index}]" for index in range(lsb, msb + 1)] \
-            if msb != "gap" else []
+    for name, (msb, lsb) in bus_shape(pins).items():
+        if msb == "gap":
+            ports[name] = ("bits missing", None, None)
+            continue
+        bits = [name] if msb is None else [f"{name}[{index}]" for index in range(lsb, msb + 1)]
         directions = {DIRECTIONS.get(pins[bit]["direction"], pins[bit]["direction"]) for bit in bits}
-        ports[name] = (directions.pop() if len(directions) == 1 else "mixed", *(
-            (None, None) if msb is None else (msb, lsb)))
+        ports[name] = (directions.pop() if len(directions) == 1 else "mixed", msb, lsb)
     return ports
+
+
+def spec_ports(plan):
+    ports = {}
+    for name, port in plan["ports"].items():
+        width = port["width"]
+        ports[name] = (port["direction"], *((None, None) if width == 1 else (width - 1, 0)))
+    return ports
+
+
+def port_bits(ports, direction=None):
+    bits = set()
+    for name, (kind, msb, lsb) in ports.items():
+        if direction in (None, kind):
+            bits |= {name} if msb is None else {f"{name}[{index}]" for index in range(lsb, msb + 1)}
+    return bits
+
+
+def check_files(views):
+    names = [f"{views.design()}{suffix}" for suffix in views.plan()["views"]]
+    faults = [f"{name} missing or empty" for name in names
+              if not (Path(views.options.views) / name).is_file()
+              or not (Path(views.options.views) / name).stat().st_size]
+    return f"{len(names) - len(faults)} of {len(names)}", "all", faults, "files of the hand-off set"
+
+
+def check_gds(views):
+    name, box = views.get("gds", lambda: read_gds_top(views.view(".gds")))
+    size = views.lef()["size"]
+    faults = []
+    if name != views.design():
+        faults.append(f"top cell {name}, not {views.design()}")
+    if box != (0, 0, *size):
+        faults.append(f"extent {box} nm, the abstract's outline is (0, 0, {size[0]}, {size[1]}) nm")
+    return f"{box[2] / 1000:.3f} x {box[3] / 1000:.3f}", "outline", faults, f"top cell {name}"
 
 
 def check_lef_def(views):
     lef, layout = views.lef(), views.layout()
     faults = []
     if lef["size"] != layout["size"]:
-        faults.append(f"size {lef['size']} nm in the LEF, die {layout['size']} nm in the DEF")
+        faults.append(f"outline {lef['size']} nm in the LEF, die {layout['size']} nm in the DEF")
     for name in sorted(set(lef["pins"]) | set(layout["pins"])):
         if name not in layout["pins"]:
             faults.append(f"{name} only in the LEF")
@@ -710,41 +808,25 @@ def check_lef_def(views):
         def_layers = sorted({shape[0] for shape in theirs["shapes"]})
         if lef_side != def_side:
             faults.append(f"{name} on the {lef_side} side in the LEF, {def_side} in the DEF")
-        if lef_layers != def_layers:
+        elif lef_layers != def_layers:
             faults.append(f"{name} on {','.join(lef_layers)} in the LEF, {','.join(def_layers)} in the DEF")
-        if sorted(mine["shapes"]) != sorted(theirs["shapes"]) and lef_side == def_side \
-                and lef_layers == def_layers:
+        elif sorted(mine["shapes"]) != sorted(theirs["shapes"]):
             faults.append(f"{name} shape moved along the {lef_side} side")
-    count = len(signal_pins(lef))
-    return (f"{count} pins", "equal", faults,
-            "signal pins: side, layer and shape; supply pins: shapes")
+    return (f"{len(lef['pins'])} pins", "equal", faults,
+            "signal pins by side, layer and shape, supply pins by shape")
 
 
-def check_supplies(views):
-    lef = views.lef()
-    supplies = {name: pin["use"] for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")}
-    wanted = {name: "POWER" for name in views.plan()["supplies"]["power"]}
-    wanted.update({name: "GROUND" for name in views.plan()["supplies"]["ground"]})
-    faults = compare_bits(supplies, wanted, "the LEF", "the plan")
-    return (f"{len(supplies)} pins", "plan", faults, "supply pins of the abstract")
-
-
-def check_plan(views):
+def check_lef_plan(views):
     plan, lef = views.plan(), views.lef()
     pins = signal_pins(lef)
     faults = []
     counts = {edge: 0 for edge in plan["edges"]}
-    expected = set()
     for name, port in plan["ports"].items():
-        width = port.get("width", 1)
-        bits = [name] if width == 1 and "msb" not in port else \
-            [f"{name}[{index}]" for index in range(port.get("lsb", 0), port.get("lsb", 0) + width)]
-        edge = plan["edges"].get(port["edge"])
-        if edge is None:
-            faults.append(f"{name}: the plan names no edge {port['edge']}")
-            continue
+        bits = [name] if port["width"] == 1 else [f"{name}[{index}]" for index in range(port["width"])]
+        if port["edge"] not in plan["edges"]:
+            raise Unreadable(f"{views.options.plan}: {name} is on edge {port['edge']}, which the plan lacks")
+        layer = plan["edges"][port["edge"]]["layer"]
         for bit in bits:
-            expected.add(bit)
             if bit not in pins:
                 faults.append(f"{bit} missing from the LEF")
                 continue
@@ -752,125 +834,143 @@ def check_plan(views):
             layers = sorted({shape[0] for shape in pins[bit]["shapes"]})
             if side != port["edge"]:
                 faults.append(f"{bit} on the {side} side, planned {port['edge']}")
-            if layers != [edge["layer"]]:
-                faults.append(f"{bit} on {','.join(layers)}, planned {edge['layer']}")
+            if layers != [layer]:
+                faults.append(f"{bit} on {','.join(layers)}, planned {layer}")
             counts[port["edge"]] += 1
-    for bit in sorted(set(pins) - expected):
+    for bit in sorted(set(pins) - port_bits(spec_ports(plan))):
         faults.append(f"{bit} is not in the plan")
     for name, edge in plan["edges"].items():
         if counts[name] != edge["pins"]:
-            faults.append(f"{counts[name]} pins planned on the {name} edge, the plan's table gives {edge['pins']}")
+            faults.append(f"{counts[name]} ports planned on the {name} edge, its pin count is {edge['pins']}")
     for name, place in plan.get("placement", {}).items():
+        if place != "south middle":
+            raise Unreadable(f"{views.options.plan}: placement {place} of {name} is not known")
         if name not in pins:
             continue
         shapes = pins[name]["shapes"]
         centre = (min(shape[1] for shape in shapes) + max(shape[3] for shape in shapes)) / 2
-        if place == "south middle" and abs(centre - lef["size"][0] / 2) > plan["grid_nm"]:
-            faults.append(f"{name} centre at x = {centre / 1000:.3f} um, middle of the edge at "
+        if abs(centre - lef["size"][0] / 2) > plan["grid_nm"]:
+            faults.append(f"{name} centred at x = {centre / 1000:.3f} um, the middle is "
                           f"{lef['size'][0] / 2000:.3f} um")
     summary = ", ".join(f"{name} {counts[name]}" for name in plan["edges"])
-    return (f"{len(expected)} pins", "plan", faults, summary)
+    return f"{sum(counts.values())} pins", "plan", faults, summary
 
 
-def spec_ports(plan):
-    ports = {}
-    for name, port in plan["ports"].items():
-        width = port.get("width", 1)
-        span = (None, None) if width == 1 else (port.get("lsb", 0) + width - 1, port.get("lsb", 0))
-        ports[name] = (port["direction"], *span)
-    return ports
+def check_lef_supplies(views):
+    supplies = {name: pin["use"] for name, pin in views.lef()["pins"].items() if pin["use"] in ("POWER", "GROUND")}
+    wanted = {name: "POWER" for name in views.plan()["supplies"]["power"]}
+    wanted.update({name: "GROUND" for name in views.plan()["supplies"]["ground"]})
+    faults = [f"{name} {use} in the LEF, planned {wanted.get(name, 'none')}"
+              for name, use in sorted(supplies.items()) if wanted.get(name) != use]
+    faults += [f"{name} missing from the LEF" for name in sorted(set(wanted) - set(supplies))]
+    return f"{len(supplies)} pins", "plan", faults, "supply pins of the abstract"
 
 
 def check_netlist_spec(views):
     netlist = views.netlist()
-    faults = compare_bits(netlist, spec_ports(views.plan()), "the netlist", "the specification")
-    return (f"{len(netlist)} ports", "equal", faults, "names, directions and widths")
+    faults = compare_ports(netlist, spec_ports(views.plan()), "the netlist", "the specification")
+    return f"{len(netlist)} ports", "equal", faults, "names, directions and widths"
 
 
 def check_netlist_lef(views):
     netlist, lef = views.netlist(), lef_ports(views.lef())
-    faults = compare_bits(netlist, lef, "the netlist", "the LEF")
-    return (f"{len(lef)} ports", "equal", faults, "names, directions and bus widths")
+    faults = compare_ports(netlist, lef, "the netlist", "the LEF")
+    return f"{len(lef)} ports", "equal", faults, "names, directions and bus widths"
 
 
 def check_netlist_liberty(views, corner):
     netlist, liberty = views.netlist(), views.liberty(corner)["ports"]
-    faults = compare_bits(netlist, liberty, "the netlist", f"the {corner} Liberty")
-    return (f"{len(liberty)} ports", "equal", faults, "names, directions and bus widths")
+    faults = compare_ports(netlist, liberty, "the netlist", f"the {corner} Liberty")
+    return f"{len(liberty)} ports", "equal", faults, "names, directions and bus widths"
+
+
+def check_sdc(views, mode):
+    written = views.get(f"sdc {mode}", lambda: sdc_summary(views.view(f"_{mode}.sdc")))
+    source = views.get(f"source {mode}", lambda: sdc_summary(views.constraints(mode)))
+    faults = []
+    if written["clocks"] != source["clocks"]:
+        faults.append(f"clocks {written['clocks']}, the mode's constraints give {source['clocks']}")
+    for clock in sorted(set(written["clocks"]) - written["propagated"]):
+        faults.append(f"{clock} is not propagated")
+    if written["cases"] != source["cases"]:
+        faults.append(f"case analysis {written['cases']}, the mode's constraints give {source['cases']}")
+    clocks = ", ".join(f"{name} {period:g}" for name, (period, _) in sorted(written["clocks"].items()))
+    return f"{len(written['clocks'])} clocks", "mode", faults, f"{clocks} ps, propagated, case analysis"
+
+
+KINDS = {"setup": r"setup_\w+", "hold": r"hold_\w+", "clock_to_output": r"\w+ing_edge"}
 
 
 def check_timing(views, corner, kind):
-    plan = views.plan()
-    tolerance = plan["timing"][corner]
+    limit = views.plan()["timing"][corner][kind]
     liberty = views.liberty(corner)
-    reference, ports = views.timing(corner)
-    pattern = {"setup": r"setup_\w+", "hold": r"hold_\w+", "clock_to_output": r"\w+ing_edge"}[kind]
-    model = {key: table for key, table in liberty["arcs"].items() if re.fullmatch(pattern, key[1])}
-    measured = {key: value for key, value in reference.items()
-                if len(key) == 4 and re.fullmatch(pattern, key[1])}
+    reference = views.timing(corner)
+    model = {key: table for key, table in liberty["arcs"].items() if re.fullmatch(KINDS[kind], key[1])}
+    measured = {key: value for key, value in reference["values"].items() if re.fullmatch(KINDS[kind], key[1])}
+    wires = reference["wires"]
     faults = []
-    for key in sorted(set(model) | set(measured)):
+    for key in sorted(set(model) ^ set(measured)):
         port, arc, clock, edge = key
-        if key not in measured:
-            faults.append(f"{port} {edge} {arc} to {clock} in the Liberty, no such path in the block")
-            continue
-        if key not in model:
-            faults.append(f"{port} {edge} {arc} to {clock} in the block, missing from the Liberty")
-            continue
-    limit = tolerance[kind]
-    worst = (0.0, None)
+        where = "Liberty" if key in model else "block"
+        faults.append(f"{port} {edge} {arc} to {clock} only in the {where}")
+
+    worst = None
     for key in sorted(set(model) & set(measured)):
         port, arc, clock, edge = key
-        value, detail = measured[key]
-        load = reference.get(key + ("load",), 0.0)
-        predicted = table_at(model[key], load)
-        difference = predicted - value
-        if abs(difference) > abs(worst[0]):
-            worst = (difference, f"{port} {edge}")
-        if abs(difference) > limit:
-            faults.append(f"{port} {edge} {arc}: Liberty {predicted:.1f} ps, block {value:.1f} ps ({detail})")
-    if kind == "setup":
-        covered = ports["input"]
-    elif kind == "clock_to_output":
-        covered = ports["output"]
-    else:
-        covered = ports["input"]
-    netlist = views.netlist()
-    wanted = set()
-    for name, (direction, msb, lsb) in netlist.items():
-        if direction == ("output" if kind == "clock_to_output" else "input"):
-            wanted |= {name} if msb is None else {f"{name}[{index}]" for index in range(lsb, msb + 1)}
-    clocks = {key[2] for key in model} | {key[2] for key in measured}
-    wanted -= clocks
-    for port in sorted(wanted - covered):
+        arc_timing = measured[key]
+        if port not in wires or clock not in wires:
+            raise Unreadable(f"{views.options.timing[corner]}: no wire delay for {port} or {clock}")
+        allowance = wires[port] + wires[clock]
+        predicted = table_at(model[key], arc_timing["load"] or 0.0)
+        difference = predicted - arc_timing["value"]
+        excess = abs(difference) - allowance
+        if worst is None or excess > worst[0]:
+            worst = (excess, difference, allowance, f"{port} {edge}")
+        if excess > limit:
+            faults.append(f"{port} {edge}: Liberty {predicted:.1f} ps, block {arc_timing['value']:.1f} ps "
+                          f"({arc_timing['detail']}), wires {allowance:.1f} ps")
+
+    direction = "output" if kind == "clock_to_output" else "input"
+    clocks = {key[2] for key in set(model) | set(measured)}
+    expected = port_bits(views.netlist(), direction) - clocks
+    for port in sorted(expected - reference["ports"][direction]):
         faults.append(f"{port} has no report")
-    figure = f"{worst[0]:+.1f} ps" if worst[1] else "no arc"
-    note = f"{len(set(model) & set(measured))} arcs, worst at {worst[1]}" if worst[1] else "no arc"
-    return (figure, f"{limit:.1f} ps", faults, note)
+    if worst is None:
+        return "no arc", f"{limit:.1f} ps", faults or ["no arc to compare"], "no arc"
+    note = (f"{len(set(model) & set(measured))} arcs, worst {worst[3]}: Liberty less block {worst[1]:+.1f} ps, "
+            f"port wires {worst[2]:.1f} ps")
+    return f"{worst[0]:+.1f} ps", f"{limit:.1f} ps", faults, note
 
 
-def check_files(views):
-    design = views.design()
-    names = [f"{design}{suffix}" for suffix in views.plan()["views"]]
-    faults = [f"{name} missing or empty" for name in names
-              if not (Path(views.options.views) / name).is_file()
-              or not (Path(views.options.views) / name).stat().st_size]
-    return (f"{len(names) - len(faults)} of {len(names)}", "all", faults, "files of the hand-off set")
+def all_checks(corners, modes):
+    checks = [("files", check_files), ("gds", check_gds), ("lef_def", check_lef_def),
+              ("lef_plan", check_lef_plan), ("lef_supplies", check_lef_supplies),
+              ("netlist_spec", check_netlist_spec), ("netlist_lef", check_netlist_lef)]
+    for corner in corners:
+        checks.append((f"netlist_lib_{corner}", lambda views, corner=corner: check_netlist_liberty(views, corner)))
+    for mode in modes:
+        checks.append((f"sdc_{mode}", lambda views, mode=mode: check_sdc(views, mode)))
+    for corner in corners:
+        for kind in KINDS:
+            checks.append((f"{kind}_{corner}", lambda views, corner=corner, kind=kind:
+                           check_timing(views, corner, kind)))
+    return checks
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the hand-off views against each other, "
-                                     "the final layout, the pin plan and the block's port timing.")
-    parser.add_argument("--views", required=True, help="folder of the hand-off views")
-    parser.add_argument("--def", dest="layout", required=True, help="final DEF")
-    parser.add_argument("--plan", required=True, help="pin plan and tolerances (TOML)")
-    parser.add_argument("--constraints", required=True, help="functional SDC, for its derates")
+    parser = argparse.ArgumentParser(description="Check the hand-off views against each other, the final "
+                                     "layout, the pin plan and the block's own port timing.")
+    parser.add_argument("--plan", required=True, help="pin plan, view list and tolerances (TOML)")
+    parser.add_argument("--constraints", required=True, help="folder of the mode constraints (func.sdc, shift.sdc)")
+    parser.add_argument("--views", help="folder of the hand-off views")
+    parser.add_argument("--def", dest="layout", help="final DEF")
     parser.add_argument("--timing", action="append", default=[], metavar="CORNER=REPORT",
                         help="port timing report of views_timing.tcl")
     parser.add_argument("--lef", help="LEF in place of the one in --views")
     parser.add_argument("--netlist", help="netlist in place of the one in --views")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=LIB",
                         help="Liberty in place of the one in --views")
+    parser.add_argument("--only", help="comma-separated names of the checks to run")
     parser.add_argument("--result", help="file that takes the result lines as well")
     options = parser.parse_args()
     try:
@@ -880,40 +980,35 @@ def main():
         parser.error("--timing and --liberty take CORNER=PATH")
 
     views = Views(options)
-    checks = [("files", check_files), ("lef_def", check_lef_def), ("lef_supplies", check_supplies),
-              ("lef_plan", check_plan), ("netlist_spec", check_netlist_spec),
-              ("netlist_lef", check_netlist_lef)]
-    try:
-        corners = views.plan()["corners"]
-    except (Unreadable, KeyError) as error:
-        corners = []
-        checks.append(("plan", lambda views: (_ for _ in ()).throw(Unreadable(str(error)))))
-    for corner in corners:
-        checks.append((f"netlist_lib_{corner}", lambda views, corner=corner: check_netlist_liberty(views, corner)))
-    for corner in corners:
-        for kind in ("setup", "hold", "clock_to_output"):
-            checks.append((f"{kind}_{corner}", lambda views, corner=corner, kind=kind:
-                           check_timing(views, corner, kind)))
-
     lines = []
-    missed = 0
+    try:
+        checks = all_checks(views.plan()["corners"], views.plan()["modes"])
+    except (Unreadable, KeyError) as error:
+        checks = []
+        lines.append(f"{'plan':<22} {'-':<14} {'-':<10} MISS  cannot run: {error}")
+    if options.only:
+        wanted = options.only.split(",")
+        unknown = set(wanted) - {name for name, _ in checks}
+        if unknown and checks:
+            parser.error(f"no check named {', '.join(sorted(unknown))}")
+        checks = [(name, check) for name, check in checks if name in wanted]
+
+    missed = len(lines)
     for name, check in checks:
         try:
             figure, limit, faults, note = check(views)
         except Unreadable as error:
-            figure, limit, faults, note = "-", "-", ["cannot run"], str(error)
+            figure, limit, faults, note = "-", "-", None, f"cannot run: {error}"
         except Exception as error:
-            figure, limit, faults, note = "-", "-", ["cannot run"], f"{type(error).__name__}: {error}"
-        state = "MISS" if faults else "pass"
-        missed += bool(faults)
-        if faults and faults != ["cannot run"]:
+            figure, limit, faults, note = "-", "-", None, f"cannot run: {type(error).__name__}: {error}"
+        if faults:
             shown = "; ".join(faults[:3]) + (f"; {len(faults) - 3} more" if len(faults) > 3 else "")
-            note = f"{len(faults)} faults: {shown}"
-        elif faults:
-            note = f"cannot run: {note}"
-        lines.append(f"{name:<24} {figure:<14} {limit:<10} {state:<5} {note}")
-    lines.append(f"views_check {'pass' if not missed else 'MISS'}: {len(checks) - missed} of {len(checks)} "
-                 f"checks pass")
+            note = f"{len(faults)} fault{'s' if len(faults) > 1 else ''}: {shown}"
+        state = "pass" if faults == [] else "MISS"
+        missed += state == "MISS"
+        lines.append(f"{name:<22} {figure:<14} {limit:<10} {state:<5} {note}")
+    total = len(checks) + (len(lines) - len(checks))
+    lines.append(f"views_check {'pass' if not missed else 'MISS'}: {total - missed} of {total} checks pass")
     print("\n".join(lines))
     if options.result:
         Path(options.result).write_text("\n".join(lines) + "\n")

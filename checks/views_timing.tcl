@@ -20,6 +20,135 @@ foreach path [list $views_dir/$design_name.v $spef] {
 }
 
 # ----------------------------------------------------------------------------
+# Port nets
+# ----------------------------------------------------------------------------
+# The timing model times the wire of an input port's net, which OpenSTA
+# folds into the driving cell's delay when the port has one, and it adds an
+# output load through the driver's table, without the wire between. The
+# check allows for both with the Elmore delay of each port's net: from an
+# input port to its farthest load, or from an output's driver to the port.
+# Coupling capacitance counts as grounded.
+proc elmore {root targets resistors caps} {
+    set neighbours [dict create]
+    foreach {from to value} $resistors {
+        dict lappend neighbours $from $to $value
+        dict lappend neighbours $to $from $value
+    }
+    if {![dict exists $neighbours $root]} {
+        return 0.0
+    }
+    set parent [dict create $root {}]
+    set order [list $root]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set node [lindex $order $index]
+        foreach {other value} [dict get $neighbours $node] {
+            if {![dict exists $parent $other]} {
+                dict set parent $other [list $node $value]
+                lappend order $other
+            }
+        }
+    }
+
+    # A mesh has no single path, so its whole resistance and capacitance bound it
+    if {[llength $order] - 1 != [llength $resistors] / 3} {
+        set total_resistance 0.0
+        foreach {- - value} $resistors {
+            set total_resistance [expr {$total_resistance + $value}]
+        }
+        return [expr {$total_resistance * [tcl::mathop::+ 0.0 {*}[dict values $caps]]}]
+    }
+
+    foreach node $order {
+        dict set downstream $node [expr {[dict exists $caps $node] ? [dict get $caps $node] : 0.0}]
+    }
+    foreach node [lreverse [lrange $order 1 end]] {
+        set above [lindex [dict get $parent $node] 0]
+        dict set downstream $above [expr {[dict get $downstream $above] + [dict get $downstream $node]}]
+    }
+    set delay [dict create $root 0.0]
+    foreach node [lrange $order 1 end] {
+        lassign [dict get $parent $node] above value
+        dict set delay $node [expr {[dict get $delay $above] + $value * [dict get $downstream $node]}]
+    }
+    set worst 0.0
+    foreach target $targets {
+        if {![dict exists $delay $target]} {
+            utl::error FLW 61 "the net of $root does not reach $target in the SPEF"
+        }
+        set worst [expr {max($worst, [dict get $delay $target])}]
+    }
+    return $worst
+}
+
+proc port_wires {path} {
+    set units [dict create]
+    set wires [dict create]
+    set section ""
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        switch -glob -- $line {
+            {\*R_UNIT *} -
+            {\*C_UNIT *} {
+                lassign $line key value unit
+                dict set units $key [expr {$value * [dict get {OHM 1.0 KOHM 1000.0 PF 1.0 FF 0.001} [string toupper $unit]]}]
+            }
+            {\*D_NET *} {
+                set section ""
+                set ports {}
+                set drivers {}
+                set loads {}
+                set caps [dict create]
+                set resistors {}
+            }
+            {\*CONN*} { set section conn }
+            {\*CAP*}  { set section [expr {[llength $ports] ? "cap" : ""}] }
+            {\*RES*}  { set section [expr {[llength $ports] ? "res" : ""}] }
+            {\*END*} {
+                foreach {port direction} $ports {
+                    if {$direction eq "I"} {
+                        dict set wires $port [elmore $port $loads $resistors $caps]
+                    } elseif {[llength $drivers] == 1} {
+                        dict set wires $port [elmore [lindex $drivers 0] [list $port] $resistors $caps]
+                    } else {
+                        utl::error FLW 62 "output $port has [llength $drivers] drivers in the SPEF"
+                    }
+                }
+                set section ""
+            }
+            default {
+                set words [regexp -all -inline {\S+} $line]
+                switch -- $section {
+                    conn {
+                        lassign $words kind name direction
+                        if {$kind eq "*P"} {
+                            lappend ports $name $direction
+                        } elseif {$kind eq "*I" && $direction eq "O"} {
+                            lappend drivers $name
+                        } elseif {$kind eq "*I"} {
+                            lappend loads $name
+                        }
+                    }
+                    cap {
+                        set node [lindex $words 1]
+                        set value [expr {[dict exists $caps $node] ? [dict get $caps $node] : 0.0}]
+                        dict set caps $node [expr {$value + [lindex $words end]}]
+                    }
+                    res {
+                        lappend resistors {*}[lrange $words 1 3]
+                    }
+                }
+            }
+        }
+    }
+    close $channel
+    if {[dict size $units] != 2} {
+        utl::error FLW 63 "$path gives no resistance or capacitance unit"
+    }
+    set scale [expr {[dict get $units *R_UNIT] * [dict get $units *C_UNIT]}]
+    return [dict map {port value} $wires {expr {$value * $scale}}]
+}
+
+# ----------------------------------------------------------------------------
 # Netlist, parasitics and functional constraints
 # ----------------------------------------------------------------------------
 set corners [list $corner]
@@ -44,6 +173,9 @@ read_constraints $sdc_func
 # search from one port retimes the whole block (about 2 s here).
 set channel [open $output w]
 puts $channel "# $design_name port timing at $corner, [file tail $spef], [file tail $sdc_func]"
+dict for {port value} [port_wires $spef] {
+    puts $channel [format "### wire %s %.3f" $port $value]
+}
 close $channel
 
 proc append_report {header {command ""}} {

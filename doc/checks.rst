@@ -246,6 +246,100 @@ Specification, section 11.1), which sign-off judges. The TT run records the
 worst register or macro clock pin against that figure as
 ``clock_pin_slew_tt``.
 
+3.7 Hand-off views
+------------------
+
+``views_check.py`` reads the views that ``make views`` writes to
+``build/comber_rxo/views/`` and compares them with the final DEF, with the
+pin plan and with each other. The plan is typed into
+``checks/views_check.toml`` from the Comber-RXO Interface Specification,
+section 2 (port names, directions and widths) and the Comber-RXO
+Specification, section 17 (edge, layer and pin count of each edge, and
+``core_clk`` at the middle of the south edge). ``make views-check`` runs it
+and writes ``views.txt`` as the other checks do, and ``VIEWS`` and
+``VIEWS_DEF`` name another set of views and its DEF. The results are listed
+in the next table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Compares
+   * - ``files``
+     - Every file of the hand-off set is present and not empty
+   * - ``gds``
+     - One top cell, ``comber_rxo``, whose extent is the abstract's outline
+   * - ``lef_def``
+     - Outline, and the name, direction, use, side, layer and shape of every pin, against the final DEF
+   * - ``lef_plan``
+     - Side and layer of every pin, pin count of each edge and place of ``core_clk``, against the plan
+   * - ``lef_supplies``
+     - ``VDD`` the only power pin and ``VSS`` the only ground pin
+   * - ``netlist_spec``, ``netlist_lef``, ``netlist_lib_CORNER``
+     - Port names, directions and bus widths of the netlist against the specification, the abstract and each
+       Liberty model
+   * - ``sdc_MODE``
+     - Clocks, periods and case analysis against the mode's constraints, every clock propagated
+   * - ``setup_CORNER``, ``hold_CORNER``, ``clock_to_output_CORNER``
+     - Every arc of the Liberty model against the block's own timing of its port
+
+The block's own timing comes from ``views_timing.tcl``, which times the
+hand-off netlist with the corner's SPEF and the functional constraints, one
+corner to an OpenROAD session (about 5 minutes each). It reports the
+worst setup and hold path from every input for each edge and the worst path
+to every output. The check turns each path into the figure that a model arc
+stands for, as in the next table. Times count from the ports, after the
+driving cells of the constraints, and the 5% derates are divided out,
+because ``write_timing_model`` sets derates aside. A path through a macro
+arc, which carries 10%, stops the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Figure from the block's path
+   * - Setup
+     - Data delay from the port to the register, less the clock delay from the clock port to the register,
+       plus the setup time
+   * - Hold
+     - Clock delay less data delay, plus the hold time
+   * - Clock to output
+     - Clock delay to the launching register plus the path to the port, with the model read at the load
+       that the driver sees in the block
+
+``core_rst_n`` and ``apb_rst_n`` are bounded by ``set_max_delay``, whose
+paths show no capture clock, so the clock delay of the first synchronizer
+flop is read from a path that this flop launches. The models carry no
+driving cell. Each input port has instead the transition that
+``BUFx2_ASAP7_75t_R`` gives it at that corner (``views/model_CORNER.sdc``),
+so the model and the block see the same edges.
+
+Two differences between model and block remain by construction. With a
+driving cell on an input port, OpenSTA counts the wire of the port's net in
+the driving cell's delay, so the block's figure from the port leaves it out,
+while the model, whose port has no driver, times that wire. At an output,
+the model adds the external load through the driver's delay table, without
+the wire between driver and port. Both differences are bounded by the Elmore
+delay of the port's net, which ``views_timing.tcl`` computes from the SPEF
+with coupling capacitance grounded, and the clock port's net enters every
+arc of its clock in the same way. The tolerance of an arc is therefore the
+Elmore delay of its port's net, plus that of its clock port's net, plus a
+fixed 5 ps. The fixed part covers the slew behind a port wire, which reaches
+the first pin undegraded in the block and through the RC network in the
+model, the linear reading of the model's load tables between their points
+(5.76, 11.52, 23.04 and 46.08 fF) and the rounding of the reports to 1 fs.
+On the views written again from run r13's final database the remainder
+beyond the wires is at most 3.7 ps at SS, 3.2 ps at TT and 3.5 ps at FF, so
+5 ps holds at every corner. The wires of ``core_clk`` come to 4.3 ps, those
+of most ports to under 5 ps, and those of the long scan nets to up to
+69.2 ps (``scan_out[7]``). A driving cell left on ``core_clk`` moves every
+arc of that clock by about 50 ps at SS, far outside the tolerance (section 5).
+
+The figure of a timing result is the largest amount by which an arc's
+difference exceeds its wires, so a negative figure means that every arc lies
+within them. Each result line names the worst arc, and a miss names every arc
+outside its tolerance with the model's and the block's figures.
+
 4. Results on the placed database
 =================================
 
@@ -490,6 +584,62 @@ workload figure because of its macros, and its standard cells are lower
 because its window averages reset, configuration and idle with the traffic.
 Against the whole-run figure the idle power would be 18.0% of it.
 
+4.4 Hand-off views of run r13
+-----------------------------
+
+The view check ran on two sets of views of run r13's final layout, each with
+the port timing of its own netlist and SPEF. The first is the set that run
+r13 wrote to ``build/comber_rxo/views/``, timed with its one SPEF at every
+corner. The second was written again from run r13's final database by the
+current ``views.tcl``, into a scratch folder. The results are given in the
+next table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Views of run r13
+     - Views written again
+   * - ``files``
+     - 5 of 11 (MISS), no GDS, mode SDCs or corner SPEFs
+     - 11 of 11
+   * - ``gds``
+     - cannot run, no GDS in the views
+     - 250.722 x 193.320 um
+   * - ``lef_def``, ``lef_plan``, ``lef_supplies``
+     - pass (489 signal pins: west 181, east 188, south 120)
+     - pass
+   * - ``netlist_spec``, ``netlist_lef``
+     - pass (36 ports)
+     - pass
+   * - ``netlist_lib_ss``, ``_tt``, ``_ff``
+     - MISS, ``VDD`` and ``VSS`` listed as signal inputs
+     - pass
+   * - ``sdc_func``, ``sdc_shift``
+     - cannot run, no such files
+     - pass
+   * - ``setup_ss``, ``hold_ss``, ``clock_to_output_ss``
+     - +9.2, +9.5, +18.7 ps, all three MISS
+     - +3.4, +3.7, +2.4 ps
+   * - ``setup_tt``, ``hold_tt``, ``clock_to_output_tt``
+     - +3.8, +3.1, +11.4 ps, clock to output MISS
+     - +2.9, +3.2, +1.8 ps
+   * - ``setup_ff``, ``hold_ff``, ``clock_to_output_ff``
+     - +1.2, +1.3, +8.9 ps, clock to output MISS
+     - +3.2, +3.5, +2.1 ps
+
+Run r13 wrote its models from the database, which holds the supply pins as
+ports, and from constraints that left every port with an ideal edge. The
+driving cell gives ``core_clk`` a 126 ps edge at SS, so the block's own
+``core_clk`` tree is slower than that of the models, and their clock to
+output arcs come out up to 25.3 ps early at SS (``rel_hdr[1]``, against
+6.6 ps of wires). Its single SDC view was read with ideal clocks. The views written
+again take each port's edge from its driving cell and the model's ports from
+the netlist. Their worst arcs are on ``scan_in[0]`` (7.8 ps at SS against
+4.4 ps of wires) and ``scan_out[0]``. The largest differences, 48.2 ps on the
+setup of ``scan_in[4]`` and 41.2 ps on its hold, lie within the 63.5 ps of
+its port net and ``core_clk``'s.
+
 5. Failure on bad input
 =======================
 
@@ -497,7 +647,11 @@ Each check was run once on a bad input, with the message in the next table.
 Every failure also leaves a ``MISS`` line in the result file and a non-zero
 exit of make. ``make check-clock-tree-test`` repeats the two clock tree cases
 at TT on run r13's final layout with placement parasitics, and fails unless
-the corner misses and both messages appear.
+the corner misses and both messages appear. ``make views-check-test`` runs
+the view check on excerpts of five pins in ``tests/cases/views/``, written by
+``make_cases.py`` from the views written again from run r13's final
+database (section 4.4), and compares every result line with the expected
+one. The excerpt as written must pass and each bad one must fail.
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +701,24 @@ the corner misses and both messages appear.
    * - clock tree
      - ``CLOCK_SPEF_SS`` naming a missing file
      - ``cannot run: .../missing.spef is missing or empty``
+   * - views
+     - abstract with ``crd_class[1]`` moved from the west to the east edge, against the final DEF
+     - ``lef_def ... MISS 1 fault: crd_class[1] on the east side in the LEF, west in the DEF``
+   * - views
+     - the same move in the excerpt (``tests/cases/views/pin_moved.lef``)
+     - ``lef_plan ... MISS 1 fault: crd_class[1] on the east side, planned west``
+   * - views
+     - SS model without ``rel_err`` (``port_missing_ss.lib``)
+     - ``rel_err only in the netlist`` and ``rel_err rise rising_edge to core_clk only in the block``
+   * - views
+     - SS model with the rising setup of ``ing_valid`` 40 ps larger (``setup_shifted_ss.lib``)
+     - ``setup_ss +35.1 ps 5.0 ps MISS 1 fault: ing_valid rise: Liberty -16.7 ps, block -60.1 ps``
+   * - views
+     - SS model cut off inside a group (``cut_ss.lib``)
+     - ``cannot run: tests/cases/views/cut_ss.lib line 110: file ends inside a group``
+   * - views
+     - SS model written with ``BUFx2_ASAP7_75t_R`` driving ``core_clk``
+     - ``setup_ss +50.6 ps``, ``hold_ss +52.7 ps``, ``clock_to_output_ss +51.4 ps``, MISS on 390, 388 and 402 arcs
 
 6. Limits of the checks
 =======================
@@ -559,3 +731,10 @@ SS, TT and FF alike, so the corners of the clock tree check differ in cells
 only. The slew at a clock port comes from the driving cell that the
 constraints give every input (``BUFx2_ASAP7_75t_R``) and is judged with the
 tree. The figures of sections 4 to 4.2 rest on placement parasitics.
+
+The view check allows every port the Elmore delay of its net, which reaches
+69.2 ps on the scan ports whose nets run far from their pins, so a model
+error of that size on those ports would pass. It reads the GDS for its top
+cell and extent only, and does not judge where along the west and east edges
+the pins lie, for which the plan gives no figure. The models and their check
+cover the functional mode only.

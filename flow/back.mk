@@ -15,7 +15,7 @@ DROUTE_INPUTS := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl \
 ECO_INPUTS    := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl \
                  flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_apply.tcl constraints/func.sdc
 
-VIEWS_INPUTS  := $(PNR_SETUP) flow/lib/common.tcl flow/$(DESIGN)/views.tcl constraints/func.sdc
+VIEWS_INPUTS  := $(PNR_SETUP) flow/lib/common.tcl flow/$(DESIGN)/views.tcl constraints/func.sdc constraints/shift.sdc
 
 FINAL_INPUTS  := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl \
                  flow/lib/finish.tcl flow/$(DESIGN)/finish.tcl constraints/func.sdc
@@ -48,10 +48,11 @@ eco: droute
 final: eco
 	$(call run_stage,6_final,$(BUILD)/6_final.gds,$(FINAL_INPUTS),5_3_eco,$(OPENROAD) -version,$(OPENROAD) flow/$(DESIGN)/finish.tcl)
 
-# Hand-off views: netlist, abstract, constraints and parasitics, then one
-# timing model for each corner, each in a session of its own
+# Hand-off views: GDS, netlist, abstract, corner SPEFs, mode SDCs and model
+# constraints, then one timing model for each corner, each in a session of its own
 views: final
-	$(call run_stage,7_views,$(BUILD)/views/$(DESIGN).spef,$(VIEWS_INPUTS),6_final,$(OPENROAD) -version,env VIEW_CORNER=layout $(OPENROAD) flow/$(DESIGN)/views.tcl)
-	$(call run_stage,7_views_ss,$(BUILD)/views/$(DESIGN)_ss.lib,$(VIEWS_INPUTS),7_views,$(OPENROAD) -version,env VIEW_CORNER=ss $(OPENROAD) flow/$(DESIGN)/views.tcl)
-	$(call run_stage,7_views_tt,$(BUILD)/views/$(DESIGN)_tt.lib,$(VIEWS_INPUTS),7_views_ss,$(OPENROAD) -version,env VIEW_CORNER=tt $(OPENROAD) flow/$(DESIGN)/views.tcl)
-	$(call run_stage,7_views_ff,$(BUILD)/views/$(DESIGN)_ff.lib,$(VIEWS_INPUTS),7_views_tt,$(OPENROAD) -version,env VIEW_CORNER=ff $(OPENROAD) flow/$(DESIGN)/views.tcl)
+	$(call run_stage,7_views,$(BUILD)/views/model_ff.sdc,$(VIEWS_INPUTS),6_final,$(OPENROAD) -version,env VIEW_STEP=layout $(OPENROAD) flow/$(DESIGN)/views.tcl)
+	$(call run_stage,7_views_shift,$(BUILD)/views/$(DESIGN)_shift.sdc,$(VIEWS_INPUTS),7_views,$(OPENROAD) -version,env VIEW_STEP=shift $(OPENROAD) flow/$(DESIGN)/views.tcl)
+	$(call run_stage,7_views_ss,$(BUILD)/views/$(DESIGN)_ss.lib,$(VIEWS_INPUTS),7_views_shift,$(OPENROAD) -version,env VIEW_STEP=ss $(OPENROAD) flow/$(DESIGN)/views.tcl)
+	$(call run_stage,7_views_tt,$(BUILD)/views/$(DESIGN)_tt.lib,$(VIEWS_INPUTS),7_views_ss,$(OPENROAD) -version,env VIEW_STEP=tt $(OPENROAD) flow/$(DESIGN)/views.tcl)
+	$(call run_stage,7_views_ff,$(BUILD)/views/$(DESIGN)_ff.lib,$(VIEWS_INPUTS),7_views_tt,$(OPENROAD) -version,env VIEW_STEP=ff $(OPENROAD) flow/$(DESIGN)/views.tcl)

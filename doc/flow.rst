@@ -103,9 +103,11 @@ File                What it must do
                     only, route them incrementally, save ``5_3_eco`` and extract it
 ``finish.tcl``      Place the fill cells of every threshold flavour, pass the final checks, save
                     ``6_final``, stream the GDS (``stream_gds 6_final``) and extract
-``views.tcl``       With ``VIEW_CORNER=layout`` write ``views/<block>.v``, ``.lef``, ``.sdc`` and ``.spef``,
-                    and with ``VIEW_CORNER`` set to ``ss``, ``tt`` or ``ff`` write the timing model
-                    ``views/<block>_<corner>.lib`` in a run with only that corner loaded
+``views.tcl``       With ``VIEW_STEP=layout`` write ``views/<block>.gds``, ``.v``, ``.lef``, one SPEF for
+                    each corner, the functional SDC and each corner's model constraints, with
+                    ``VIEW_STEP=shift`` the shift SDC, and with ``VIEW_STEP`` set to ``ss``, ``tt`` or
+                    ``ff`` the timing model ``views/<block>_<corner>.lib`` in a run with only that
+                    corner loaded
 ``bumps.tcl``       Read the database named by ``BUMP_ODB``, find the M9 straps under every bump site and
                     write the feed points to the TOML file named by ``BUMP_TOML``
 ==================  ======================================================================================
@@ -167,25 +169,28 @@ Variable or call           Read by                                             C
 The stages run in a fixed order, and each target first runs the stages before it. The targets, the
 block's script of each stage and what the stage saves in ``build/<block>/`` are given in the next table.
 
-=============  ================  ================================  ================================================
-Target         Stage             Script                            Saves
-=============  ================  ================================  ================================================
-``synth``      ``1_synth``       ``flow/lib/synth.tcl``            ``1_synth.v``
-``floorplan``  ``2_floorplan``   ``floorplan.tcl``, ``pdn.tcl``    ``2_floorplan.odb``
-``gplace``     ``3_1_gplace``    ``gplace.tcl``                    ``3_1_gplace.odb``, ``reports/scan_chains.txt``
-``place``      ``3_place``       ``place.tcl``                     ``3_place.odb``
-``cts``        ``4_cts``         ``clock.tcl``                     ``4_cts.odb``
-``groute``     ``5_1_grt``       ``groute.tcl``                    ``5_1_grt.odb``
-``droute``     ``5_2_route``     ``droute.tcl``                    ``5_2_route.odb``, ``5_2_route.spef``
-``eco``        ``5_3_eco``       ``eco.tcl``, ``eco_apply.tcl``    ``5_3_eco.odb``, ``5_3_eco.spef``,
-                                                                   ``5_3_eco_swaps.txt``
-``final``      ``6_final``       ``finish.tcl``                    ``6_final.gds``, ``6_final.odb``, ``6_final.def``,
-                                                                   ``6_final.spef``
-``views``      ``7_views``       ``views.tcl``                     ``views/<block>.spef``, ``.v``, ``.lef``, ``.sdc``
-``views``      ``7_views_ss``    ``views.tcl``                     ``views/<block>_ss.lib``
-``views``      ``7_views_tt``    ``views.tcl``                     ``views/<block>_tt.lib``
-``views``      ``7_views_ff``    ``views.tcl``                     ``views/<block>_ff.lib``
-=============  ================  ================================  ================================================
+=============  ===================  ================================  ==================================================
+Target         Stage                Script                            Saves
+=============  ===================  ================================  ==================================================
+``synth``      ``1_synth``          ``flow/lib/synth.tcl``            ``1_synth.v``
+``floorplan``  ``2_floorplan``      ``floorplan.tcl``, ``pdn.tcl``    ``2_floorplan.odb``
+``gplace``     ``3_1_gplace``       ``gplace.tcl``                    ``3_1_gplace.odb``,
+                                                                      ``reports/scan_chains_place.txt``
+``place``      ``3_place``          ``place.tcl``                     ``3_place.odb``
+``cts``        ``4_cts``            ``clock.tcl``                     ``4_cts.odb``, ``reports/scan_chains.txt``
+``groute``     ``5_1_grt``          ``groute.tcl``                    ``5_1_grt.odb``
+``droute``     ``5_2_route``        ``droute.tcl``                    ``5_2_route.odb``, ``5_2_route.spef``
+``eco``        ``5_3_eco``          ``eco.tcl``, ``eco_apply.tcl``    ``5_3_eco.odb``, ``5_3_eco.spef``,
+                                                                      ``5_3_eco_changes.txt``
+``final``      ``6_final``          ``finish.tcl``                    ``6_final.gds``, ``6_final.odb``, ``6_final.def``,
+                                                                      ``6_final.spef``
+``views``      ``7_views``          ``views.tcl``                     ``views/<block>.gds``, ``.v``, ``.lef``, the
+                                                                      SPEFs, ``_func.sdc``
+``views``      ``7_views_shift``    ``views.tcl``                     ``views/<block>_shift.sdc``
+``views``      ``7_views_ss``       ``views.tcl``                     ``views/<block>_ss.lib``
+``views``      ``7_views_tt``       ``views.tcl``                     ``views/<block>_tt.lib``
+``views``      ``7_views_ff``       ``views.tcl``                     ``views/<block>_ff.lib``
+=============  ===================  ================================  ==================================================
 
 Synthesis runs in Yosys and every other stage in OpenROAD, one tool run per stage. The first file in the
 last column is the one that make checks after the stage.

@@ -375,37 +375,39 @@ project's own models of the four macros, which have the kit's module and pin nam
 9.1 Files
 ---------
 
-``make views`` runs the final stage first and then writes the hand-off views. The GDS is written by the
-final stage to ``build/comber_rxo/``, and every other view to ``build/comber_rxo/views/``, as in the next
-table. None of them is committed.
+``make views`` runs the final stage first and then writes the hand-off views to ``build/comber_rxo/views/``,
+as in the next table, and ``make views-check`` checks them (Comber-RXO Own Sign-off Checks, section 3.7).
+None of them is committed.
 
-=======================================  ===========  ==================================================
-File                                     View         Content
-=======================================  ===========  ==================================================
-``6_final.gds``                          GDS          Final layout with fillers, macro cells empty
-``views/comber_rxo.lef``                 Abstract     Pins, M9 supply pins, every layer blocked
-``views/comber_rxo.v``                   Netlist      Flat, with scan, clock tree, fillers and taps
-``views/comber_rxo.spef``                Parasitics   One extraction with the kit's single rule set
-``views/comber_rxo.sdc``                 Constraints  Functional mode, ideal clocks
-``views/comber_rxo_ss.lib``              Timing       SS corner
-``views/comber_rxo_tt.lib``              Timing       TT corner
-``views/comber_rxo_ff.lib``              Timing       FF corner
-=======================================  ===========  ==================================================
+============================================  ===========  ==================================================
+File                                          View         Content
+============================================  ===========  ==================================================
+``comber_rxo.gds``                            GDS          Final layout with fillers, macro cells empty
+``comber_rxo.lef``                            Abstract     Pins, M9 supply pins, every layer blocked
+``comber_rxo.v``                              Netlist      Flat, with scan, clock tree, fillers and taps
+``comber_rxo_ss.spef``, ``_tt``, ``_ff``      Parasitics   One extraction with the kit's single rule set,
+                                                           written once for each corner
+``comber_rxo_func.sdc``, ``_shift.sdc``       Constraints  Each mode as read on the extracted layout, with
+                                                           propagated clocks
+``comber_rxo_ss.lib``, ``_tt``, ``_ff``       Timing       One model for each corner, functional mode
+``model_ss.sdc``, ``_tt``, ``_ff``            Constraints  The constraints each model was written from
+============================================  ===========  ==================================================
 
 9.2 Reading the views
 ---------------------
 
-The kit has one set of extraction rules, so one SPEF stands for every corner and is read once for each.
-Each timing model is written by an OpenROAD run with only its own corner loaded, from that SPEF and the
-functional constraints without their driving cells, so that the top's own drivers are counted once. The
+The kit has one set of extraction rules, so the three SPEF files hold the same extraction, and each says so
+in a comment line. Each timing model is written by an OpenROAD run with only its own corner loaded, from
+the hand-off netlist and that corner's SPEF, so the supply pins stay out of the model. Its constraints
+(``model_<corner>.sdc``) give every input the transition that the constraints' driving cell produces at that
+corner, but no driving cell, on the clock ports too, so that the top's own drivers are counted once. The
 models cover the functional mode only, and their clock pins carry the block's insertion delay as minimum
 and maximum clock tree path arcs.
 
-The SDC view holds the functional constraints as read for the layout views, with ideal clocks, so its
-port delays count from the clock edge at the port. Sign-off counts them from the mean clock arrival at the
-registers (section 3.2) through the sign-off installation's ``sdc.tcl``, which ``constraints/func.sdc`` and
-``constraints/shift.sdc`` source. The shift mode has no view of its own and is given by
-``constraints/shift.sdc``.
+The mode SDC views are written on the extracted layout with propagated clocks, so their port delays count
+from the mean clock arrival at the registers, as sign-off counts them (section 3.2). The source constraints
+``constraints/func.sdc`` and ``constraints/shift.sdc`` reach the same values through the sign-off
+installation's ``sdc.tcl``.
 
 The netlist keeps the flop names of the RTL (``u_release.rel_hdr[0]`` and so on), with the scan
 connections and the clock tree that the flow added.

@@ -1,0 +1,92 @@
+==============================================
+Run r14: fitted wire model and the tree stitch
+==============================================
+
+Run r14 starts the flow again from synthesis of the frozen netlist (commit 671e3b8's RTL), with the wire
+estimates fitted to run r13's extraction, port buffers and the buffer trees of case-held nets at
+placement, the scan chains stitched again along the clock tree, and a clock-path slew limit. Synthesis
+wrote the same netlist as before, byte for byte (507 s).
+
+1. Wire model
+=============
+
+The flow timed placement, the clock tree and the global route with the kit's ``setRC.tcl``. On run r13's
+final layout the own correlation check found the placement estimate 23.38% short of the sign-off delay at
+the median and 34.34% at worst, over the 1,000 worst setup endpoints. ``flow/lib/layer_rc.py`` fits each
+layer's resistance and capacitance to run r13's routed DEF and sign-off SS SPEF (32,897 nets of 5 um or
+more). The resistance fit matches the extraction within 0.1% at the median, which is the kit's rule table,
+and the capacitance fit within 9.0% (21.9% at the 90th percentile, the spread of coupling). Signal nets run
+1.097 times longer routed than their placement Steiner trees.
+
+The correlation check's estimate phase was run on run r13's layout with each candidate, against the same
+extracted path list, in the next table.
+
+==========================================================  ==========  =========  ===================
+Placement wire RC                                           Median      Worst      Signed range
+==========================================================  ==========  =========  ===================
+Kit ``setRC.tcl`` (32.3 ohm/um, 0.173 fF/um)                23.38%      34.34%     -34.3% to +0.5%
+Layer mix, wires only (18.9 ohm/um, 0.194 fF/um)            20.64%      33.52%     -33.5% to -1.5%
+Layer mix with vias in series (38.7 ohm/um, 0.194 fF/um)    5.76%       30.52%     -30.5% to +8.3%
+The same, stretched by the detour (42.5 ohm/um, 0.213)      3.42%       20.17%     -20.2% to +14.3%
+==========================================================  ==========  =========  ===================
+
+The last row is the committed fit. A first trial wrote the capacitance in pF/um where the Liberty unit is
+fF/um, which gave 37.24% and 39.15% with the two middle rows, and was corrected before these figures.
+The errors were bimodal with the vias in series: about 40% of the paths lay between -21% and -24%, the
+rest near 0. The worst of them (``u_release.pop_select[16]`` to ``u_depmatrix.age[40]``) passes a BUFx5
+(``place36167``) driving 14 loads over 55.6 fF, whose far pin sees 395 ps of slew and 130.9 ps of wire
+delay after extraction:
+
+::
+
+     14   55.6   71.7   48.6  674.8 v place36167/Y (BUFx5_ASAP7_75t_SL)
+                395.1  130.9  805.6 v _192060_/B (NAND2x2_ASAP7_75t_SL)
+
+Such a net breaks the 320 ps slew limit once routed, and the kit's values hid it from placement repair.
+
+2. Grid over the link register files
+====================================
+
+Run r13's sign-off drop map (``VDD.voltage.csv``, binned by 10 um) puts the worst VDD drop at the supply
+pins of the link register files of banks 2 and 3 (21.2 mV, 3.03%), where the logic around them sees 1.0%
+to 1.6%. A register file is 8.36 um wide, so the core grid's M5 landing straps, 5.4 um apart, cross it
+once or twice per net, and all of its current passes the few M4 to M5 vias there. The trial grid gives the
+four register files a macro grid of their own, with M5 straps at a quarter of the core pitch (1.35 um)
+joined to their M4 bars and to the M8 mesh. It was drawn again on run r13's final layout with
+``pdngen -ripup`` and analysed with sign-off's own solver script, powers and feed points, as in the next
+table.
+
+=========  =================  ==============
+Net        Run r13 grid       Trial grid
+=========  =================  ==============
+VDD        21.2 mV (3.03%)    18.9 mV (2.70%)
+VSS        18.1 mV (2.58%)    12.5 mV (1.79%)
+=========  =================  ==============
+
+Run r14 was floorplanned before the trial, so its grid is still run r13's. The trial's routing and DRC
+effects over the register file row have not been seen.
+
+3. ECO with new cells, trial on run r13's routed database
+=========================================================
+
+The ECO stage now repairs in a session whose database is thrown away, writes the netlist changes to a list
+(``eco_write_changes``) and applies them to the routed database by odb in a fresh session, threshold swaps
+first and then the new and resized cells, legalized with every other cell locked, with the wires of the
+changed nets removed and routed again. A trial of that path ran on run r13's saved detailed route, with the
+setup repair left out so that only the port buffers, the buffer trees and hold repair remained, on 4
+threads.
+
+* Repair: 53 port buffers, repair_design 65 buffers on 27 nets with scan_en and test_mode lifted, and 61 hold
+  buffers on 58 endpoints (hold ending at +3.0 ps); 179 new cells, 1 resized, 324 nets changed.
+* Apply: no net lost its wires from the threshold part; 180 cells legalized with 146,612 locked; 324 nets
+  stripped.
+* Route: the pin access of the whole block took 30 min. The first attempt stopped with DRT-1231 at
+  ``u_queues.g_queue[3].t_stamp[16]/SE``, the pin that stopped run r13's ECO route too, and the retry
+  removed that net's wires and started again. The second attempt left 7,552 violations after its first pass,
+  spread over M2 to M7 (1,542 shorts on M6 alone) and 5,633 at 60% of its second, while the process held
+  25 GB. It was stopped to leave memory for run r14's stages.
+
+A first start of the trial stopped at once with RSZ-0074 (no tree from the global routes for a net that
+the port buffers had changed), because the threshold repair had run before the port buffers; the stage now
+buffers ports and repairs slew first. Whether the incremental route of a few hundred nets ends clean is
+still open: the router keeps the other wires fixed in its first passes, so the new wires run into them.

@@ -896,6 +896,14 @@ stack at each crossing then carries about 65 uA, and with about 80 ohm for a sin
 needs at least two cuts on every via level to stay within its share. The mesh share sets the width of the M8
 and M9 straps, which the IR analysis confirms.
 
+The worst drop of run r13 (VDD 21.2 mV, 3.03%, against 1.0% to 1.6% in the logic around it) lay at the
+supply pins of the link register files, whose current enters through their M4 bars. A register file is
+8.36 um wide, so the core grid's M5 landing straps, 5.4 um apart, cross it only once or twice per net. The
+four register files therefore get a macro grid of their own, with M5 straps at a quarter of that pitch
+joined to their M4 bars and to the M8 mesh, and the other macros keep the core straps. On run r13's final
+layout with sign-off's solver, powers and feed points this takes VDD to 18.9 mV (2.70%) and VSS from 18.1 to
+12.5 mV (record r14, section 2).
+
 15. Timing budgets
 ==================
 

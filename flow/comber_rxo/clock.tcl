@@ -71,6 +71,10 @@ estimate_parasitics -placement
 report_timing_summary 4_cts_tree
 report_macro_clock_slew 4_cts_tree
 
+scan_hold_buffers $hold_margin_cts BUFx2_ASAP7_75t_R $report_dir/4_cts_scan_hold.rpt
+detailed_placement
+estimate_parasitics -placement
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

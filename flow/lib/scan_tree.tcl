@@ -240,3 +240,51 @@ proc scan_restitch {report} {
     set after [scan_leaf_changes $block]
     puts "scan: hops between clock leaves $before before the restitch, $after after"
 }
+
+# Scan hops join neighbouring flops on one leaf, so their hold slack is the
+# flop's clock-to-output less the SI hold time, about 10 to 20 ps at FF,
+# below the hold margin of the clock tree stage on most hops. The resizer's
+# hold repair takes about a second for each buffer that it inserts (run r12
+# spent over three hours on 12,520), so one buffer is put in front of every
+# SI pin whose hold slack at any corner is under the margin, all at once,
+# and the repair then mends what remains.
+proc scan_hold_buffers {margin master_name report} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "scan: no master $master_name"
+    }
+    set pins {}
+    foreach scene $::corners {
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path_end endpoint]
+            set name [get_full_name $pin]
+            if {[string match */SI $name]} {
+                dict set pins $name $pin
+            }
+        }
+    }
+    set count 0
+    dict for {name pin} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst  [$iterm getInst]
+        set net   [$iterm getNet]
+        while {[$block findInst hold_scan_$count] ne "NULL" || [$block findNet hold_scan_net_$count] ne "NULL"} {
+            incr count
+        }
+        set buffer [odb::dbInst_create $block $master hold_scan_$count]
+        set inner  [odb::dbNet_create $block hold_scan_net_$count]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        $iterm connect $inner
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    set channel [open $report w]
+    puts $channel "[dict size $pins] SI pins under $margin ps of hold slack got a $master_name"
+    close $channel
+    puts [exec cat $report]
+}

@@ -90,3 +90,20 @@ A first start of the trial stopped at once with RSZ-0074 (no tree from the globa
 the port buffers had changed), because the threshold repair had run before the port buffers; the stage now
 buffers ports and repairs slew first. Whether the incremental route of a few hundred nets ends clean is
 still open: the router keeps the other wires fixed in its first passes, so the new wires run into them.
+
+4. Placement
+============
+
+Global placement took 1,256 s and placement 2,154 s on 8 threads. Placement put a BUFx4 at 287 ports that
+reached logic and built the buffer trees of the nets that case analysis holds (``scan_en``, ``test_mode``
+and the scan-safe reset), with repair_design inserting 1,254 buffers on 525 nets (167 slew and 368 fanout
+violations). Setup repair with the fitted wire model started at -430.7 ps and ended at -75.1 ps (TNS
+-155.5 ns) at SS with 5,940 resized cells (731 upsized, 5,209 threshold swaps), where run r12 ended at
+-6.8 ps with the kit's values; hold at FF reads -6.3 ps. The block holds 136,463 cells (16,713.1 um2, 57.8%
+with the macros).
+
+The worst paths run from the meta macros' read data through the SEC-DED correction and the stamp compare
+into the dependency and age matrices (``u_store.g_bank[0].u_bank.u_meta.u_macro`` to
+``u_depmatrix.age[230]``, 27 cells after 239.8 ps of macro clock-to-output), and from
+``u_release.pop_select`` into the age matrix. The first is the meta-word path of the Specification's timing
+budget (850 ps estimated, section 15), which the fitted wires leave short.

@@ -13,17 +13,20 @@ The picture (`make picture`) shows the global placement density of the committed
 four banks of macros along the north edge with their pin channels, the row of four link register files at
 the top of the logic band, and the logic band below.
 
-The block is **not signed off**. The RTL is frozen at commit 671e3b8 (Comber-RXO Specification, section
-16): a core of 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2). Run r12
-took the netlist on the row floorplan (the four link register files in one row at the top of the logic
-band, record r11) through placement, the clock tree, a resistance-aware global route and the first
-detailed route to end with no violation (13 passes, 4,674 s on 14 threads). Extraction then read setup at
--119.9 ps against the global route's +3.0 ps, since long nets carry up to 1.7 times the estimated wire
-delay (record r12, section 5). Run r13 continued from that database in `make signoff`: the ECO stage
-swaps threshold flavours only, which keeps every wire, and took setup to -84.1 ps (TNS -103.3 ns) with
-3,413 swaps; an ECO with new and resized cells did not route to an end (record r13, sections 1 and 2).
-The final stage, the hand-off views and the whole sign-off in both modes ran on that layout (sections 3
-to 5); the sign-off and the project's own checks are given under Sign-off below.
+The block is **not signed off**, and no release has been made. The RTL is frozen at commit 671e3b8
+(Comber-RXO Specification, section 16): a core of 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x
+193.320 um (48,469.6 um2, the locked outline goal). Run r13 took run r12's detailed route through a
+threshold ECO, the final stage, the views and a whole sign-off: SIGNOFF FAIL with slack, clocks, electrical
+and ir open (records r12 and r13).
+
+Run r14 starts the flow again with four changes: the wire estimates of placement, the clock tree and the
+global route are fitted to run r13's sign-off extraction (the placement estimate's delay error on run r13's
+layout falls from 23.38% to 3.42% at the median and from 34.34% to 20.17% at worst); the ports get buffers
+and the case-held nets their buffer trees at placement; the scan chains are stitched again along the clock
+tree, with a buffer put at once in front of every scan hop short of the hold margin; and a clock-path slew
+limit of 75 ps sits in both constraint sets, with a buffer at each clock pin. With realistic wires,
+placement ends at -75.1 ps of setup at SS (record r14, section 4). The run's later stages, its ECO and its
+sign-off are still to come; the figures below name the run that made each one.
 
 ![Routed layout, run r13](runs/routed.png)
 
@@ -40,12 +43,14 @@ the commit and run it comes from (run records in `runs/`).
 |---|---|---|---|
 | Release rate, mixed workload | at least 85% | 100% | bench run workload, commit 4847223 |
 | Release rate, one queue of 64-byte writes | at least 85% | 100% | bench run single_queue, commit 4847223 |
+| Release rate, one queue whose writes could share a bank | at least 85% | 100% | bench run single_queue+bank_share, commit 5c0e0c2 |
+| Posted writes while reads and completions are held at their class limits | at least 85% | 60% (miss, east-port show rule of the frozen RTL) | bench run class_limits, commit 5c0e0c2 |
 | Admission into an empty queue to `rel_valid` | at most 10 cycles | 8 cycles | bench run ordering, commit 4847223 |
-| Line and branch coverage | at least 90% each | 99.5%, 98.0% | signoff coverage, commit 56be1f3 |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% / 90% | signoff mutants, commit fb933c5 |
+| Line and branch coverage | at least 90% each | 99.5%, 98.0% at commit 56be1f3; not measured by signoff while run class_limits fails (99.542%, 97.964% on a copy of the bench without it) | signoff coverage |
+| Mutants caught, all modules / control | 85% / 70% | 86.7% / 90% at commit fb933c5; not drawn by signoff while run class_limits fails (26 of 30, 18 of 20 without it) | signoff mutants |
 | Size | about 50,000 cells | 125,616 cells (12 slots) | synthesis r04, commit 671e3b8 (open) |
 | Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
-| `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -6.8 ps, TNS -0.007 ns | run r12, netlist of commit 671e3b8 |
+| `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -75.1 ps, TNS -155.5 ns (miss) with the fitted wires; -6.8 ps with the kit's values (run r12) | run r14, netlist of commit 671e3b8 |
 | `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -0.2 ps, TNS -0.0002 ns | run r12 |
 | Hold at FF, after the clock tree | met | -32.5 ps (miss) | run r12 |
 | `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | +3.0 ps, TNS 0 | run r12, global-route parasitics |
@@ -56,8 +61,9 @@ the commit and run it comes from (run records in `runs/`).
 | SLVT share of cells | at most 32% | 9.49% | own check on run r13's final layout |
 | Idle standard-cell power against full load | at most 15% | 14.01% (5.394 of 38.489 mW at TT) | own check on run r13's final layout, sign-off's TT parasitics |
 | Hold buffers against cell area | under 10% | 5.34% | own check on run r13's final layout |
-| Static IR drop per rail | within 3% | VDD 3.028%, VSS 2.581% (miss) | run r13, sign-off |
-| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 23.38%, 34.34% (miss) | own check on run r13's final layout |
+| Static IR drop per rail | within 3% | VDD 3.028%, VSS 2.581% (miss); 2.70% and 1.79% with the register files' own grid, on run r13's layout | run r13, sign-off; trial in record r14, section 2 |
+| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 23.38%, 34.34% (miss) with the kit's values; 3.42%, 20.17% with the fitted wires (worst still a miss) | own check on run r13's final layout; record r14, section 1 |
+| Clock-path slew, every clock tree pin | at most 75 ps (constraints; 60 ps at the clock pins at TT) | 160.6 ps at SS, 58 pins over (miss); the tree was built before the limit | own check on run r13's final layout |
 | WNS lost between stages against margin | within each margin | global route to detailed route: 122.9 ps setup, 21.5 ps hold, against 20 and 15 ps; placement to clock tree 24.3 ps hold against 20 (miss); detailed route to ECO within margin | own check on run r13 |
 
 Figures that rest on the fakeram macros' typical-only Liberty views are estimates. The placement, clock
@@ -85,7 +91,7 @@ ECO stage, made by `make signoff` (record r13).
 The project needs the machine's EDA tools on the PATH: Yosys (with `read_slang`), OpenROAD, Verilator,
 Icarus Verilog, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`. Sign-off is the installed
 `signoff` command, which the project does not copy or wrap; only its SIGNOFF PASS counts as signed off.
-`make model` also needs rumur (Debian package `rumur`).
+`make model` also needs rumur (Debian package `rumur`), and `make layer-rc` Python 3 with NumPy.
 
 ## Use
 
@@ -100,34 +106,35 @@ failed:
    routing layers, removed cells)
 5. `make xcheck` (four-state Icarus simulation after reset)
 6. `make drc-map-test` (the violation map reader on its test reports)
+7. `make views-check-test` (the hand-off views check on its test cases)
 
-Other targets: `make synth`, `make floorplan`, `make gplace`, `make place` (legalization and timing
-repair), `make cts` (clock tree and its repair), `make groute`, `make droute`, `make eco` (setup repair by
-threshold swaps on the extracted routed database, applied without touching a wire; a clean database passes
-through), `make final` (fill, checks and GDS),
-`make views` (netlist, abstract, constraints, parasitics and one timing model for each of SS, TT and FF),
-`make bumps` (the bump
-feed points for the IR analysis), `make bench`, `make model` and `make own-checks` (the project's own
-checks, `doc/checks.rst`). Each stage keeps its database in `build/comber_rxo` and is redone only when the
-content of its inputs, the tool version or the thread count (8, `NUM_THREADS`, and 14 for the detailed
-route and the ECO, which run alone, `ROUTE_THREADS`) changes.
+Other targets: `make synth`, `make floorplan`, `make gplace`, `make place` (port buffers, buffer trees of
+case-held nets, legalization and timing repair), `make cts` (clock tree, clock port buffers, scan chains
+stitched again along the tree and their hold buffers, repair), `make groute`, `make droute`, `make eco`
+(repair on the extracted routed database, applied to it by odb: threshold swaps keep every wire, and new
+and resized cells are routed on their changed nets only), `make final` (fill, checks and GDS), `make views`
+(GDS, netlist, abstract, one SPEF for each corner, one SDC for each mode, and one timing model for each of
+SS, TT and FF) and `make views-check`, `make layer-rc` (the wire model fitted to a routed layout and its
+sign-off extraction), `make bumps` (the bump feed points for the IR analysis), `make bench`, `make model`
+and `make own-checks` (the project's own checks, three at a time, `doc/checks.rst`). Each stage keeps its
+database in `build/comber_rxo` and is redone only when the content of its inputs, the tool version or the
+thread count (8, `NUM_THREADS`, and 14 for the detailed route and the ECO, which run alone,
+`ROUTE_THREADS`) changes. `doc/flow.rst` describes the flow library and how a new block starts from it.
 
-`make signoff` is the whole sign-off: it builds the layout and views from a clean checkout, runs `signoff
-run signoff/comber_rxo.toml --record` (both modes, every corner), then `make own-checks`, and fails when
-either fails. Run r13 went through it from the saved detailed route of run r12 to a whole verdict: the
-ECO stage took 2,034 s, the final stage 997 s, the views 846 s, the sign-off run 2 h 13 min and
-the own checks 1 h 32 min; the sign-off run was started outside make with the same command as soon as
-the final stage had ended, beside the views, and the own checks beside the sign-off once its parasitics
-were written, and the views stage had first stopped on a script fault, now
-mended (record r13, section 4). At the present size, placement took 2,356 s and the clock tree stage
-13,280 s on 8 threads, global route 3,785 s, most of the last two in hold repair, and the detailed route
-4,674 s on 14 threads (run r12), so a whole pass from a clean checkout spans more than one working day.
+`make signoff` is the whole sign-off: it builds the layout from a clean checkout, then runs three jobs side
+by side, the views and their check, `signoff run signoff/comber_rxo.toml --record` (both modes, every
+corner), and `make own-checks` once sign-off has written its parasitics, and fails when any of them fails.
+Run r13 took the ECO stage 2,034 s, the final stage 997 s, the views 846 s, the sign-off run 2 h 13 min and
+the own checks 1 h 32 min (record r13, section 4). In run r14, global placement took 1,256 s and placement
+2,154 s on 8 threads; run r12's clock tree stage took 13,280 s, most of it in hold repair, which the scan
+hold buffers of the clock tree stage now shorten, and its global and detailed routes 3,785 s and 4,674 s.
 `make layout-picture` draws the cells and signal routing of a routed database (`runs/routed.png`, the
 final layout of run r13).
 
 `make drc-map-test` checks `flow/drc_map.py`, which counts the detailed router's markers or the global
-router's overflowing gcells in bins of the die, on a known report and on two that it must refuse; CI runs
-it as the sixth step. The CI run of commit 30932e3 passed all six in 2,665 s. `build/` holds every generated file and is never committed.
+router's overflowing gcells in bins of the die, on a known report and on two that it must refuse. The CI
+run of commit 458c585 passed all six steps then in 2,772 s. `build/` holds every generated file and is
+never committed.
 
 ## Sign-off
 
@@ -167,21 +174,21 @@ tree against 20 ps; the ECO lost nothing.
 
 Every known miss stands in `signoff/pending` with its figure and reason. In order of work:
 
-- Timing after routing: long nets carry up to 1.7 times the global route's estimated wire delay (record
-  r12, section 5), so the stages before routing repair against too optimistic parasitics, and the
-  threshold ECO on the routed block leaves -84.1 ps of setup at SS (record r13, section 2). The stages
-  before routing need parasitics calibrated to the extracted ones, or margins that cover long nets; the
-  placed logic of some paths crosses the die several times (Comber-RXO Specification, section 19).
-- An ECO that can add and resize cells on the routed block: the detailed router holds existing wires
-  fixed for its first three passes and did not bring the route of 1,481 changed nets to an end (record
-  r13, section 1). The hold misses on scan hops (-15.4 ps at SS), the scan-safe reset net behind
-  `test_mode` (406 slew pins) and the 18 unbuffered ports (electrical) wait for it, or for repairs in the
-  stages before routing.
-- One clock pin (`u_alloc.free_map[343]/CLK`) over the clock slew limit at TT, not yet read.
-- The timing audits of the corrected shift constraints on a routed layout.
-- Hold repair is slow at this size (about 3 h 10 min of the clock tree stage), and 76% of run r10's hold
-  buffers lie on scan chain hops between neighbouring flops (record r12, section 4).
-- The size (about 2.5 times the planned 50,000 cells), the power grid's M5 landing straps under the M8 and
-  M9 mesh, and the grid's static drop (3.028% on VDD against 3%).
+- Setup at SS. With the fitted wires, placement ends at -75.1 ps (run r14), on the meta-word paths from the
+  meta macros through the SEC-DED correction into the dependency and age matrices, and on the pop select
+  into the age matrix; run r13's extracted layout read -84.1 ps after its threshold ECO. The worst 20 paths
+  after run r14's global route decide whether the RTL must change (Comber-RXO Specification, section 15).
+- An ECO that adds and resizes cells on the routed block. Its repair and its application by odb now work,
+  but a trial on run r13's routed database left 7,552 router violations after the first pass over 324
+  changed nets (record r14, section 3), so the stage still applies only threshold swaps when the repair
+  changes more than 300 nets.
+- Posted writes leave at 60% against 85% while reads and completions are held at their class limits (bench
+  run class_limits), a rule of the frozen RTL's east port; coverage, mutants and the gate-level runs of that
+  bench wait on it (Comber-RXO Interface Specification, section 5.2).
+- Clock-path slew: run r13's tree has 58 pins over the new 75 ps limit at SS; run r14 builds its tree to it.
+- Static IR drop: VDD 3.028% on run r13; the register files' own grid gives 2.70% in a trial and enters the
+  flow after run r14.
+- The whole sign-off of a run built with these changes, the stage margins derived from the fitted wires'
+  correlation, and the release.
 
 The known weaknesses of the design are listed in the Comber-RXO Specification, section 19.

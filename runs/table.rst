@@ -44,12 +44,13 @@ r12    671e3b8      ECO repair, stopped     12           -2.8       -0.006      
 r12    671e3b8      final, without ECO      12           -119.9     -239.7      -6.5    -         0       146,617    17,552.3
 r13    671e3b8      ECO, threshold swaps    12           -84.1      -103.3      -6.5    -         0       146,617    17,552.3
 r13    671e3b8      final                   12           -84.1      -103.3      -6.5    -         0       146,617    17,552.3
+r14    671e3b8      placement, fitted RC    12           -75.1      -155.5      -6.3    -         -       136,463    16,713.1
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
 synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst,
 r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst, r10_macro_clock_feed.rst,
-r11_link_row.rst, r12_row_chain.rst and r13_threshold_eco.rst.
+r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst and r14_wire_model.rst.
 Placement and clock tree figures use placement parasitics at SS (hold at FF), and global route figures the
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and
@@ -65,3 +66,31 @@ pessimism removal off, and its resistance-aware trial is a scratch global route 
 (record r12, section 3). The global placement rows of r10 and r11 are timed before placement's
 repair, and their overflow comes from a global route of the global placement with the platform's reserve of
 0.25 on every layer (record r11).
+
+Stage times
+===========
+
+The time of each stage is given in the next table, in seconds, as its log records it (``logs/<stage>.time``).
+Every stage ran on 8 threads, except the detailed route and the ECO on 14. A dash marks a stage that the
+run did not make.
+
+=================  =========  =========  =========
+Stage              r12        r13        r14
+=================  =========  =========  =========
+Synthesis          -          -          507
+Floorplan          -          -          196
+Global placement   -          -          1,256
+Placement          2,356      -          2,154
+Clock tree         13,280     -          -
+Global route       3,785      -          -
+Detailed route     4,674      -          -
+ECO                -          2,034      -
+Final              -          997        -
+Views              -          846        -
+Sign-off run       -          7,980      -
+Own checks         -          5,520      -
+=================  =========  =========  =========
+
+Run r12's synthesis, floorplan and global placement were made earlier on the same netlist and their times
+were not kept with it. Run r13's sign-off run and own checks ran outside make, beside each other, and their
+times are the wall-clock spans of record r13, sections 5 and 6.

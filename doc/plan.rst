@@ -1190,22 +1190,29 @@ The weaknesses of the design as it stands are listed below.
   route of run r12, extraction read -119.9 ps of setup against the global route's +3.0 ps, with up to 1.7
   times the estimated wire delay on long nets, and the placement estimate of the 1,000 worst data paths
   lies 14.05% below the extracted delay at the median and up to 34.58% (record r12, sections 5 and 9).
-* The scan-safe core reset (the NAND of ``test_mode`` and ``core_rst_n``) drives about 100 loads from one
-  gate without a buffer tree, since case analysis holds ``test_mode`` wherever the flow repairs; sign-off
-  reads 406 pins over the slew limit behind it on run r13's final layout (record r13, section 5).
-  Eighteen ports also meet logic with no buffer between.
-* The ECO on the routed block can only swap threshold flavours. With new and resized cells (port buffers,
-  the reset net's buffers, hold buffers, upsized gates) the detailed router, which holds every net that
-  still has wires fixed for its first three passes, left 65,718 violations after its first pass on 1,481
-  nets (record r13, section 1). Hold misses on scan hops that already carry a hold buffer of the slowest
-  flavour, and the electrical misses above, therefore stay after routing.
+  With the wire estimates fitted to run r13's extraction (section 15) the estimate lies within 3.42% at the
+  median and 20.17% at worst on run r13's layout, and placement of run r14 ends at -75.1 ps of setup at SS
+  on the meta-word and pop-select paths, which the kit's values had hidden (record r14, section 4).
+* The scan-safe core reset (the NAND of ``test_mode`` and ``core_rst_n``) drove about 100 loads from one
+  gate without a buffer tree on run r13, since case analysis held ``test_mode`` wherever the flow repaired;
+  sign-off read 406 pins over the slew limit behind it (record r13, section 5), and eighteen ports met
+  logic with no buffer between. Placement now lifts the case for one repair_design and buffers every port
+  that reaches logic (287 ports in run r14).
+* The ECO on the routed block applies its changes by odb and routes only the changed nets, but the
+  detailed router holds every other net's wires fixed in its first passes. With 1,481 changed nets it left
+  65,718 violations after its first pass (record r13, section 1), and with 324 it left 7,552 (record r14,
+  section 3). Beyond 300 changed nets the stage therefore applies threshold swaps only.
 * The scan chains link neighbouring flops, whose hops have almost no wire delay, so clock skew and derates
   decide their hold slack at FF. On run r10's global-route database 10,930 of its 14,403 hold buffers lie
   on scan hops, and hold repair, which asks the timer for the worst setup slack around every buffer, took
-  about 3 h 10 min of run r12's clock tree stage (record r12, section 4).
+  about 3 h 10 min of run r12's clock tree stage (record r12, section 4). Stitched along the tree's leaves
+  (section 13), most hops still hold only 10 to 20 ps at FF, under the clock tree stage's 20 ps margin, so
+  the stage puts a buffer in front of each such SI pin at once (5,965 in run r14) and leaves the resizer
+  the rest.
 * The power grid joins its M5 landing straps to M8 with via stacks, which broke rule M6.W.2 with ten cut
   rows (run r09); with seven rows the DRC deck found no judged marker on run r12's final layout (record
-  r12, section 8). The grid's static drop on VDD is 3.03% there, just over the 3% limit.
+  r12, section 8). The grid's static drop on VDD is 3.03% there, just over the 3% limit, at the link
+  register files, which the grid of section 14.2 addresses.
 * The macros are clocked late. Fed one level above the leaves' feed, each clock pin through its own
   buffers (run r10), they see 25 to 27 ps of slew at SS but are clocked 354 to 412 ps after the root,
   against about 315 to 345 ps at the flops that take their data.

@@ -3,7 +3,7 @@
 # Clock tree, routing and finishing stages
 # ============================================================================
 
-CTS_INPUTS    := $(PNR_SETUP) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/scan.tcl flow/lib/scan_tree.tcl \
+CTS_INPUTS    := $(PNR_SETUP) flow/lib/common.tcl flow/lib/cts.tcl flow/lib/scan.tcl \
                  flow/$(DESIGN)/clock.tcl constraints/func.sdc
 
 GROUTE_INPUTS := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl \

@@ -6,7 +6,6 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
 source $flow_dir/lib/cts.tcl
 source $flow_dir/lib/scan.tcl
-source $flow_dir/lib/scan_tree.tcl
 
 load_stage 3_place
 separate_net_names

@@ -37,8 +37,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
 # ----------------------------------------------------------------------------
 # The macros' M4 supply bars meet the core M5 straps, which cross every macro
 # at least once per net
-define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE \
-    -halo [list $halo $halo $halo $halo]
+set link_file fakeregfile_64x64
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not $macros $link_file] \
+    -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# A link register file is 8.36 um wide, so the core straps cross it only
+# once or twice per net, and run r13's worst drop (3.03% on VDD) sat at its
+# supply pins. Its own M5 straps at a quarter of the core pitch feed its M4
+# bars from the M8 mesh (2.70% in a trial on run r13's layout).
+define_pdn_grid -name link_files -macro -cells $link_file -voltage_domains CORE \
+    -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid link_files -layer M5 -width $landing_width -spacing 0.072 \
+    -pitch [expr {$strap_pitch / 4}] -offset 0.3
+add_pdn_connect -grid link_files -layers {M4 M5}
+add_pdn_connect -grid link_files -layers {M5 M8} -cut_pitch $cut_pitch_v6 -max_rows 7
 
 pdngen

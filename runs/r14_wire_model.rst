@@ -107,3 +107,52 @@ into the dependency and age matrices (``u_store.g_bank[0].u_bank.u_meta.u_macro`
 ``u_depmatrix.age[230]``, 27 cells after 239.8 ps of macro clock-to-output), and from
 ``u_release.pop_select`` into the age matrix. The first is the meta-word path of the Specification's timing
 budget (850 ps estimated, section 15), which the fitted wires leave short.
+
+5. Clock tree
+=============
+
+The first start of the stage stitched the chains again with a walk that took the nearest branch first.
+Its chain ends lay far from their ports, and ``scan_out[8]`` read -317.8 ps in functional mode before
+repair, 465 ps of it on the wire from ``u_regs.shadow_id[219]``, so the stage was stopped and the walk
+changed to sweep west to east, with each chain starting and ending at the flops nearest its ports. A second
+start ran its resizer hold repair for over an hour on 7,195 endpoints and was stopped: on run r12's tree
+restitched along its leaves, 6,398 of the 6,480 endpoints under the 20 ps hold margin at FF were SI pins,
+nearly all between 10 and 20 ps. The stage now puts a BUFx2 in front of each such SI pin at once.
+
+The third start took 4,767 s on 8 threads, against 13,280 s for run r12's stage, and gave the figures in
+the next table.
+
+=============================================================  =================================
+Step                                                           Result
+=============================================================  =================================
+Tree, SS characterization to 65 ps, clock port buffers         worst macro clock pin 67.8 ps
+Restitch along the tree                                        hops between leaves 7,380 to 1,509
+Timing after the tree (placement parasitics)                   setup -200.1 ps, hold at FF -77.0
+Scan hold buffers, one at each SI pin under 20 ps              5,965, in seconds
+Setup repair (margin 40 ps)                                    -182.4 to -64.6 ps, 217 buffers,
+                                                               979 upsized, 4,574 threshold swaps
+Resizer hold repair (margin 20 ps, SS and FF)                  1,265 endpoints, 8,004 buffers
+Stage end                                                      setup -217.7 ps, TNS -152.3 ns;
+                                                               hold at FF +12.6 ps
+=============================================================  =================================
+
+The block holds 153,473 cells (18,196.8 um2, 61.0% with the macros); the 13,969 hold buffers of the stage
+take 5.6% of the cell area. The hold repair's worst endpoints were the write data pins of the macros
+(``u_admit.i2_meta`` into ``u_store.g_bank[1].u_bank.u_meta.u_macro/wd_in[34]``, -77.3 ps), which are
+clocked later than the flops that feed them, and the resizer put four of its buffers on the shared tail of
+a setup-critical path. The stage therefore ends 153 ps worse in setup than after its setup repair:
+
+::
+
+     1    4.9   43.2   53.9 1335.9 ^ hold54301/Y (BUFx2_ASAP7_75t_R)
+     1    5.0   66.9   59.4 1395.3 ^ _130825_/Y (AND3x1_ASAP7_75t_L)
+     1    5.5   48.2   62.5 1457.8 ^ hold54302/Y (BUFx2_ASAP7_75t_R)
+     1    5.1   51.6   36.8 1494.7 v _130826_/Y (NAND2x1_ASAP7_75t_L)
+     1    4.9   34.7   58.3 1553.0 v hold54303/Y (BUFx2_ASAP7_75t_R)
+     1    4.7   63.3   41.6 1594.5 ^ _235688_/Y (INVx1_ASAP7_75t_L)
+     1    5.3   46.1   60.4 1654.9 ^ hold54304/Y (BUFx2_ASAP7_75t_R)
+                            1758.9   data arrival time (u_release.r2_meta_syndrome[2] to rel_prefix[31])
+
+The stage's time target of 45 minutes is not met, and the hold repair has to keep setup paths clear,
+which the next run must address (the macros' clock feed, and hold repair that does not pass a path with
+negative setup slack). The global route of this database was running when this record was written.

@@ -45,6 +45,8 @@ r12    671e3b8      final, without ECO      12           -119.9     -239.7      
 r13    671e3b8      ECO, threshold swaps    12           -84.1      -103.3      -6.5    -         0       146,617    17,552.3
 r13    671e3b8      final                   12           -84.1      -103.3      -6.5    -         0       146,617    17,552.3
 r14    671e3b8      placement, fitted RC    12           -75.1      -155.5      -6.3    -         -       136,463    16,713.1
+r14    671e3b8      tree built              12           -200.1     -651.1      -77.0   -         -       -          -
+r14    671e3b8      clock tree              12           -217.7     -152.3      +12.6   -         -       153,473    18,196.8
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
@@ -81,7 +83,7 @@ Synthesis          -          -          507
 Floorplan          -          -          196
 Global placement   -          -          1,256
 Placement          2,356      -          2,154
-Clock tree         13,280     -          -
+Clock tree         13,280     -          4,767
 Global route       3,785      -          -
 Detailed route     4,674      -          -
 ECO                -          2,034      -

@@ -25,8 +25,11 @@ layout falls from 23.38% to 3.42% at the median and from 34.34% to 20.17% at wor
 and the case-held nets their buffer trees at placement; the scan chains are stitched again along the clock
 tree, with a buffer put at once in front of every scan hop short of the hold margin; and a clock-path slew
 limit of 75 ps sits in both constraint sets, with a buffer at each clock pin. With realistic wires,
-placement ends at -75.1 ps of setup at SS (record r14, section 4). The run's later stages, its ECO and its
-sign-off are still to come; the figures below name the run that made each one.
+placement ends at -75.1 ps of setup at SS (record r14, section 4). The clock tree stage took 4,767 s
+against run r12's 13,280 s and ends at -217.7 ps of setup and +12.6 ps of hold at FF, since its hold
+repair put buffers for the macros' write data on the tail of setup-critical paths (section 5). The run's
+later stages, its ECO and its sign-off are still to come; the figures below name the run that made each
+one.
 
 ![Routed layout, run r13](runs/routed.png)
 
@@ -51,8 +54,9 @@ the commit and run it comes from (run records in `runs/`).
 | Size | about 50,000 cells | 125,616 cells (12 slots) | synthesis r04, commit 671e3b8 (open) |
 | Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
 | `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -75.1 ps, TNS -155.5 ns (miss) with the fitted wires; -6.8 ps with the kit's values (run r12) | run r14, netlist of commit 671e3b8 |
-| `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -0.2 ps, TNS -0.0002 ns | run r12 |
-| Hold at FF, after the clock tree | met | -32.5 ps (miss) | run r12 |
+| `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -217.7 ps, TNS -152.3 ns (miss; -64.6 ps before hold repair); -0.2 ps in run r12 with the kit's wires | run r14 |
+| Hold at FF, after the clock tree | met | +12.6 ps; -32.5 ps in run r12 | run r14 |
+| Clock tree stage time | within 45 min on 8 threads | 79 min (miss); 221 min in run r12 | run r14 |
 | `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | +3.0 ps, TNS 0 | run r12, global-route parasitics |
 | Hold at FF, after global route and its repair | met | +15.0 ps | run r12, global-route parasitics |
 | Detailed route | no violation | 0 violations after 13 passes | run r12, detailed route stage |
@@ -126,8 +130,9 @@ by side, the views and their check, `signoff run signoff/comber_rxo.toml --recor
 corner), and `make own-checks` once sign-off has written its parasitics, and fails when any of them fails.
 Run r13 took the ECO stage 2,034 s, the final stage 997 s, the views 846 s, the sign-off run 2 h 13 min and
 the own checks 1 h 32 min (record r13, section 4). In run r14, global placement took 1,256 s and placement
-2,154 s on 8 threads; run r12's clock tree stage took 13,280 s, most of it in hold repair, which the scan
-hold buffers of the clock tree stage now shorten, and its global and detailed routes 3,785 s and 4,674 s.
+2,154 s and the clock tree 4,767 s on 8 threads, where run r12's clock tree stage took 13,280 s, most of
+it in hold repair; run r12's global and detailed routes took 3,785 s and 4,674 s (`runs/table.rst` gives
+every stage's time).
 `make layout-picture` draws the cells and signal routing of a routed database (`runs/routed.png`, the
 final layout of run r13).
 

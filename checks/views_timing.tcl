@@ -152,14 +152,7 @@ proc port_wires {path} {
 # Netlist, parasitics and functional constraints
 # ----------------------------------------------------------------------------
 set corners [list $corner]
-read_lef $tech_lef
-foreach path [concat $cell_lefs $macro_lefs] {
-    read_lef $path
-}
-read_libraries
-read_verilog $views_dir/$design_name.v
-link_design $design_name
-apply_kit_settings
+load_netlist $views_dir/$design_name.v
 
 read_spef $spef
 set ::clock_tree_built 1

@@ -151,14 +151,7 @@ if {$view_step eq "shift"} {
 set corner $view_step
 check_written [list $design_name.v ${design_name}_$corner.spef model_$corner.sdc]
 
-read_lef $tech_lef
-foreach path [concat $cell_lefs $macro_lefs] {
-    read_lef $path
-}
-read_libraries
-read_verilog $view_dir/$design_name.v
-link_design $design_name
-apply_kit_settings
+load_netlist $view_dir/$design_name.v
 
 # The constraints go in before the parasitics. Read the other way round,
 # the nets reduced while the constraints were read keep their port loads,

@@ -16,13 +16,17 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # Loading
 # ----------------------------------------------------------------------------
-proc load_netlist {} {
+# The synthesized netlist unless another is named
+proc load_netlist {{netlist {}}} {
+    if {$netlist eq {}} {
+        set netlist $::build_dir/1_synth.v
+    }
     read_lef $::tech_lef
     foreach path [concat $::cell_lefs $::macro_lefs] {
         read_lef $path
     }
     read_libraries
-    read_verilog $::build_dir/1_synth.v
+    read_verilog $netlist
     link_design $::design_name
     apply_kit_settings
 }

@@ -313,30 +313,26 @@ proc eco_apply_changes {path which} {
         }
         incr applied
     }
-    foreach line $lines {
-        lassign $line kind name
-        if {$kind ne "removed_inst"} {
-            continue
-        }
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            odb::dbInst_destroy $inst
-        }
-        incr applied
-    }
-    foreach line $lines {
-        lassign $line kind name
-        if {$kind ne "removed"} {
-            continue
-        }
-        set net [$block findNet $name]
-        if {$net ne "NULL"} {
-            if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
-                utl::error FLW 70 "ECO removes net $name, which still has pins"
+    # Removed instances go first, so that a removed net has no pins left
+    foreach wanted {removed_inst removed} {
+        foreach line $lines {
+            lassign $line kind name
+            if {$kind ne $wanted} {
+                continue
             }
-            odb::dbNet_destroy $net
+            if {$kind eq "removed_inst"} {
+                set inst [$block findInst $name]
+                if {$inst ne "NULL"} {
+                    odb::dbInst_destroy $inst
+                }
+            } elseif {[set net [$block findNet $name]] ne "NULL"} {
+                if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+                    utl::error FLW 70 "ECO removes net $name, which still has pins"
+                }
+                odb::dbNet_destroy $net
+            }
+            incr applied
         }
-        incr applied
     }
     return $applied
 }

@@ -33,6 +33,12 @@ detailed_placement
 # one gate at the root of its branch.
 fix_root_gates $clock_gate 4
 
+# Each root gate drives its branch's first buffer, which an ICGx1 did with
+# 98.6 ps of slew at SS on run r14, over the 75 ps clock-path limit. An
+# ICGx4 gave 14 to 32 ps in a trial on the same placement.
+set root_gate_master ICGx4_ASAP7_75t_SL
+size_root_gates $clock_gate 4 $root_gate_master
+
 set macro_clock_pins [detach_macro_clocks $core_clock]
 repair_clock_inverters
 
@@ -40,10 +46,17 @@ repair_clock_inverters
 # is built to 65 ps at SS, which leaves room for the routed wires.
 configure_cts_characterization -max_slew 65e-12
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+    -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-check_root_gates $clock_gate 4
+check_root_gates $root_gate_master 4
 attach_macro_clocks $macro_clock_pins
+
+# Taps to the centre of their leaf buffers. On run r14 a tap whose leaf
+# buffers sat 60 um away clocked them 118 ps late at FF, and the hold repair
+# behind them put buffers on setup-critical paths. In a trial on run r14's
+# placement this took the latest register clock from 444.6 to 411.5 ps at SS
+# (99th percentile 413.9 to 392.8 ps).
+center_clock_buffers [list {^clkbuf_[0-9]+_[0-9]+__f_}] 15.0
 
 # The constraints drive each clock port with a BUFx2. On run r13 the port
 # net ran from the pin to the root gates and the first tree buffer, and the
@@ -86,7 +99,11 @@ repair_design
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $setup_margin_cts
 sta::set_crpr_enabled 1
-repair_timing -hold -hold_margin $hold_margin_cts
+
+# A hold buffer goes only where the path keeps the global route's setup
+# margin after it. Without one, run r14's hold repair left setup 153 ps
+# worse, with four buffers in a row on paths into rel_prefix.
+repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $setup_margin_grt
 detailed_placement
 optimize_mirroring
 global_connect
@@ -95,7 +112,7 @@ global_connect
 # Checks and reports
 # ----------------------------------------------------------------------------
 check_placement -verbose -report_file_name $report_dir/4_cts_check_placement.rpt
-check_root_gates $clock_gate 4
+check_root_gates $root_gate_master 4
 check_supplies
 
 estimate_parasitics -placement

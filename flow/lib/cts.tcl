@@ -28,6 +28,77 @@ proc fix_root_gates {master count} {
     }
 }
 
+# The synthesized gate is the kit's smallest ICG. As the root of a branch it
+# drives the branch's first buffer, so it is sized up once it is fixed.
+proc size_root_gates {master count new_master} {
+    check_root_gates $master $count
+    set cell [[ord::get_db] findMaster $new_master]
+    if {$cell eq "NULL"} {
+        utl::error FLW 35 "no master $new_master"
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            $inst swapMaster $cell
+        }
+    }
+    check_root_gates $new_master $count
+}
+
+# ----------------------------------------------------------------------------
+# Tap buffers
+# ----------------------------------------------------------------------------
+# The tree builder puts the buffers of its last branching level at the
+# centres of its sub-regions. Where the leaf buffers below sit at one edge of
+# a sub-region, the tap's net spans it and clocks the far leaves late. Each
+# buffer named by a pattern, in the order of the patterns, moves to the
+# centroid of its loads when it lies farther away than the distance given
+# (um), and is legalized afterwards.
+proc center_clock_buffers {patterns distance} {
+    set limit [ord::microns_to_dbu $distance]
+    set moved 0
+    foreach pattern $patterns {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp $pattern [$inst getName]]} {
+                continue
+            }
+            set output {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output $iterm
+                }
+            }
+            if {$output eq {} || [$output getNet] eq "NULL"
+                    || [[$output getNet] getSigType] ne "CLOCK"} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            set loads 0
+            foreach iterm [[$output getNet] getITerms] {
+                if {$iterm eq $output} {
+                    continue
+                }
+                lassign [$iterm getAvgXY] - x y
+                incr sum_x $x
+                incr sum_y $y
+                incr loads
+            }
+            if {!$loads} {
+                continue
+            }
+            set center_x [expr {$sum_x / $loads}]
+            set center_y [expr {$sum_y / $loads}]
+            lassign [$output getAvgXY] - x y
+            if {abs($center_x - $x) + abs($center_y - $y) > $limit} {
+                $inst setLocation $center_x $center_y
+                $inst setPlacementStatus PLACED
+                incr moved
+            }
+        }
+    }
+    puts "clock buffers moved to their loads: $moved"
+}
+
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------

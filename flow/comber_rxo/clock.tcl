@@ -101,8 +101,20 @@ repair_timing -setup -setup_margin $setup_margin_cts
 sta::set_crpr_enabled 1
 
 # A hold buffer goes only where the path keeps the global route's setup
-# margin after it. Without one, run r14's hold repair left setup 153 ps
-# worse, with four buffers in a row on paths into rel_prefix.
+# margin after it. Run r14, without one, put four buffers in a row on paths
+# into rel_prefix. In a trial on run r14's tree with the margin, 7,871
+# buffers met hold with setup unchanged at -84.3 ps until legalization.
+repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $setup_margin_grt
+detailed_placement
+
+# Legalizing about 8,000 hold buffers shifts the cells around them. In a
+# trial on run r14's tree setup went from -84.3 to -134.7 ps at SS in that
+# step alone, so setup is repaired again without removing buffers, and hold
+# once more for what the resizing moved.
+estimate_parasitics -placement
+sta::set_crpr_enabled 0
+repair_timing -setup -setup_margin $setup_margin_cts -skip_buffer_removal
+sta::set_crpr_enabled 1
 repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $setup_margin_grt
 detailed_placement
 optimize_mirroring

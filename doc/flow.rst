@@ -10,8 +10,9 @@ OpenROAD and KLayout. It lives in ``flow/lib/`` and is driven by the make fragme
 ``flow/back.mk``. A block adds one folder, ``flow/<block>/``, whose scripts run the stages by calling the
 library's procedures and plain tool commands. Comber-RXO is the first block built on it.
 
-This document describes flow library 1.0. The release commit of Comber-RXO is tagged ``v1.0``, and the
-library at that commit is tagged ``flow-lib-1.0``. A new block starts from ``flow/lib/`` and the two make
+This document describes flow library 1.0, the version held in ``flow/lib/VERSION``. The release commit of
+Comber-RXO is tagged ``v1.0``, and the library at that commit is tagged ``flow-lib-1.0``. A change to a
+procedure's arguments or to a make target raises the major number, any other change the minor number. A new block starts from ``flow/lib/`` and the two make
 fragments at ``flow-lib-1.0``, with the block folder ``flow/comber_rxo/`` as its example.
 
 The files of the library are given in the next table.
@@ -83,7 +84,8 @@ File                What it must do
                     trees of nets that case analysis holds constant with the case lifted, repair setup to
                     ``setup_margin_place``, save ``3_place`` and write ``report_timing_summary 3_place``
 ``clock.tcl``       Rename nets that share an instance's name (``separate_net_names``), build the clock
-                    tree with the root gates fixed and the macro clock pins detached and hung on it,
+                    tree with the root gates fixed and sized (``size_root_gates``) and the macro clock pins
+                    detached and hung on it, move the taps onto their loads (``center_clock_buffers``),
                     stitch the chains again along the tree (``scan_restitch``) to
                     ``reports/scan_chains.txt``, set ``::clock_tree_built`` and read the constraints
                     again, repair to the clock tree margins and save ``4_cts``
@@ -328,8 +330,9 @@ File               Procedures
 ``pdn.tcl``        ``define_supplies``
 ``scan.tcl``       ``scan_swap``, ``scan_stitch``
 ``place.tcl``      ``place_density``, ``save_layout_image``
-``cts.tcl``        ``fix_root_gates``, ``check_root_gates``, ``detach_macro_clocks``,
-                   ``attach_macro_clocks``, ``separate_net_names``, ``report_macro_clock_slew``
+``cts.tcl``        ``fix_root_gates``, ``size_root_gates``, ``check_root_gates``,
+                   ``center_clock_buffers``, ``detach_macro_clocks``, ``attach_macro_clocks``,
+                   ``separate_net_names``, ``report_macro_clock_slew``
 ``route.tcl``      ``route_layers``, ``legalize_routed``, ``overflow_count``, ``extract_routed``,
                    ``routing_snapshot``, ``destroy_changed_wires``
 ``finish.tcl``     ``write_klayout_tech``, ``stream_gds``

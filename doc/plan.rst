@@ -792,7 +792,9 @@ synchronous and a closed gate would leave its flops unreset. The test enable of 
 
 ``crx_clock_gate`` holds a latch, transparent while the clock is low, that holds the enable ORed with the
 test enable, and its output clock is the clock ANDed with the latch. It holds nothing else, so synthesis can
-replace it by ``ICGx1_ASAP7_75t_R`` with the enable on ``ENA`` and the test enable on ``SE``.
+replace it by ``ICGx1_ASAP7_75t_L`` with the enable on ``ENA`` and the test enable on ``SE``. The clock stage
+sizes each root gate up to ``ICGx4_ASAP7_75t_SL`` once placement has fixed it, because an ``ICGx1`` drove
+its branch's first buffer with 98.6 ps of slew at SS on run r14, over the 75 ps clock-path limit.
 
 The macros' clock pins are joined to the register tree after it is built. Each pin branches from the
 tree one level above the leaf buffers' feed, through a buffer beside the tree buffer that it leaves and,

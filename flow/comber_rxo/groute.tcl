@@ -36,12 +36,13 @@ repair_design
 legalize_routed
 
 # Setup is repaired without clock reconvergence pessimism removal, as after
-# the clock tree, and hold with it
+# the clock tree, and hold with it. Hold buffers keep the detailed route's
+# setup margin.
 estimate_parasitics -global_routing
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $setup_margin_grt
 sta::set_crpr_enabled 1
-repair_timing -hold -hold_margin $hold_margin_grt
+repair_timing -hold -hold_margin $hold_margin_grt -setup_margin $setup_margin_route
 legalize_routed $report_dir/5_1_grt_repair_congestion.rpt
 set overflow_repair [overflow_count $report_dir/5_1_grt_repair_congestion.rpt]
 

@@ -30,8 +30,10 @@ File                   Content
 ``scan.tcl``           Scan flop swap and chain stitching by placement, with a lockup latch
 ``place.tcl``          Placement density and the layout picture
 ``cts.tcl``            Clock buffers, root clock gates, macro clock pins hung on the built tree
-``route.tcl``          Routing layers and reserve, legalization on a routed design, extraction, net
-                       comparison for an ECO
+``route.tcl``          Routing layers and reserve, legalization on a routed design, extraction
+``eco.tcl``            Change lists of a routed design, their application, legalization of the changed
+                       cells and removal of the changed nets' wires
+``hold.tcl``           Hold buffers put at the failing input pins in rounds, within the setup margin
 ``finish.tcl``         Fill cells and GDS streaming
 =====================  ===============================================================================
 
@@ -333,8 +335,10 @@ File               Procedures
 ``cts.tcl``        ``fix_root_gates``, ``size_root_gates``, ``check_root_gates``,
                    ``center_clock_buffers``, ``detach_macro_clocks``, ``attach_macro_clocks``,
                    ``separate_net_names``, ``report_macro_clock_slew``
-``route.tcl``      ``route_layers``, ``legalize_routed``, ``overflow_count``, ``extract_routed``,
-                   ``routing_snapshot``, ``destroy_changed_wires``
+``route.tcl``      ``route_layers``, ``legalize_routed``, ``overflow_count``, ``extract_routed``
+``eco.tcl``        ``routing_snapshot``, ``footprint_snapshot``, ``legalize_changed``,
+                   ``destroy_changed_wires``, ``eco_write_changes``, ``eco_apply_changes``
+``hold.tcl``       ``pin_hold_buffers``
 ``finish.tcl``     ``write_klayout_tech``, ``stream_gds``
 =================  ===================================================================================
 

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
 source $flow_dir/lib/route.tcl
+source $flow_dir/lib/eco.tcl
 
 load_stage 5_2_route
 set ::clock_tree_built 1

@@ -7,6 +7,7 @@
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
 source $flow_dir/lib/route.tcl
+source $flow_dir/lib/eco.tcl
 
 load_stage 5_2_route
 set ::clock_tree_built 1
@@ -21,19 +22,25 @@ set footprints [footprint_snapshot]
 # Detailed route with pin access retry
 # ----------------------------------------------------------------------------
 # On a routed database the router can stop with DRT-1231 (a pin without an
-# access point) on a net that the ECO did not touch, when a new or moved
-# neighbour blocks the access that its old wire used. The wires of each net
+# access point) on a net that the ECO did not touch. On run r13's database it
+# stopped on u_queues.g_queue[3].t_stamp[16]/SE with every change set tried,
+# including one with no changed cell within 2 um of that flop, so the stop
+# belongs to the database and not to the changes. The wires of each net
 # named are removed and the route is run again, at most three times. The
 # router's output goes to a side log during each attempt and is copied into
 # the stage log after it; a stop that is recovered is logged as a warning
 # naming the pin, and any other stop, or a fourth, fails the stage.
+# Every attempt runs the pin access of the whole die again, which takes
+# longer than the first pass on this block, so the attempts are timed.
 proc route_with_access_retry {args} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
         set side $::build_dir/logs/5_3_eco_route_attempt$attempt.log
+        set start [clock seconds]
         utl::redirectFileBegin $side
         set failed [catch {detailed_route {*}$args} message]
         utl::redirectFileEnd
+        puts "detailed route attempt $attempt: [expr {[clock seconds] - $start}] s"
         set channel [open $side]
         set text [read $channel]
         close $channel
@@ -92,7 +99,7 @@ if {$scope eq "all"} {
     global_route -end_incremental -resistance_aware
     if {$rerouted} {
         route_with_access_retry -droute_end_iter 24 \
-            -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+            -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 1 -verbose 1
     }
 }
 set counts [report_changes $footprints 5_3_eco]

@@ -33,7 +33,6 @@ File                   Content
 ``route.tcl``          Routing layers and reserve, legalization on a routed design, extraction
 ``eco.tcl``            Change lists of a routed design, their application, legalization of the changed
                        cells and removal of the changed nets' wires
-``hold.tcl``           Hold buffers put at the failing input pins in rounds, within the setup margin
 ``finish.tcl``         Fill cells and GDS streaming
 =====================  ===============================================================================
 
@@ -338,7 +337,6 @@ File               Procedures
 ``route.tcl``      ``route_layers``, ``legalize_routed``, ``overflow_count``, ``extract_routed``
 ``eco.tcl``        ``routing_snapshot``, ``footprint_snapshot``, ``legalize_changed``,
                    ``destroy_changed_wires``, ``eco_write_changes``, ``eco_apply_changes``
-``hold.tcl``       ``pin_hold_buffers``
 ``finish.tcl``     ``write_klayout_tech``, ``stream_gds``
 =================  ===================================================================================
 

@@ -801,6 +801,30 @@ tree one level above the leaf buffers' feed, through a buffer beside the tree bu
 when the pin is more than 20 um away, a second buffer beside the pin, so that its slew is one buffer's and
 its latency near the flops'.
 
+11.3 Skew budget
+----------------
+
+The tree is built so that the register clock arrivals of ``core_clk`` spread by at most 60 ps at SS and
+45 ps at FF, counted from the 1st to the 99th percentile so that the root gates and a few stray leaves do
+not set the figure. The FF figure follows from the shortest paths. A scan hop or a flop-to-flop path with no
+logic arrives one clock-to-output after its launch edge, 40.9 ps for ``SDFHx1_ASAP7_75t_L`` at FF, and
+must clear the capture flop's hold time (6.9 ps) and the 8 ps hold uncertainty, so such a path takes
+26 ps of skew without a buffer, and one gate more (about 10 ps at FF) takes 36 ps. A spread of 45 ps
+therefore leaves hold buffers to the pairs at the two ends of the distribution and to paths that start and
+end next to each other on different branches. The SS figure is 5% of the period, which setup repair can
+carry on the critical paths.
+
+The tree builder puts each tap, the last branching buffer, at the centre of its sub-region, and where the
+leaf buffers below sit at one edge, the tap's net spans the sub-region and clocks them late. The clock
+stage therefore moves every tap that lies more than 15 um from the centroid of its loads onto it. In a
+trial on run r14's placement the spread came to 59 ps at SS (333.5 to 392.8 ps) and 41 ps at FF (178.4 to
+219.4 ps), against 85 ps at SS before (362.0 to 446.6 ps). Run r15's tree, built this way, spreads by
+64.9 ps at SS (305.1 to 370.0 ps), 4.9 ps over the budget, and 44.1 ps at FF (174.0 to 218.1 ps). Its hold
+repair inserted 1,782 buffers besides the scan hops' 5,961, against 8,004 and 5,965 on run r14 (record r15,
+section 3). The 27 registers over 390 ps at SS (``u_ingress.i1_meta``, ``u_release.pop_select``, two of
+``rel_hdr`` and ``u_alloc.free_count``, up to 429.2 ps) were not traced on run r15. In the trial the
+latest leaves hung behind the long-wire buffers that the tree builder inserts.
+
 12. Resets
 ==========
 

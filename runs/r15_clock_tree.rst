@@ -1,0 +1,113 @@
+=================================================
+Run r15: tap placement, root gates and hold repair
+=================================================
+
+Run r15 starts again from the floorplan of commit 31fb762, whose register files have their own grid, and
+builds the clock tree and its repair of commit 967aca5. Synthesis was skipped (same inputs as run r14).
+The trials of sections 1 and 2 ran on copies of run r14's placed and clock tree databases, outside make,
+with the committed scripts' commands.
+
+1. Tap placement and root gates
+===============================
+
+Run r14's worst hold path at FF after the tree was captured by ``u_release.rel_prefix[31]``, whose leaf
+buffer ``clkbuf_leaf_185_core_clk_regs`` took 118.2 ps at FF, nearly all of it wire:
+
+::
+
+   17.1  215.9 ^ clkbuf_4_8__f_core_clk_regs/Y (BUFx12_ASAP7_75t_SL)
+  118.2  334.1 ^ clkbuf_leaf_185_core_clk_regs/Y (BUFx8_ASAP7_75t_SL)
+
+The tap ``clkbuf_4_8__f_core_clk_regs`` sat at (186.7, 68.6) um, at the centre of its sub-region of the
+tree builder, while its 13 loads lay between x = 231 and 248 um, so its net spanned about 60 um to each
+side (38.6 fF). The free-running tree's registers were clocked from 361 to 475 ps at SS, and the gated
+branches from 358 to 447 ps. The root gates, ``ICGx1_ASAP7_75t_L``, drove their branches' first buffers
+with up to 98.6 ps of slew at SS.
+
+Four trees were built on run r14's placed database with the same clock buffers and slew target, and the
+late clock arrival at SS was read at every register and macro clock pin with placement parasitics. The
+next table gives the spread of the register clock arrivals of ``core_clk`` (root gate pins left out).
+
+========================================================  =========  =========  =========  =========
+Tree                                                      1st pct.   99th pct.  Latest     Gate slew
+========================================================  =========  =========  =========  =========
+Run r14 (ICGx1, no level balance)                         362.0      446.6      474.7      98.6
+ICGx4, ``-balance_levels``                                333.4      413.9      444.6      14 to 32
+The same, taps moved onto their loads (committed)         333.5      392.8      411.5      14 to 32
+Every branching level moved, beyond 10 um                347.1      409.3      432.4      --
+Taps and the tree builder's long-wire buffers moved       333.5      392.8      425.1      --
+========================================================  =========  =========  =========  =========
+
+Moving the taps (12 of them lay farther than 15 um from the centroid of their loads) cut the late tail by
+33 ps.
+Moving the upper levels as well broke the tree's symmetry and moved every arrival later, and moving the
+long-wire buffers that ``-repair_clock_nets`` inserts gained nothing, since each drives one load at the
+end of a long wire. At FF, in the committed trial, the registers were clocked from 178.4 to 219.4 ps
+(1st to 99th percentile). The late end at FF belongs to the free-running tree (95th percentile 225.5 ps
+against 192 to 199 ps for the gated branches) while the two agree at SS, because more of its delay is wire.
+
+2. Hold repair and legalization
+===============================
+
+Run r14's clock tree stage lost setup from -64.6 ps to -217.7 ps across its hold repair. To find where,
+the resizer's 9,030 hold buffers were removed from run r14's clock tree database (setup -84.3 ps, TNS
+-146.8 ns, hold -78.4 ps at FF, 503 macro input pins, 356 flop data pins and 2 scan inputs under 0 ps) and
+the repair was run again step by step, as in the next table.
+
+=======================================================================  =========  ==========  ========  ========
+Step                                                                     Setup SS   TNS (ns)    Hold FF   Time
+=======================================================================  =========  ==========  ========  ========
+Hold buffers removed                                                     -84.3      -146.8      -78.4
+``repair_timing -hold``, 20 ps setup margin (7,871 buffers)              -84.3      -146.7      +20.0     3,661 s
+``detailed_placement``                                                   -134.7     -172.5      +17.5
+``repair_timing -setup -skip_buffer_removal``, 40 ps margin              -52.6      -94.6       +2.1      1,494 s
+``repair_timing -hold`` again                                            -52.6      -94.7       +20.0     1,065 s
+``detailed_placement``                                                   -52.9      -96.3       +20.0
+=======================================================================  =========  ==========  ========  ========
+
+With the setup margin the hold repair itself cost no setup. Legalizing its 7,871 buffers cost 50 ps,
+because they land in the densest rows and shift the cells of critical paths, and a setup repair after
+legalization that may not remove buffers more than won it back. The clock stage now runs that sequence
+(commit 2f2e102) and the global route's hold repair keeps the detailed route's setup margin (commit
+967aca5). The trial's repairs took 104 minutes (the first hold repair on 6 threads, the rest on 4, on a shared
+machine), so the stage still misses its 45-minute target.
+
+A faster alternative was tried on the same database and dropped: one buffer (``BUFx2_ASAP7_75t_R``) in
+front of each macro input, flop data or scan input under 20 ps of hold, beside the pin, in eight rounds,
+only where the pin's setup slack exceeded 20 ps plus 35 ps for the buffer. It put 2,701 buffers in 1,880 s
+and left hold at -66.9 ps at FF on 621 pins, 600 of them held back by their setup slack, so it saved no
+time against the resizer and left more to repair.
+
+3. Run r15 through the clock tree
+=================================
+
+Run r15 ran in make from the floorplan on 8 threads, beside the trials above and a routing trial, so its
+stage times stand for a machine shared by up to about 20 threads on 15 cores. Its figures are compared
+with run r14's in the next table (placement parasitics with the fitted wires, setup at SS, hold at FF).
+
+=============================================  ====================  ====================
+Figure                                         Run r14               Run r15
+=============================================  ====================  ====================
+Placement: setup WNS / TNS                     -75.1 ps / -155.5 ns  -40.5 ps / -65.8 ns
+Placement: hold WNS                            -6.3 ps               -6.1 ps
+Tree built: setup WNS / TNS                    -200.1 ps / -651 ns   -171.0 ps / -724 ns
+Tree built: hold WNS / TNS                     -77.0 ps / -23.7 ns   -50.1 ps / -6.4 ns
+Hold endpoints before the resizer's repair     1,265                 973
+Resizer hold buffers                           8,004                 1,782 (1,771 and 11)
+Scan hop hold buffers                          5,965                 5,961
+Stage end: setup WNS / TNS                     -217.7 ps / -152.3 ns -58.2 ps / -99.9 ns
+Stage end: hold WNS                            +12.6 ps              +18.6 ps
+Standard cells / cell area                     153,473 / 18,196.8    146,464 / 17,748.3
+Utilization                                    61.0%                 60.0%
+Register clock spread, 1st to 99th pct., SS    84.6 ps               64.9 ps
+Register clock spread, 1st to 99th pct., FF    not read              44.1 ps
+Stage time                                     4,767 s               6,662 s
+=============================================  ====================  ====================
+
+The clock stage moved 14 taps onto their loads. Its setup repairs took the tree's -171.0 ps to -76.1 ps
+before the hold repair and from the legalized state to -67.0 ps after it, and the stage ends at -58.2 ps
+with clock reconvergence pessimism removed. The worst paths at the stage's end run from
+``u_release.pop_select[26]`` to the tail and pointer registers of the queues (``u_queues.g_queue[18].tail[1]``,
+-58.2 ps): a pop select that crosses the logic band to 36 queues, with about 30 cells of which a third are
+repeaters on long wires, almost all already SLVT. The stage took 6,662 s against the 45-minute target,
+most of it in the two setup repairs and the first hold repair.

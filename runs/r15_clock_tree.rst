@@ -111,3 +111,24 @@ with clock reconvergence pessimism removed. The worst paths at the stage's end r
 -58.2 ps): a pop select that crosses the logic band to 36 queues, with about 30 cells of which a third are
 repeaters on long wires, almost all already SLVT. The stage took 6,662 s against the 45-minute target,
 most of it in the two setup repairs and the first hold repair.
+
+4. How much the threshold flavour can still give
+================================================
+
+On the trial database of section 2 after its last step (setup -52.9 ps, TNS -96.3 ns, SLVT 9.39% of
+153,697 cells), every LVT or RVT logic cell whose output had negative setup slack at SS was swapped to its
+SLVT twin (flops, clock gates, latches and ties kept), and then every one under +30 ps, as in the next
+table.
+
+==========================================  ===========  ==========  ==========  =========
+Cells swapped to SLVT                       Setup WNS    TNS (ns)    Hold FF     SLVT
+==========================================  ===========  ==========  ==========  =========
+None                                        -52.9        -96.3       +20.0       9.39%
+22,286 with negative slack                  -53.1        -24.3       +17.4       23.89%
+15,687 more under +30 ps                    -53.3        -24.5       +13.9       34.10%
+==========================================  ===========  ==========  ==========  =========
+
+The swap recovers three quarters of the TNS within the 32% SLVT limit but none of the WNS, because the
+worst paths are already SLVT from end to end. What is left at the top is the paths' structure and length
+(section 3), which the threshold flavour cannot reach. The leakage that the swap adds was not measured
+against the idle power target, which stands at 14.01% of full load against 15% (run r13).

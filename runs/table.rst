@@ -47,12 +47,15 @@ r13    671e3b8      final                   12           -84.1      -103.3      
 r14    671e3b8      placement, fitted RC    12           -75.1      -155.5      -6.3    -         -       136,463    16,713.1
 r14    671e3b8      tree built              12           -200.1     -651.1      -77.0   -         -       -          -
 r14    671e3b8      clock tree              12           -217.7     -152.3      +12.6   -         -       153,473    18,196.8
+r15    671e3b8      placement, own grid     12           -40.5      -65.8       -6.1    -         -       136,447    16,742.2
+r15    671e3b8      tree built, taps moved  12           -171.0     -724.4      -50.1   -         -       -          -
+r15    671e3b8      clock tree              12           -58.2      -99.9       +18.6   -         -       146,464    17,748.3
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
 synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst,
 r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst, r10_macro_clock_feed.rst,
-r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst and r14_wire_model.rst.
+r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst, r14_wire_model.rst and r15_clock_tree.rst.
 Placement and clock tree figures use placement parasitics at SS (hold at FF), and global route figures the
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and
@@ -76,23 +79,25 @@ The time of each stage is given in the next table, in seconds, as its log record
 Every stage ran on 8 threads, except the detailed route and the ECO on 14. A dash marks a stage that the
 run did not make.
 
-=================  =========  =========  =========
-Stage              r12        r13        r14
-=================  =========  =========  =========
-Synthesis          -          -          507
-Floorplan          -          -          196
-Global placement   -          -          1,256
-Placement          2,356      -          2,154
-Clock tree         13,280     -          4,767
-Global route       3,785      -          -
-Detailed route     4,674      -          -
-ECO                -          2,034      -
-Final              -          997        -
-Views              -          846        -
-Sign-off run       -          7,980      -
-Own checks         -          5,520      -
-=================  =========  =========  =========
+=================  =========  =========  =========  =========
+Stage              r12        r13        r14        r15
+=================  =========  =========  =========  =========
+Synthesis          -          -          507        -
+Floorplan          -          -          196        212
+Global placement   -          -          1,256      1,705
+Placement          2,356      -          2,154      4,041
+Clock tree         13,280     -          4,767      6,662
+Global route       3,785      -          -          GRT
+Detailed route     4,674      -          -          -
+ECO                -          2,034      -          -
+Final              -          997        -          -
+Views              -          846        -          -
+Sign-off run       -          7,980      -          -
+Own checks         -          5,520      -          -
+=================  =========  =========  =========  =========
 
 Run r12's synthesis, floorplan and global placement were made earlier on the same netlist and their times
 were not kept with it. Run r13's sign-off run and own checks ran outside make, beside each other, and their
-times are the wall-clock spans of record r13, sections 5 and 6.
+times are the wall-clock spans of record r13, sections 5 and 6. Run r15 skipped synthesis (same inputs as
+run r14), and its stages shared the machine with trials of up to about 12 more threads, so their times are
+longer than the same work alone (record r15, section 3).

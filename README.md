@@ -19,17 +19,18 @@ The block is **not signed off**, and no release has been made. The RTL is frozen
 threshold ECO, the final stage, the views and a whole sign-off: SIGNOFF FAIL with slack, clocks, electrical
 and ir open (records r12 and r13).
 
-Run r14 starts the flow again with four changes: the wire estimates of placement, the clock tree and the
-global route are fitted to run r13's sign-off extraction (the placement estimate's delay error on run r13's
-layout falls from 23.38% to 3.42% at the median and from 34.34% to 20.17% at worst); the ports get buffers
-and the case-held nets their buffer trees at placement; the scan chains are stitched again along the clock
-tree, with a buffer put at once in front of every scan hop short of the hold margin; and a clock-path slew
-limit of 75 ps sits in both constraint sets, with a buffer at each clock pin. With realistic wires,
-placement ends at -75.1 ps of setup at SS (record r14, section 4). The clock tree stage took 4,767 s
-against run r12's 13,280 s and ends at -217.7 ps of setup and +12.6 ps of hold at FF, since its hold
-repair put buffers for the macros' write data on the tail of setup-critical paths (section 5). The run's
-later stages, its ECO and its sign-off are still to come; the figures below name the run that made each
-one.
+Run r14 started the flow again with the wire estimates fitted to run r13's sign-off extraction (the
+placement estimate's delay error on run r13's layout falls from 23.38% to 3.42% at the median and from
+34.34% to 20.17% at worst), port buffers and the buffer trees of case-held nets at placement, the scan
+chains stitched again along the clock tree, and a 75 ps clock-path slew limit (record r14). Its clock tree
+stage ended at -217.7 ps of setup at SS. Run r15 (record r15) found the two causes: taps of the clock tree
+left at the centres of their sub-regions, which clocked far leaves up to 118 ps late and asked for 8,004
+hold buffers, and the legalization of those buffers, which alone cost 50 ps of setup in a trial. With the
+taps moved onto their loads, the root clock gates sized up, hold buffers kept within the setup margin and
+setup repaired again after their legalization, run r15's clock tree stage ends at -58.2 ps of setup at SS
+and +18.6 ps of hold at FF with 1,782 hold buffers. The worst paths are already SLVT from end to end, so
+what remains at the top is their structure and length (record r15, sections 3 and 4). Run r15's route, its
+ECO and its sign-off are still to come; the figures below name the run that made each one.
 
 ![Routed layout, run r13](runs/routed.png)
 
@@ -53,10 +54,11 @@ the commit and run it comes from (run records in `runs/`).
 | Mutants caught, all modules / control | 85% / 70% | 86.7% / 90% at commit fb933c5; not drawn by signoff while run class_limits fails (26 of 30, 18 of 20 without it) | signoff mutants |
 | Size | about 50,000 cells | 125,616 cells (12 slots) | synthesis r04, commit 671e3b8 (open) |
 | Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
-| `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -75.1 ps, TNS -155.5 ns (miss) with the fitted wires; -6.8 ps with the kit's values (run r12) | run r14, netlist of commit 671e3b8 |
-| `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -217.7 ps, TNS -152.3 ns (miss; -64.6 ps before hold repair); -0.2 ps in run r12 with the kit's wires | run r14 |
-| Hold at FF, after the clock tree | met | +12.6 ps; -32.5 ps in run r12 | run r14 |
-| Clock tree stage time | within 45 min on 8 threads | 79 min (miss); 221 min in run r12 | run r14 |
+| `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -40.5 ps, TNS -65.8 ns (miss) with the fitted wires and the register files' own grid; -75.1 ps in run r14 | run r15, netlist of commit 671e3b8 |
+| `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -58.2 ps, TNS -99.9 ns (miss); -217.7 ps in run r14 | run r15, commit 2f2e102's clock stage |
+| Hold at FF, after the clock tree | met | +18.6 ps, 1,782 resizer hold buffers (run r14: +12.6 ps, 8,004) | run r15 |
+| Register clock spread, 1st to 99th percentile | at most 60 ps at SS, 45 ps at FF (Specification 11.3) | 64.9 ps at SS (miss), 44.1 ps at FF; 84.6 ps at SS in run r14 | run r15, clock tree stage, placement parasitics |
+| Clock tree stage time | within 45 min on 8 threads | 111 min (miss) on a machine shared with trials; 79 min in run r14, 221 min in run r12 | run r15 |
 | `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | +3.0 ps, TNS 0 | run r12, global-route parasitics |
 | Hold at FF, after global route and its repair | met | +15.0 ps | run r12, global-route parasitics |
 | Detailed route | no violation | 0 violations after 13 passes | run r12, detailed route stage |
@@ -179,20 +181,26 @@ tree against 20 ps; the ECO lost nothing.
 
 Every known miss stands in `signoff/pending` with its figure and reason. In order of work:
 
-- Setup at SS. With the fitted wires, placement ends at -75.1 ps (run r14), on the meta-word paths from the
-  meta macros through the SEC-DED correction into the dependency and age matrices, and on the pop select
-  into the age matrix; run r13's extracted layout read -84.1 ps after its threshold ECO. The worst 20 paths
-  after run r14's global route decide whether the RTL must change (Comber-RXO Specification, section 15).
-- An ECO that adds and resizes cells on the routed block. Its repair and its application by odb now work,
-  but a trial on run r13's routed database left 7,552 router violations after the first pass over 324
-  changed nets (record r14, section 3), so the stage still applies only threshold swaps when the repair
-  changes more than 300 nets.
+- Setup at SS. Run r15's clock tree stage ends at -58.2 ps (TNS -99.9 ns) on paths from the pop select
+  across the logic band to the queues' tail and pointer registers; at placement the meta macros' paths
+  through the SEC-DED correction into the dependency matrix came next. Those paths are SLVT from end to end: swapping every
+  negative-slack cell to SLVT in a trial recovered three quarters of the TNS and none of the WNS (record
+  r15, section 4). The worst 20 paths after run r15's global route decide whether the RTL must change
+  (Comber-RXO Specification, section 15).
+- An ECO that adds and resizes cells on the routed block. No incremental route has ended clean on run r13's
+  database: the router redoes pin access over the whole die (41 min on 5 threads) and stops with DRT-1231
+  on one untouched pin in every attempt; the stage applies only threshold swaps when the repair changes more
+  than 300 nets.
+- The clock tree stage's run time (111 min against 45), most of it in the two setup repairs and the hold
+  repair, and its register clock spread at SS (64.9 ps against 60), which the own clock-tree check records
+  from first to last arrival but does not yet judge against the budget.
 - Posted writes leave at 60% against 85% while reads and completions are held at their class limits (bench
   run class_limits), a rule of the frozen RTL's east port; coverage, mutants and the gate-level runs of that
   bench wait on it (Comber-RXO Interface Specification, section 5.2).
-- Clock-path slew: run r13's tree has 58 pins over the new 75 ps limit at SS; run r14 builds its tree to it.
-- Static IR drop: VDD 3.028% on run r13; the register files' own grid gives 2.70% in a trial and enters the
-  flow after run r14.
+- Clock-path slew: run r13's tree has 58 pins over the new 75 ps limit at SS; runs r14 and r15 build their
+  trees to it with the root gates sized up, not yet checked on a routed layout.
+- Static IR drop: VDD 3.028% on run r13; the register files' own grid gives 2.70% in a trial and is in run
+  r15's floorplan, not yet analysed on a routed layout.
 - The whole sign-off of a run built with these changes, the stage margins derived from the fitted wires'
   correlation, and the release.
 

@@ -27,6 +27,7 @@ CLOCK_SPEF_TT    ?= $(CHECK_SIGNOFF)/parasitics/TT.spef
 CLOCK_SPEF_FF    ?= $(CHECK_SIGNOFF)/parasitics/FF.spef
 CLOCK_SDC_FUNC   ?=
 CLOCK_SDC_SHIFT  ?=
+CLOCK_SKEW_BUDGET ?= ss 60 ff 45
 POWER_PLUSARGS   ?= +test=workload +period_ns=1.176
 
 CHECK_ENV := BUILD_DIR=$(BUILD) CHECK_ODB=$(CHECK_ODB) CHECK_SIGNOFF=$(CHECK_SIGNOFF) \
@@ -143,7 +144,7 @@ check-stage-wns:
 #   $(call clock_tree,corner,spef)
 define clock_tree
 	$(call own_check,clock_tree_$(1),$(CHECK_ENV) CLOCK_CORNER=$(1) CLOCK_MODE=func CLOCK_SPEF=$(2) \
-	    CLOCK_SDC=$(CLOCK_SDC_FUNC) $(CHECK_OPENROAD) checks/clock_tree.tcl)
+	    CLOCK_SDC=$(CLOCK_SDC_FUNC) CLOCK_SKEW_BUDGET='$(CLOCK_SKEW_BUDGET)' $(CHECK_OPENROAD) checks/clock_tree.tcl)
 	$(call own_check,clock_slew_$(1),$(CHECK_ENV) CLOCK_CORNER=$(1) CLOCK_MODE=shift CLOCK_SPEF=$(2) \
 	    CLOCK_SDC=$(CLOCK_SDC_SHIFT) $(CHECK_OPENROAD) checks/clock_tree.tcl)
 endef
@@ -164,16 +165,20 @@ clock-tree-ff:
 	$(call clock_tree,ff,$(CLOCK_SPEF_FF))
 
 # Bad inputs at TT on placement parasitics: functional constraints with no
-# clock-path limit and shift constraints with a limit of 1 ps. Both modes
-# must be reported and the corner must fail.
+# clock-path limit, shift constraints with a limit of 1 ps and a skew budget
+# of 0.001 ps. Both modes and the budget must be reported and the corner
+# must fail.
 CLOCK_TEST := $(CHECK_WORK)/clock_tree_test
 
 check-clock-tree-test:
 	@rm -rf $(CLOCK_TEST)
 	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-tree-tt \
 	    CHECK_RESULTS=$(CLOCK_TEST)/results CHECK_WORK=$(CLOCK_TEST)/work CLOCK_SPEF_TT=placement \
-	    CLOCK_SDC_FUNC=tests/cases/clock_tree/no_limit.sdc CLOCK_SDC_SHIFT=tests/cases/clock_tree/limit_1ps.sdc
+	    CLOCK_SDC_FUNC=tests/cases/clock_tree/no_limit.sdc CLOCK_SDC_SHIFT=tests/cases/clock_tree/limit_1ps.sdc \
+	    CLOCK_SKEW_BUDGET='tt 0.001'
 	grep -q ' MISS .*func: no clock-path slew limit in no_limit.sdc' $(CLOCK_TEST)/results/clock_slew_tt.txt
+	grep -E -q '^clock_skew_tt +[0-9.]+ ps +0.001 ps +MISS .*register clock arrivals at tt' \
+	    $(CLOCK_TEST)/results/clock_skew_tt.txt
 	grep -E -q 'shift: worst [0-9.]+ ps at .*, [1-9][0-9]* of [0-9]+ pins over \(limit apb_clk 1, core_clk 1 ps;' \
 	    $(CLOCK_TEST)/results/clock_slew_tt.txt
 	@echo "check-clock-tree-test: pass"

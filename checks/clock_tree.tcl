@@ -100,6 +100,52 @@ if {$mode eq "func"} {
     close $channel
     check_result $name [format "%.1f/%.1f ps" $skew $insertion] record 1 \
         "$core_clock skew/insertion at $corner from the clock network delay; [join $lines {; }]"
+
+    # Skew budget (Comber-RXO Specification, section 11.3): the spread of the
+    # register clock arrivals of the core clock from the 1st to the 99th
+    # percentile. Macro clock pins and the clock pins of cells that pass the
+    # clock on (the root gates) are left out. A corner without a budget is
+    # recorded only.
+    set budgets [check_setting CLOCK_SKEW_BUDGET {ss 60 ff 45}]
+    set registers {}
+    foreach pin $sinks {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] name] ne $core_clock} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+            continue
+        }
+        set gate 0
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {[llength [get_property $out clocks]]} {
+                set gate 1
+            }
+        }
+        if {!$gate} {
+            lappend registers [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $registers] < 100} {
+        check_abort clock_skew_$corner "[llength $registers] register clock pins of $core_clock found, too few for percentiles"
+    }
+    set registers [lsort -real $registers]
+    set last [expr {[llength $registers] - 1}]
+    set p1  [lindex $registers [expr {int(round(0.01 * $last))}]]
+    set p99 [lindex $registers [expr {int(round(0.99 * $last))}]]
+    set spread [expr {$p99 - $p1}]
+    set detail [format "%s register clock arrivals at %s, %d pins: 1st pct. %.1f ps, 99th pct. %.1f ps, first %.1f, last %.1f" \
+        $core_clock $corner [llength $registers] $p1 $p99 [lindex $registers 0] [lindex $registers end]]
+    if {[dict exists $budgets $corner]} {
+        set budget [dict get $budgets $corner]
+        if {![string is double -strict $budget]} {
+            check_abort clock_skew_$corner "budget at $corner is not a number: $budget"
+        }
+        check_result clock_skew_$corner [format "%.1f ps" $spread] "$budget ps" [expr {$spread <= $budget}] $detail
+    } else {
+        check_result clock_skew_$corner [format "%.1f ps" $spread] record 1 $detail
+    }
 }
 
 # ----------------------------------------------------------------------------

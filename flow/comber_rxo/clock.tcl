@@ -8,6 +8,7 @@ source $flow_dir/lib/cts.tcl
 source $flow_dir/lib/scan.tcl
 
 load_stage 3_place
+step_time "load"
 separate_net_names
 read_constraints $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -24,6 +25,7 @@ unset_case_analysis [get_ports $scan_enable]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+step_time "scan enable tree"
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -50,6 +52,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 check_root_gates $root_gate_master 4
 attach_macro_clocks $macro_clock_pins
+step_time "clock tree"
 
 # Taps to the centre of their leaf buffers. On run r14 a tap whose leaf
 # buffers sat 60 um away clocked them 118 ps late at FF, and the hold repair
@@ -74,7 +77,9 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
+step_time "taps, clock ports, legalization"
 scan_restitch $report_dir/scan_chains.txt
+step_time "scan restitch"
 
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
@@ -83,9 +88,11 @@ estimate_parasitics -placement
 report_timing_summary 4_cts_tree
 report_macro_clock_slew 4_cts_tree
 
+step_time "tree reports"
 scan_hold_buffers $hold_margin_cts BUFx2_ASAP7_75t_R $report_dir/4_cts_scan_hold.rpt
 detailed_placement
 estimate_parasitics -placement
+step_time "scan hold buffers"
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -96,16 +103,20 @@ estimate_parasitics -placement
 # hours (run r10). Without the credit setup is only more pessimistic. Hold
 # is repaired with it.
 repair_design
+step_time "repair_design"
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $setup_margin_cts
 sta::set_crpr_enabled 1
+step_time "setup repair"
 
 # A hold buffer goes only where the path keeps the global route's setup
 # margin after it. Run r14, without one, put four buffers in a row on paths
 # into rel_prefix. In a trial on run r14's tree with the margin, 7,871
 # buffers met hold with setup unchanged at -84.3 ps until legalization.
 repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $setup_margin_grt
+step_time "hold repair"
 detailed_placement
+step_time "legalization"
 
 # Legalizing about 8,000 hold buffers shifts the cells around them. In a
 # trial on run r14's tree setup went from -84.3 to -134.7 ps at SS in that
@@ -115,10 +126,13 @@ estimate_parasitics -placement
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $setup_margin_cts -skip_buffer_removal
 sta::set_crpr_enabled 1
+step_time "setup repair after legalization"
 repair_timing -hold -hold_margin $hold_margin_cts -setup_margin $setup_margin_grt
+step_time "hold repair after legalization"
 detailed_placement
 optimize_mirroring
 global_connect
+step_time "legalization, mirroring"
 
 # ----------------------------------------------------------------------------
 # Checks and reports
@@ -132,3 +146,4 @@ save_stage 4_cts
 report_area 4_cts
 report_timing_summary 4_cts
 report_macro_clock_slew 4_cts
+step_time "checks, save, reports"

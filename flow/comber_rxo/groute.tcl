@@ -10,6 +10,7 @@ load_stage 4_cts
 set ::clock_tree_built 1
 read_constraints $sdc_func
 route_layers
+step_time "load"
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -25,6 +26,7 @@ file delete -force $report_dir/5_1_grt_congestion.rpt
 global_route -allow_congestion -congestion_iterations 30 -resistance_aware \
     -congestion_report_file $report_dir/5_1_grt_congestion.rpt -verbose
 set overflow_route [overflow_count $report_dir/5_1_grt_congestion.rpt]
+step_time "global route"
 
 estimate_parasitics -global_routing
 report_timing_summary 5_1_grt_route
@@ -34,6 +36,7 @@ report_timing_summary 5_1_grt_route
 # ----------------------------------------------------------------------------
 repair_design
 legalize_routed
+step_time "repair_design, legalization"
 
 # Setup is repaired without clock reconvergence pessimism removal, as after
 # the clock tree, and hold with it. Hold buffers keep the detailed route's
@@ -42,9 +45,12 @@ estimate_parasitics -global_routing
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin $setup_margin_grt
 sta::set_crpr_enabled 1
+step_time "setup repair"
 repair_timing -hold -hold_margin $hold_margin_grt -setup_margin $setup_margin_route
+step_time "hold repair"
 legalize_routed $report_dir/5_1_grt_repair_congestion.rpt
 set overflow_repair [overflow_count $report_dir/5_1_grt_repair_congestion.rpt]
+step_time "legalization, incremental route"
 
 set channel [open $report_dir/5_1_grt_overflow.rpt w]
 puts $channel [format "%-28s %12d" "overflowing gcells" $overflow_repair]
@@ -72,3 +78,4 @@ estimate_parasitics -global_routing
 save_stage 5_1_grt
 report_area 5_1_grt
 report_timing_summary 5_1_grt
+step_time "checks, save, reports"

@@ -14,6 +14,19 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
+# Step times
+# ----------------------------------------------------------------------------
+# Writes the wall-clock seconds since the previous mark (the first time,
+# since the session started), so that the stage's log shows where its time
+# goes
+set step_time_last [clock seconds]
+proc step_time {label} {
+    set now [clock seconds]
+    puts [format "step time: %-40s %6d s" $label [expr {$now - $::step_time_last}]]
+    set ::step_time_last $now
+}
+
+# ----------------------------------------------------------------------------
 # Loading
 # ----------------------------------------------------------------------------
 # The synthesized netlist unless another is named
@@ -248,7 +261,7 @@ proc report_timing_summary {name} {
     }
     close $channel
 
-    report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    report_checks -path_delay max -scenes ss -group_path_count 20 -sort_by_slack -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 1 > $::report_dir/${name}_setup.rpt
     report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -format full_clock_expanded \
         -fields {slew capacitance fanout} -digits 1 > $::report_dir/${name}_hold.rpt

@@ -228,12 +228,14 @@ The findings of the review of the revised plan are listed in the next table.
      - The Comber-RXO Interface Specification, section 4.4, limits the TLPs of each class in the block to
        512 posted, 256 non-posted and 256 completions, 1,024 in all, as the transaction layer's initial
        header credits and the read requester's completion reservation keep them. Held reads and
-       completions then never take the entries that posted writes need. Known limitation: after every
-       posted transfer the east port shows the next held class, so with both classes held posted writes
-       leave at 0.60 per cycle, below the required 0.85. The RTL is frozen. The change that keeps the rate,
-       in which a refused class rejoins the round robin only after seven transfers without it, is given
-       in section 5.2 of that specification.
-     - Bench run class_limits, listed as a miss: reads and completions fill to their limits with their
-       ready bits low while posted writes stream against their credits. The block holds 1,022 TLPs or more,
-       no posted TLP meets a low ``ing_ready``, and posted writes leave at 0.60 (bar 0.85). A copy of the
-       RTL with the change of section 5.2 gives 0.89 and passes.
+       completions then never take the entries that posted writes need. After a transfer, a class that
+       the router has refused rejoins the east port's round robin only after seven transfers without a
+       refused class shown, or when no other class is a candidate (section 5.2 of that specification).
+       With both classes held and TLPs of every class waiting, posted writes leave in 17 of every 19
+       cycles. The earlier rule showed the next held class after every posted transfer and gave 0.60.
+     - Bench run class_limits: reads and completions fill to their limits with their ready bits low while
+       posted writes stream against their credits. No posted TLP meets a low ``ing_ready``, and posted
+       writes leave at 0.89 (bar 0.85). The block holds at most 940 TLPs in the measuring window and 624
+       or more in its last 3,000 cycles, against 1,022 or more with the earlier rule, so the run no longer
+       reaches a nearly full store. An assertion in ``crx_release`` checks that each held class is shown
+       at least once in every 20 cycles.

@@ -189,12 +189,14 @@ the west port always finds a free entry, and held reads and completions never ta
 TLPs need. While every class is within its limit, ``ing_ready`` must be high in every cycle in which a posted
 TLP is offered, except while the age throttle holds admission (section 6.3), after a fatal error and while
 the core reset is applied. The bank stall of section 13 would need two full banks with the remaining free
-entries all in the banks read in that cycle. The class limits run of the testbench keeps 1,022 TLPs or
-more in the block through the last 3,000 cycles of its measuring window, and no posted TLP meets a low
-``ing_ready`` there. This part of the contract rests on that run rather than on a proof.
+entries all in the banks read in that cycle. In the class limits run of the testbench the reads and
+completions stay at their limits while posted TLPs are offered as fast as their credits allow, and no posted
+TLP meets a low ``ing_ready``. The posted TLPs leave faster than their credits let them in, so the block
+holds at most 940 TLPs in the measuring window and 624 or more through its last 3,000 cycles, and the run
+does not reach a nearly full store. This part of the contract rests on that run rather than on a proof.
 
 The posted TLPs must also keep the rate of section 7 while the router holds reads and completions at their
-limits. The frozen RTL does not, as section 5.2 describes.
+limits. The show rule of section 5.2 provides this.
 
 5. East interface
 =================
@@ -222,38 +224,38 @@ router holds off. Once high, ``rel_valid`` stays high until a transfer, except w
 
 The class shown in the next cycle is chosen as in the next table. A class is a candidate when it holds a TLP
 that may be released at that moment. Each class has a refused flag, which is set in every cycle in which the
-class is shown and not transferred and cleared by a transfer of that class.
+class is shown and not transferred and cleared by a transfer of that class. A transfer count gives the
+transfers since a transfer last moved the east port to a class whose refused flag was set. It saturates at
+7 and is cleared by such a transfer.
 
 ======================================  ==================================================================
 Cycle                                   Class shown in the next cycle
 ======================================  ==================================================================
-Transfer, or ``rel_valid`` low          The next candidate class in round-robin order
+Transfer                                The next candidate class in round-robin order. A class whose
+                                        refused flag is set takes part only when the transfer count is 7
+                                        or no other class is a candidate
+``rel_valid`` low                       The next candidate class in round-robin order
 Shown TLP not transferred               The first candidate class after the shown one whose refused flag
                                         is clear, otherwise the first candidate class after the shown
                                         one, with the shown class last
 ======================================  ==================================================================
 
-Classes follow the order posted, non-posted, completion and back to posted, and the round-robin pointer
-moves only with the choices of the first row. A class whose ready bit is
-held low therefore does not stop the other classes. With two classes held off, posted TLPs are shown in
-more than half of the cycles, and every held class is still shown in turn.
+Classes follow the order posted, non-posted, completion and back to posted. The round-robin pointer moves
+with the choices of the first two rows, except that a choice after a transfer that leaves out a refused
+candidate keeps the pointer, so the held classes still take their turns in order. A class whose ready bit
+is held low therefore does not stop the other classes. The transfer count and the refused flags are loaded
+through the transfer select of section 5.1, like the other east registers.
 
-Known limitation. After every posted transfer the round robin moves on to the next class, even when that
-class was refused and is still held. With non-posted and completion ready both held low, the east port
-therefore shows non-posted, posted, completion, posted, posted and then repeats, so posted TLPs leave in 3
-of every 5 cycles. The class limits run of the testbench measures 0.60, below the 0.85 of section 7, and
-stays listed as a miss. The RTL is frozen. The change that keeps the rate is made in ``crx_release``:
+While the router holds non-posted and completion ready low and takes every posted TLP, and TLPs of all three
+classes are always waiting, the east port repeats a pattern of 19 cycles: a non-posted TLP, 8 posted
+transfers, a completion and 9 posted transfers. Posted TLPs then leave in 17 of every 19 cycles and in at
+least 8 of every 9, and each held class is shown once in every 19 cycles. The class limits run of the
+testbench measures 0.89 against the 0.85 of section 7.
 
-* a 3-bit count of transfers since a transfer last moved the east port to a refused class, saturating at 7,
-  is loaded through ``u_select_east`` with the refused flags, so ``rel_ready`` reaches no new logic,
-* after a transfer, a class whose refused flag is set takes part in the round robin only when the count is 7
-  or no other class is a candidate, and showing it clears the count,
-* a choice that leaves a refused class out does not move the round-robin pointer, so the held classes still
-  take their turns in order.
-
-With both classes held, each is then shown at least once in every 19 cycles, and posted TLPs leave in at
-least 8 of every 9. A copy of the RTL with this change gives 0.89 in the class limits run, shows the two held
-classes equally often, and passes every other run of the testbench.
+While only ``rel_ready[0]`` is high and the refused flags of both held classes are set, a held class that
+stays a candidate is shown at least once in every 20 cycles, whatever the other classes hold. The extra
+cycle follows a posted buffer that runs empty, which can leave the round-robin pointer on the held class
+shown last.
 
 5.3 Released fields
 -------------------

@@ -388,8 +388,8 @@ registers through that select only. ``crx_release`` holds the four instances in 
 =====================  =====  =================================================================
 Instance               Width  Registers
 =====================  =====  =================================================================
-``u_select_east``      190    Shown flag, ``rel_class``, round-robin class, refused flags,
-                              ``rel_hdr`` to ``rel_err``
+``u_select_east``      193    Shown flag, ``rel_class``, round-robin class, refused flags,
+                              transfer count, ``rel_hdr`` to ``rel_err``
 ``u_select_reserve``   9      Reservation counts of the three classes
 ``u_select_buffer``    68     Read index and fill of the three FIFOs, wait masks of the
                               non-posted and completion FIFOs
@@ -398,10 +398,14 @@ Instance               Width  Registers
 
 The class shown next is chosen by the rule of the Comber-RXO Interface Specification, section 5.2. It is
 round robin after a transfer, and after a refusal it prefers a class that the router has not refused since
-that class's last transfer, which takes one refused flag for each class.
+that class's last transfer, which takes one refused flag for each class. After a transfer a refused class
+takes part only when a 3-bit count of transfers, saturating at 7, has reached 7 since a transfer last moved
+the port to a refused class, or when no other class is a candidate. A choice that leaves a refused class out
+keeps the round-robin pointer.
 
-A posted TLP therefore passes a read or completion that the router holds off. With two classes held off,
-posted TLPs are shown in more than half of the cycles, and every held class is still shown in turn.
+A posted TLP therefore passes a read or completion that the router holds off. With two classes held off and
+TLPs of every class waiting, posted TLPs leave in 17 of every 19 cycles, and every held class is still shown
+in turn, at least once in every 20 cycles.
 
 7. Pipelines
 ============
@@ -1028,7 +1032,7 @@ after the clock edge, so the core must deliver it by 550 ps at SS. These figures
 sign-off.
 
 The ``rel_ready`` path has 586 ps from the port to the selects of the four ``crx_output_select`` instances
-(section 6), which feed 269 flops, 190 of them in the east output register. Both inputs of every select come
+(section 6), which feed 272 flops, 193 of them in the east output register. Both inputs of every select come
 from flops, so the path holds only the choice of the ready bit by ``rel_class``, the AND with ``rel_valid``
 and the buffer tree to the select pins. The tree has to be shallow, from a port placed at the middle of the
 east edge, and the output register sits next to that edge.
@@ -1079,10 +1083,14 @@ Die, with a margin of 1.08 um on every side                        250.722 x 193
 The floorplan removes the synthesis fanout buffers after the outline is fixed and swaps every flop for its
 scan twin, which gives 53.2% (run r06).
 
-The RTL is frozen at commit 671e3b8, whose synthesis the table derives, so the outline is fixed: a core of
+The RTL was frozen at commit 671e3b8, whose synthesis the table derives, so the outline is fixed: a core of
 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2). After freeze an RTL
 change needs a reason from a report, a review finding or a failing test, and the outline is then derived
-again from its synthesis.
+again from its synthesis. The RTL has changed once since, for the east-port show rule of the Comber-RXO
+Interface Specification, section 5.2, which the failing class limits run of the testbench required. The
+change adds a 3-bit transfer count, loaded through ``u_select_east``, and a wider choice of the next class,
+and the RTL is frozen again at the commit that changes the east port. The outline has not yet been derived
+from a synthesis of that commit.
 
 17. Floorplan
 =============
@@ -1185,14 +1193,14 @@ The weaknesses of the design as it stands are listed below.
   posted FIFO as one that it may not pass, without an age compare (section 6). It can therefore wait for
   posted TLPs that are younger than it. This never gives a wrong order, but a read can be held back for as
   long as the router holds those posted TLPs off.
-* The mutant check catches 26 of 30 mutants, against a bar of 26, and 18 of the 20 in control logic, in the
-  signoff mutants run on the bench that checks the stored header and prefix of every TLP released with
-  ``rel_err``. The four survivors of the first draw change nothing that this specification defines at the
-  ports: two enables of power-saving clock gates, a meta macro enabled in idle cycles, and ``apb_prdata``
-  after an APB reset, for which no reset value is given. Of the two survivors in control logic, one repeats
-  a register access one core cycle later with the same fields, which no port shows, because no register
-  clears on read and a write need only act before ``apb_pready``. The other changes an adder bit that is
-  used only while ``rel_class`` is 0 or 1, where the bit is 0 anyway.
+* The mutant check catches 27 of 30 mutants, against a bar of 26, and 18 of the 20 in control logic, in the
+  signoff mutants run on the RTL with the east-port show rule. The three survivors of the first draw change
+  nothing that this specification defines at the ports: two enables of power-saving clock gates and
+  ``apb_prdata`` after an APB reset, for which no reset value is given. Of the two survivors in control
+  logic, one repeats a register access one core cycle later with the same fields, which no port shows,
+  because no register clears on read and a write need only act before ``apb_pready``. The other holds bit 5
+  of the aging candidate count of one non-posted queue at 0, which can matter only when that queue holds 32
+  or more TLPs at a maturity point, and no run of the testbench catches it.
 * The interface specification says that ``apb_prdata`` holds the last read value, but a bench probe showed
   the written register's old value there after a write access. No test depends on either.
 * The pipeline model of the ordering protocol leaves out the link-chase timing, uses class FIFOs of 2

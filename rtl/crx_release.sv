@@ -433,6 +433,10 @@ module crx_release
   logic                            shown;
   logic [1:0]                      rr_class;
   logic [CLASSES-1:0]              refused;
+  logic [2:0]                      since_refused;
+  logic [CLASSES-1:0]              refused_move;
+  logic [CLASSES-1:0]              ok_hold;
+  logic                            keep_pointer;
   logic [OUT_DEPTH-1:0]            post_pop_bit;
   logic [SOURCES-1:0]              pick_hold;
   logic [SOURCES-1:0]              pick_move;
@@ -453,8 +457,9 @@ module crx_release
   endfunction
 
   always_comb begin
-    logic [CLASSES-1:0]                     ok_hold;
     logic [CLASSES-1:0]                     ok_move;
+    logic [CLASSES-1:0]                     take_move;
+    logic                                   skip_refused;
     logic [1:0]                             order [3];
     logic [1:0]                             after [3];
     logic                                   r2_here;
@@ -494,6 +499,15 @@ module crx_release
     // After a transfer, or from idle, the classes are taken round robin.
     // After a refusal, a class that the router has not refused comes first,
     // so one held class does not take the turns of another held class.
+    // After a transfer, a refused class takes part only once since_refused
+    // has counted seven transfers past the last refused class shown, or when
+    // no other class is a candidate. Leaving it out keeps the pointer, so the
+    // held classes still take their turns in order.
+    refused_move = refused & ~(CLASSES'(1) << rel_class);
+    skip_refused = since_refused != 3'd7 && (ok_move & ~refused_move) != '0;
+    take_move    = skip_refused ? ok_move & ~refused_move : ok_move;
+    keep_pointer = skip_refused && (ok_move & refused_move) != '0;
+
     order[0] = (rr_class == 2'd2) ? 2'd0 : rr_class + 2'd1;
     order[1] = (order[0] == 2'd2) ? 2'd0 : order[0] + 2'd1;
     order[2] = rr_class;
@@ -513,7 +527,7 @@ module crx_release
         class_hold = shown ? after[n] : order[n];
         pick_hold  = shown ? src_hold[after[n]] : src_hold[order[n]];
       end
-      if (ok_move[order[n]]) begin
+      if (take_move[order[n]]) begin
         show_move  = 1'b1;
         class_move = order[n];
         pick_move  = src_move[order[n]];
@@ -534,7 +548,7 @@ module crx_release
   // Every register that a transfer changes takes one of two candidates, both
   // worked out from flops. rel_ready selects between them in a module of its
   // own, which synthesis keeps apart so that the select stays the last stage.
-  localparam int EAST_W = 1 + 2 + 2 + CLASSES + $bits(tlp_t);
+  localparam int EAST_W = 1 + 2 + 2 + CLASSES + 3 + $bits(tlp_t);
 
   tlp_t                 sources [SOURCES];
   tlp_t                 tlp_hold;
@@ -543,6 +557,7 @@ module crx_release
   logic [EAST_W-1:0]    east_hold;
   logic [EAST_W-1:0]    east_move;
   logic [EAST_W-1:0]    east_next;
+  logic [2:0]           since_move;
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
@@ -565,17 +580,20 @@ module crx_release
 
   // A move is only taken while a TLP is shown, so its refused bit is cleared
   // without a further check.
-  assign class_bit = CLASSES'(1) << rel_class;
-  assign east_hold = {!fatal && show_hold,
-                      class_hold,
-                      (!shown && show_hold) ? class_hold : rr_class,
-                      shown ? refused | class_bit : refused,
-                      tlp_hold};
-  assign east_move = {!fatal && show_move,
-                      class_move,
-                      show_move ? class_move : rr_class,
-                      refused & ~class_bit,
-                      tlp_move};
+  assign class_bit  = CLASSES'(1) << rel_class;
+  assign since_move = (show_move && refused_move[class_move]) ? 3'd0 : since_refused + 3'(since_refused != 3'd7);
+  assign east_hold  = {!fatal && show_hold,
+                       class_hold,
+                       (!shown && show_hold) ? class_hold : rr_class,
+                       shown ? refused | class_bit : refused,
+                       since_refused,
+                       tlp_hold};
+  assign east_move  = {!fatal && show_move,
+                       class_move,
+                       (show_move && !keep_pointer) ? class_move : rr_class,
+                       refused_move,
+                       since_move,
+                       tlp_move};
 
   crx_output_select #(
     .WIDTH (EAST_W)
@@ -594,6 +612,7 @@ module crx_release
       rel_class        <= '0;
       rr_class         <= 2'd2;
       refused          <= '0;
+      since_refused    <= '0;
       rel_hdr          <= '0;
       rel_prefix       <= '0;
       rel_prefix_valid <= 1'b0;
@@ -602,7 +621,7 @@ module crx_release
       rel_slot         <= '0;
       rel_err          <= 1'b0;
     end else begin
-      {shown, rel_class, rr_class, refused,
+      {shown, rel_class, rr_class, refused, since_refused,
        rel_hdr, rel_prefix, rel_prefix_valid, rel_ptr, rel_func, rel_slot, rel_err} <= east_next;
     end
   end
@@ -817,11 +836,32 @@ module crx_release
   // Checks
   // ==========================================================================
 
+  // Cycles that a held class has waited to be shown, counted while the
+  // router takes posted TLPs alone and both other classes are refused. The
+  // bound is 20, not the 19 of a steady stream, because a posted buffer that
+  // runs empty can leave the pointer on the class shown last.
+  logic [4:0] held_wait [1:CLASSES-1];
+
+  always_ff @(posedge clk) begin
+    for (int c = 1; c < CLASSES; c++) begin
+      if (rst) begin
+        held_wait[c] <= '0;
+      end else if (!fatal && ok_hold[c] && rel_ready == 3'b001 && refused[2:1] == 2'b11 && !(shown && rel_class == 2'(c))) begin
+        held_wait[c] <= held_wait[c] + 5'd1;
+      end else begin
+        held_wait[c] <= '0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int c = 0; c < CLASSES; c++) begin
         assert (reserved[c] <= 3'(OUT_DEPTH)) else $error("crx_release: class %0d over-reserved", c);
         assert (fill[c] <= reserved[c]) else $error("crx_release: class %0d buffer above its reservation", c);
+      end
+      for (int c = 1; c < CLASSES; c++) begin
+        assert (held_wait[c] < 5'd20) else $error("crx_release: held class %0d not shown in 20 cycles", c);
       end
       assert (!shown || filled[rel_class]) else $error("crx_release: shown TLP not in its buffer");
     end

@@ -13,11 +13,13 @@ The picture (`make picture`) shows the global placement density of the committed
 four banks of macros along the north edge with their pin channels, the row of four link register files at
 the top of the logic band, and the logic band below.
 
-The block is **not signed off**, and no release has been made. The RTL is frozen at commit 671e3b8
-(Comber-RXO Specification, section 16): a core of 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x
-193.320 um (48,469.6 um2, the locked outline goal). Run r13 took run r12's detailed route through a
-threshold ECO, the final stage, the views and a whole sign-off: SIGNOFF FAIL with slack, clocks, electrical
-and ir open (records r12 and r13).
+The block is **not signed off**, and no release has been made. The RTL was frozen at commit 671e3b8 and has
+changed once since, for the east-port show rule that keeps posted writes moving while reads and completions
+are held (Comber-RXO Interface Specification, section 5.2). It is frozen again at the commit that changes the
+east port, and the outline of commit 671e3b8 stands (Comber-RXO Specification, section 16): a core of 248.562
+x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2, the locked outline goal). Run r13
+took run r12's detailed route through a threshold ECO, the final stage, the views and a whole sign-off:
+SIGNOFF FAIL with slack, clocks, electrical and ir open (records r12 and r13).
 
 Run r14 started the flow again with the wire estimates fitted to run r13's sign-off extraction (the
 placement estimate's delay error on run r13's layout falls from 23.38% to 3.42% at the median and from
@@ -48,10 +50,10 @@ the commit and run it comes from (run records in `runs/`).
 | Release rate, mixed workload | at least 85% | 100% | bench run workload, commit 4847223 |
 | Release rate, one queue of 64-byte writes | at least 85% | 100% | bench run single_queue, commit 4847223 |
 | Release rate, one queue whose writes could share a bank | at least 85% | 100% | bench run single_queue+bank_share, commit 5c0e0c2 |
-| Posted writes while reads and completions are held at their class limits | at least 85% | 60% (miss, east-port show rule of the frozen RTL) | bench run class_limits, commit 5c0e0c2 |
+| Posted writes while reads and completions are held at their class limits | at least 85% | 89% (60% with the east-port rule of commit 671e3b8) | bench run class_limits, this commit |
 | Admission into an empty queue to `rel_valid` | at most 10 cycles | 8 cycles | bench run ordering, commit 4847223 |
-| Line and branch coverage | at least 90% each | 99.5%, 98.0% at commit 56be1f3; not measured by signoff while run class_limits fails (99.542%, 97.964% on a copy of the bench without it) | signoff coverage |
-| Mutants caught, all modules / control | 85% / 70% | 86.7% / 90% at commit fb933c5; not drawn by signoff while run class_limits fails (26 of 30, 18 of 20 without it) | signoff mutants |
+| Line and branch coverage | at least 90% each | 99.55% (884 of 888 lines), 98.0% (392 of 400 branches) | signoff coverage, this commit |
+| Mutants caught, all modules / control | 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | signoff mutants, this commit |
 | Size | about 50,000 cells | 125,616 cells (12 slots) | synthesis r04, commit 671e3b8 (open) |
 | Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
 | `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -40.5 ps, TNS -65.8 ns (miss) with the fitted wires and the register files' own grid; -75.1 ps in run r14 | run r15, netlist of commit 671e3b8 |
@@ -194,9 +196,9 @@ Every known miss stands in `signoff/pending` with its figure and reason. In orde
 - The clock tree stage's run time (111 min against 45), most of it in the two setup repairs and the hold
   repair, and its register clock spread at SS (64.9 ps against 60), which the own clock-tree check records
   from first to last arrival but does not yet judge against the budget.
-- Posted writes leave at 60% against 85% while reads and completions are held at their class limits (bench
-  run class_limits), a rule of the frozen RTL's east port; coverage, mutants and the gate-level runs of that
-  bench wait on it (Comber-RXO Interface Specification, section 5.2).
+- The gate-level runs of bench run class_limits wait for the next synthesized netlist and layout, because
+  the netlists of runs r13 and r15 come from commit 671e3b8, before the east-port show rule that the run
+  needs.
 - Clock-path slew: run r13's tree has 58 pins over the new 75 ps limit at SS; runs r14 and r15 build their
   trees to it with the root gates sized up, not yet checked on a routed layout.
 - Static IR drop: VDD 3.028% on run r13; the register files' own grid gives 2.70% in a trial and is in run

@@ -1089,7 +1089,7 @@ change needs a reason from a report, a review finding or a failing test, and the
 again from its synthesis. The RTL has changed once since, for the east-port show rule of the Comber-RXO
 Interface Specification, section 5.2, which the failing class limits run of the testbench required. The
 change adds a 3-bit transfer count, loaded through ``u_select_east``, and a wider choice of the next class,
-and the RTL is frozen again at the commit that changes the east port. The outline has not yet been derived
+and the RTL is frozen again at commit 41a4672. The outline has not yet been derived
 from a synthesis of that commit.
 
 17. Floorplan

@@ -15,8 +15,8 @@ the top of the logic band, and the logic band below.
 
 The block is **not signed off**, and no release has been made. The RTL was frozen at commit 671e3b8 and has
 changed once since, for the east-port show rule that keeps posted writes moving while reads and completions
-are held (Comber-RXO Interface Specification, section 5.2). It is frozen again at the commit that changes the
-east port, and the outline of commit 671e3b8 stands (Comber-RXO Specification, section 16): a core of 248.562
+are held (Comber-RXO Interface Specification, section 5.2). It is frozen again at commit
+41a4672, and the outline of commit 671e3b8 stands (Comber-RXO Specification, section 16): a core of 248.562
 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2, the locked outline goal). Run r13
 took run r12's detailed route through a threshold ECO, the final stage, the views and a whole sign-off:
 SIGNOFF FAIL with slack, clocks, electrical and ir open (records r12 and r13).
@@ -50,10 +50,10 @@ the commit and run it comes from (run records in `runs/`).
 | Release rate, mixed workload | at least 85% | 100% | bench run workload, commit 4847223 |
 | Release rate, one queue of 64-byte writes | at least 85% | 100% | bench run single_queue, commit 4847223 |
 | Release rate, one queue whose writes could share a bank | at least 85% | 100% | bench run single_queue+bank_share, commit 5c0e0c2 |
-| Posted writes while reads and completions are held at their class limits | at least 85% | 89% (60% with the east-port rule of commit 671e3b8) | bench run class_limits, this commit |
+| Posted writes while reads and completions are held at their class limits | at least 85% | 89% (60% with the east-port rule of commit 671e3b8) | bench run class_limits, commit 41a4672 |
 | Admission into an empty queue to `rel_valid` | at most 10 cycles | 8 cycles | bench run ordering, commit 4847223 |
-| Line and branch coverage | at least 90% each | 99.55% (884 of 888 lines), 98.0% (392 of 400 branches) | signoff coverage, this commit |
-| Mutants caught, all modules / control | 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | signoff mutants, this commit |
+| Line and branch coverage | at least 90% each | 99.55% (884 of 888 lines), 98.0% (392 of 400 branches) | signoff coverage, commit 41a4672 |
+| Mutants caught, all modules / control | 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | signoff mutants, commit 41a4672 |
 | Size | about 50,000 cells | 125,616 cells (12 slots) | synthesis r04, commit 671e3b8 (open) |
 | Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
 | `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -40.5 ps, TNS -65.8 ns (miss) with the fitted wires and the register files' own grid; -75.1 ps in run r14 | run r15, netlist of commit 671e3b8 |

@@ -88,7 +88,8 @@ OWN_CHECKS  := check-scan check-slvt check-idle-power check-hold-buffers check-c
                check-stage-wns check-clock-tree
 CLOCK_TREES := clock-tree-ss clock-tree-tt clock-tree-ff
 
-.PHONY: own-checks gate-netlist $(OWN_CHECKS) $(CLOCK_TREES) check-clock-tree-test
+.PHONY: own-checks gate-netlist $(OWN_CHECKS) $(CLOCK_TREES) check-clock-tree-test \
+        $(foreach corner,ss tt ff,clock-func-$(corner) clock-shift-$(corner))
 
 # The checks run CHECK_JOBS at a time, and every one runs to its end
 CHECK_JOBS ?= 3
@@ -140,11 +141,16 @@ check-stage-wns:
 	    $(CHECK_OPENROAD) checks/stage_wns.tcl)
 
 # Each corner runs the functional mode, then the shift mode, whose session
-# judges the slew of both. A corner's miss does not stop the next corner.
-#   $(call clock_tree,corner,spef)
-define clock_tree
+# judges the slew of both. The shift session runs even when the functional
+# one misses (its skew budget), and a corner's miss does not stop the next
+# corner.
+#   $(call clock_func,corner,spef) and $(call clock_shift,corner,spef)
+define clock_func
 	$(call own_check,clock_tree_$(1),$(CHECK_ENV) CLOCK_CORNER=$(1) CLOCK_MODE=func CLOCK_SPEF=$(2) \
 	    CLOCK_SDC=$(CLOCK_SDC_FUNC) CLOCK_SKEW_BUDGET='$(CLOCK_SKEW_BUDGET)' $(CHECK_OPENROAD) checks/clock_tree.tcl)
+endef
+
+define clock_shift
 	$(call own_check,clock_slew_$(1),$(CHECK_ENV) CLOCK_CORNER=$(1) CLOCK_MODE=shift CLOCK_SPEF=$(2) \
 	    CLOCK_SDC=$(CLOCK_SDC_SHIFT) $(CHECK_OPENROAD) checks/clock_tree.tcl)
 endef
@@ -155,14 +161,29 @@ check-clock-tree:
 	done; \
 	[ $$failed -eq 0 ]
 
-clock-tree-ss:
-	$(call clock_tree,ss,$(CLOCK_SPEF_SS))
+$(CLOCK_TREES): clock-tree-%:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-func-$* || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-shift-$* || status=1; \
+	exit $$status
 
-clock-tree-tt:
-	$(call clock_tree,tt,$(CLOCK_SPEF_TT))
+clock-func-ss:
+	$(call clock_func,ss,$(CLOCK_SPEF_SS))
 
-clock-tree-ff:
-	$(call clock_tree,ff,$(CLOCK_SPEF_FF))
+clock-shift-ss:
+	$(call clock_shift,ss,$(CLOCK_SPEF_SS))
+
+clock-func-tt:
+	$(call clock_func,tt,$(CLOCK_SPEF_TT))
+
+clock-shift-tt:
+	$(call clock_shift,tt,$(CLOCK_SPEF_TT))
+
+clock-func-ff:
+	$(call clock_func,ff,$(CLOCK_SPEF_FF))
+
+clock-shift-ff:
+	$(call clock_shift,ff,$(CLOCK_SPEF_FF))
 
 # Bad inputs at TT on placement parasitics: functional constraints with no
 # clock-path limit, shift constraints with a limit of 1 ps and a skew budget

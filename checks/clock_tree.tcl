@@ -107,6 +107,12 @@ if {$mode eq "func"} {
     # clock on (the root gates) are left out. A corner without a budget is
     # recorded only.
     set budgets [check_setting CLOCK_SKEW_BUDGET {ss 60 ff 45}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set macros [string map {\\ {}} [$inst getName]] 1
+        }
+    }
     set registers {}
     foreach pin $sinks {
         set clocks [get_property $pin clocks]
@@ -114,7 +120,7 @@ if {$mode eq "func"} {
             continue
         }
         set cell [get_cells -of_objects $pin]
-        if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+        if {[dict exists $macros [string map {\\ {}} [get_full_name $cell]]]} {
             continue
         }
         set gate 0

@@ -823,7 +823,8 @@ leaf buffers below sit at one edge, the tap's net spans the sub-region and clock
 stage therefore moves every tap that lies more than 15 um from the centroid of its loads onto it. In a
 trial on run r14's placement the spread came to 59 ps at SS (333.5 to 392.8 ps) and 41 ps at FF (178.4 to
 219.4 ps), against 85 ps at SS before (362.0 to 446.6 ps). Run r15's tree, built this way, spreads by
-64.9 ps at SS (305.1 to 370.0 ps), 4.9 ps over the budget, and 44.1 ps at FF (174.0 to 218.1 ps). Its hold
+64.9 ps at SS (305.1 to 370.0 ps), 4.9 ps over the budget, and 50.7 ps at FF (196.6 to 247.2 ps), 5.7 ps over,
+as the own clock-tree check reads them on its clock tree database with placement parasitics. Its hold
 repair inserted 1,782 buffers besides the scan hops' 5,961, against 8,004 and 5,965 on run r14 (record r15,
 section 3). The 27 registers over 390 ps at SS (``u_ingress.i1_meta``, ``u_release.pop_select``, two of
 ``rel_hdr`` and ``u_alloc.free_count``, up to 429.2 ps) were not traced on run r15. In the trial the

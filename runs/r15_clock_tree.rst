@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run r15: tap placement, root gates and hold repair
-=================================================
+==================================================
 
 Run r15 starts again from the floorplan of commit 31fb762, whose register files have their own grid, and
 builds the clock tree and its repair of commit 967aca5. Synthesis was skipped (same inputs as run r14).
@@ -34,7 +34,7 @@ Tree                                                      1st pct.   99th pct.  
 Run r14 (ICGx1, no level balance)                         362.0      446.6      474.7      98.6
 ICGx4, ``-balance_levels``                                333.4      413.9      444.6      14 to 32
 The same, taps moved onto their loads (committed)         333.5      392.8      411.5      14 to 32
-Every branching level moved, beyond 10 um                347.1      409.3      432.4      --
+Every branching level moved, beyond 10 um                 347.1      409.3      432.4      --
 Taps and the tree builder's long-wire buffers moved       333.5      392.8      425.1      --
 ========================================================  =========  =========  =========  =========
 
@@ -85,24 +85,24 @@ Run r15 ran in make from the floorplan on 8 threads, beside the trials above and
 stage times stand for a machine shared by up to about 20 threads on 15 cores. Its figures are compared
 with run r14's in the next table (placement parasitics with the fitted wires, setup at SS, hold at FF).
 
-=============================================  ====================  ====================
-Figure                                         Run r14               Run r15
-=============================================  ====================  ====================
-Placement: setup WNS / TNS                     -75.1 ps / -155.5 ns  -40.5 ps / -65.8 ns
-Placement: hold WNS                            -6.3 ps               -6.1 ps
-Tree built: setup WNS / TNS                    -200.1 ps / -651 ns   -171.0 ps / -724 ns
-Tree built: hold WNS / TNS                     -77.0 ps / -23.7 ns   -50.1 ps / -6.4 ns
-Hold endpoints before the resizer's repair     1,265                 973
-Resizer hold buffers                           8,004                 1,782 (1,771 and 11)
-Scan hop hold buffers                          5,965                 5,961
-Stage end: setup WNS / TNS                     -217.7 ps / -152.3 ns -58.2 ps / -99.9 ns
-Stage end: hold WNS                            +12.6 ps              +18.6 ps
-Standard cells / cell area                     153,473 / 18,196.8    146,464 / 17,748.3
-Utilization                                    61.0%                 60.0%
-Register clock spread, 1st to 99th pct., SS    84.6 ps               64.9 ps
-Register clock spread, 1st to 99th pct., FF    not read              44.1 ps
-Stage time                                     4,767 s               6,662 s
-=============================================  ====================  ====================
+===========================================  =====================  =========================
+Figure                                       Run r14                Run r15
+===========================================  =====================  =========================
+Placement: setup WNS / TNS                   -75.1 ps / -155.5 ns   -40.5 ps / -65.8 ns
+Placement: hold WNS                          -6.3 ps                -6.1 ps
+Tree built: setup WNS / TNS                  -200.1 ps / -651 ns    -171.0 ps / -724 ns
+Tree built: hold WNS / TNS                   -77.0 ps / -23.7 ns    -50.1 ps / -6.4 ns
+Hold endpoints before the resizer's repair   1,265                  973
+Resizer hold buffers                         8,004                  1,782 (1,771 and 11)
+Scan hop hold buffers                        5,965                  5,961
+Stage end: setup WNS / TNS                   -217.7 ps / -152.3 ns  -58.2 ps / -99.9 ns
+Stage end: hold WNS                          +12.6 ps               +18.6 ps
+Standard cells / cell area                   153,473 / 18,196.8     146,464 / 17,748.3
+Utilization                                  61.0%                  60.0%
+Register clock spread, 1st to 99th pct., SS  84.6 ps                64.9 ps
+Register clock spread, 1st to 99th pct., FF  not read               50.7 ps (section 5)
+Stage time                                   4,767 s                6,662 s (2,923 s rebuilt)
+===========================================  =====================  =========================
 
 The clock stage moved 14 taps onto their loads. Its setup repairs took the tree's -171.0 ps to -76.1 ps
 before the hold repair and from the legalized state to -67.0 ps after it, and the stage ends at -58.2 ps
@@ -132,3 +132,82 @@ The swap recovers three quarters of the TNS within the 32% SLVT limit but none o
 worst paths are already SLVT from end to end. What is left at the top is the paths' structure and length
 (section 3), which the threshold flavour cannot reach. The leakage that the swap adds was not measured
 against the idle power target, which stands at 14.01% of full load against 15% (run r13).
+
+5. Rebuild and global route
+===========================
+
+The build folder of run r15 was lost while its global route was in its congestion iterations. The run was
+built again from synthesis on the flow of commit f266941, whose changes against the first build only add
+step times to the stage logs and ten more paths to the setup reports. Every figure through the clock tree
+stage came out equal to the first build (placement -40.5 ps, TNS -65.8 ns, hold -6.1 ps, 136,447 cells;
+clock tree -58.2 ps, TNS -99.9 ns, hold +18.6 ps, 1,771 and 11 resizer hold buffers, 146,464 cells), so the
+flow repeats itself at a fixed thread count. The rebuild shared the machine with one 4-thread trial at most.
+Its stage times were 261 s for synthesis, 95 s for the floorplan, 770 s for global placement, 1,559 s for
+placement and 2,923 s for the clock tree, against 6,662 s for the clock tree of the first build on a machine
+shared by up to 20 threads. The clock tree stage's log splits its time as in the next table.
+
+=========================================================  =========
+Step                                                       Time (s)
+=========================================================  =========
+Loading, scan enable tree, clock tree, taps, restitch      156
+Timing reports of the built tree                           129
+Scan hop hold buffers (5,961) and legalization             20
+``repair_design``                                          42
+Setup repair                                               501
+Hold repair (1,771 buffers)                                930
+Setup repair after legalization                            628
+Hold repair after legalization (11 buffers)                289
+Legalization, checks, database and reports                 228
+=========================================================  =========
+
+The stage takes 49 minutes against its 45-minute target, and the first hold repair, which asks the timer
+for the setup slack around every buffer that it tries, is the largest step.
+
+The own clock-tree check now judges the skew budget of the Specification, section 11.3. On the clock tree
+database with placement parasitics, one corner a session, it reads:
+
+::
+
+   clock_skew_ss    64.8 ps        60 ps            MISS  core_clk register clock arrivals at ss, 13402 pins:
+                    1st pct. 305.2 ps, 99th pct. 369.9 ps, first 292.2, last 429.2
+   clock_skew_ff    50.7 ps        45 ps            MISS  core_clk register clock arrivals at ff, 13402 pins:
+                    1st pct. 196.6 ps, 99th pct. 247.2 ps, first 192.8, last 293.9
+
+The SS figure agrees with section 3 (64.9 ps). The FF figure of section 3 (44.1 ps, 174.0 to 218.1 ps) came
+from a script that loaded both corners in one session, and it is not used further.
+
+The global route stage (commit f266941, 2,875 s) routed with no overflow in 1,396,857 um, the most used
+layers M2 (43.7%) and M3 (41.2%). Its 20 worst setup paths before repair, timed on the calibrated global
+route parasitics, fall into four groups:
+
+=================================================================  =====  =========
+Paths                                                              Count  Worst
+=================================================================  =====  =========
+``u_release.pop_select[1]`` to ``u_queues.retry_entry``, ``bank``  11     -53.0
+``u_release.pop_select[10]`` to ``u_depmatrix.age``                5      -34.7
+``u_alloc.next_index[7]`` to ``u_alloc.next_index``                3      -38.9
+``u_release.r2_meta_syndrome[6]`` to ``rel_slot``, ``rel_ptr``     2      -35.4
+=================================================================  =====  =========
+
+The worst path has 35 cells, 11 of them placement buffers, all LVT or RVT.
+Its cells and not its structure set it, since the setup repair can still swap them, and its launch clock passes three
+delay buffers that the tree builder put on the free-running tree to balance it against the gated branches
+(345.1 ps at the launch flop against 301.1 ps at the capture flop). The stage's setup repair took the
+entry's -53.0 ps (TNS -8.7 ns) to +2.5 ps with 1,733 cells resized (1,266 threshold swaps), 115 buffers and
+3 clones, and its hold repair took -12.1 ps at FF to +14.8 ps with 73 buffers. It ends at setup +2.5 ps
+(TNS 0), hold +14.8 ps at FF, 146,687 cells, 17,792.1 um2 and 60.1%. The worst paths at the end run from
+the meta macros' read data to ``u_depmatrix.dep`` and ``age``. The repair stopped short of its 20 ps
+margin, so the detailed route enters with 2.5 ps in hand.
+
+==============================  =====================  ===================
+Figure                          Entry (before repair)  End of stage
+==============================  =====================  ===================
+Setup WNS / TNS at SS           -53.0 ps / -8.7 ns     +2.5 ps / 0
+Hold WNS at FF                  -12.1 ps               +14.8 ps
+Overflowing gcells              0                      0
+Standard cells                  146,464                146,687
+==============================  =====================  ===================
+
+The step times of the stage were 947 s for the global route, 770 s for its timing report, ``repair_design``
+and the incremental route, 692 s for the setup repair, 173 s for the hold repair, 37 s for legalization and
+209 s for checks and reports.

@@ -50,6 +50,8 @@ r14    671e3b8      clock tree              12           -217.7     -152.3      
 r15    671e3b8      placement, own grid     12           -40.5      -65.8       -6.1    -         -       136,447    16,742.2
 r15    671e3b8      tree built, taps moved  12           -171.0     -724.4      -50.1   -         -       -          -
 r15    671e3b8      clock tree              12           -58.2      -99.9       +18.6   -         -       146,464    17,748.3
+r15    671e3b8      global route, entry     12           -53.0      -8.7        -12.1   0         -       146,464    17,748.3
+r15    671e3b8      global route            12           +2.5       0           +14.8   0         -       146,687    17,792.1
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
@@ -82,12 +84,12 @@ run did not make.
 =================  =========  =========  =========  =========
 Stage              r12        r13        r14        r15
 =================  =========  =========  =========  =========
-Synthesis          -          -          507        -
-Floorplan          -          -          196        212
-Global placement   -          -          1,256      1,705
-Placement          2,356      -          2,154      4,041
-Clock tree         13,280     -          4,767      6,662
-Global route       3,785      -          -          GRT
+Synthesis          -          -          507        261
+Floorplan          -          -          196        95
+Global placement   -          -          1,256      770
+Placement          2,356      -          2,154      1,559
+Clock tree         13,280     -          4,767      2,923
+Global route       3,785      -          -          2,875
 Detailed route     4,674      -          -          -
 ECO                -          2,034      -          -
 Final              -          997        -          -
@@ -98,6 +100,7 @@ Own checks         -          5,520      -          -
 
 Run r12's synthesis, floorplan and global placement were made earlier on the same netlist and their times
 were not kept with it. Run r13's sign-off run and own checks ran outside make, beside each other, and their
-times are the wall-clock spans of record r13, sections 5 and 6. Run r15 skipped synthesis (same inputs as
-run r14), and its stages shared the machine with trials of up to about 12 more threads, so their times are
-longer than the same work alone (record r15, section 3).
+times are the wall-clock spans of record r13, sections 5 and 6. Run r15's times are those of its rebuild from
+synthesis (record r15, section 5), which shared the machine with one 4-thread trial at most; its first build
+took 1,705 s, 4,041 s and 6,662 s for global placement, placement and the clock tree beside trials of up to
+about 12 more threads.

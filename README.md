@@ -31,8 +31,12 @@ hold buffers, and the legalization of those buffers, which alone cost 50 ps of s
 taps moved onto their loads, the root clock gates sized up, hold buffers kept within the setup margin and
 setup repaired again after their legalization, run r15's clock tree stage ends at -58.2 ps of setup at SS
 and +18.6 ps of hold at FF with 1,782 hold buffers. The worst paths are already SLVT from end to end, so
-what remains at the top is their structure and length (record r15, sections 3 and 4). Run r15's route, its
-ECO and its sign-off are still to come; the figures below name the run that made each one.
+what remains at the top is their structure and length (record r15, sections 3 and 4). Run r15 was built
+again from synthesis after its build folder was lost, with every figure through the clock tree equal, and its
+global route on the fitted wires ends at +2.5 ps of setup and +14.8 ps of hold with no overflow (record r15,
+section 5). Its detailed route, ECO and sign-off are still to come. Its netlist is that of commit 671e3b8,
+before the east-port change, so a run of the current RTL follows. The figures below name the run that made
+each one.
 
 ![Routed layout, run r13](runs/routed.png)
 
@@ -58,9 +62,10 @@ the commit and run it comes from (run records in `runs/`).
 | Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
 | `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -40.5 ps, TNS -65.8 ns (miss) with the fitted wires and the register files' own grid; -75.1 ps in run r14 | run r15, netlist of commit 671e3b8 |
 | `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -58.2 ps, TNS -99.9 ns (miss); -217.7 ps in run r14 | run r15, commit 2f2e102's clock stage |
+| `core_clk` setup at SS, global route | met to the stage margin | +2.5 ps, TNS 0 (margin 20 ps not reached); hold +14.8 ps at FF; no overflow | run r15, commit f266941 |
 | Hold at FF, after the clock tree | met | +18.6 ps, 1,782 resizer hold buffers (run r14: +12.6 ps, 8,004) | run r15 |
-| Register clock spread, 1st to 99th percentile | at most 60 ps at SS, 45 ps at FF (Specification 11.3) | 64.9 ps at SS (miss), 44.1 ps at FF; 84.6 ps at SS in run r14 | run r15, clock tree stage, placement parasitics |
-| Clock tree stage time | within 45 min on 8 threads | 111 min (miss) on a machine shared with trials; 79 min in run r14, 221 min in run r12 | run r15 |
+| Register clock spread, 1st to 99th percentile | at most 60 ps at SS, 45 ps at FF (Specification 11.3) | 64.8 ps at SS (miss), 50.7 ps at FF (miss); 84.6 ps at SS in run r14 | run r15, own clock-tree check on the clock tree stage, placement parasitics |
+| Clock tree stage time | within 45 min on 8 threads | 49 min (miss) beside one 4-thread trial (111 min in its first build on a machine shared with trials); 79 min in run r14, 221 min in run r12 | run r15, commit f266941 |
 | `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | +3.0 ps, TNS 0 | run r12, global-route parasitics |
 | Hold at FF, after global route and its repair | met | +15.0 ps | run r12, global-route parasitics |
 | Detailed route | no violation | 0 violations after 13 passes | run r12, detailed route stage |
@@ -187,15 +192,17 @@ Every known miss stands in `signoff/pending` with its figure and reason. In orde
   across the logic band to the queues' tail and pointer registers; at placement the meta macros' paths
   through the SEC-DED correction into the dependency matrix came next. Those paths are SLVT from end to end: swapping every
   negative-slack cell to SLVT in a trial recovered three quarters of the TNS and none of the WNS (record
-  r15, section 4). The worst 20 paths after run r15's global route decide whether the RTL must change
-  (Comber-RXO Specification, section 15).
+  r15, section 4). Run r15's global route repaired its entry's -53.0 ps to +2.5 ps, so its detailed route
+  and extraction decide what is left; the worst 20 paths at its entry ran from the pop select to the retry
+  registers of the queues and to the age matrix, through the allocator's next index, and from the meta
+  syndrome to the release registers (record r15, section 5).
 - An ECO that adds and resizes cells on the routed block. No incremental route has ended clean on run r13's
   database: the router redoes pin access over the whole die (41 min on 5 threads) and stops with DRT-1231
   on one untouched pin in every attempt; the stage applies only threshold swaps when the repair changes more
   than 300 nets.
-- The clock tree stage's run time (111 min against 45), most of it in the two setup repairs and the hold
-  repair, and its register clock spread at SS (64.9 ps against 60), which the own clock-tree check records
-  from first to last arrival but does not yet judge against the budget.
+- The clock tree stage's run time (49 min against 45), most of it in the first hold repair and the two
+  setup repairs, and its register clock spread (64.8 ps at SS against 60, 50.7 ps at FF against 45), which
+  the own clock-tree check now judges.
 - The gate-level runs of bench run class_limits wait for the next synthesized netlist and layout, because
   the netlists of runs r13 and r15 come from commit 671e3b8, before the east-port show rule that the run
   needs.

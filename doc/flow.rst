@@ -99,11 +99,14 @@ File                What it must do
                     slew, capacitance and unbuffered ports with new and resized cells, write the changes
                     with ``eco_write_changes`` to ``5_3_eco_changes.txt`` and run ``eco_apply.tcl`` in an
                     OpenROAD run of its own, with ``ECO_SCOPE`` set to ``all``, or to ``threshold`` when the
-                    repair changed more nets than ``eco_max_nets``. Its own database is thrown away
+                    repair changed more nets than ``eco_max_nets``, and again with ``threshold`` when
+                    the run with ``all`` fails, its log kept as ``5_3_eco_all.log``. Its own database is
+                    thrown away
 ``eco_apply.tcl``   Apply the threshold swaps to ``5_2_route`` by the database alone and fail if any net
                     loses its wires, then apply the other changes (``eco_apply_changes``), legalize the new
                     and resized cells with every other cell locked, remove the wires of the changed nets
-                    only, route them incrementally, save ``5_3_eco`` and extract it
+                    only, route them incrementally (a stop on a pin without an access point removes
+                    that net's wires and routes once more), save ``5_3_eco`` and extract it
 ``finish.tcl``      Place the fill cells of every threshold flavour, pass the final checks, save
                     ``6_final``, stream the GDS (``stream_gds 6_final``) and extract
 ``views.tcl``       With ``VIEW_STEP=layout`` write ``views/<block>.gds``, ``.v``, ``.lef``, one SPEF for

@@ -103,5 +103,27 @@ if {$nets > $eco_max_nets} {
     set ::env(ECO_SCOPE) threshold
 }
 eco_write_changes $footprints $snapshot $build_dir/5_3_eco_changes.txt
-exec openroad -exit -no_init -threads [ord::thread_count] $flow_dir/$design_name/eco_apply.tcl >@ stdout 2>@ stderr
+
+# Threshold swaps alone when the route of new and resized cells fails. The
+# failed session's log is kept beside the stage log, and its error lines are
+# copied into the stage log as a warning, so that the stage fails only if
+# the swaps fail too.
+set apply [list openroad -exit -no_init -threads [ord::thread_count] $flow_dir/$design_name/eco_apply.tcl]
+if {$::env(ECO_SCOPE) eq "all"} {
+    set side $build_dir/logs/5_3_eco_all.log
+    set failed [catch {exec {*}$apply > $side 2>@1} message]
+    set channel [open $side]
+    set text [read $channel]
+    close $channel
+    if {!$failed} {
+        puts -nonewline $text
+        exit
+    }
+    regsub -all -line {^\[ERROR } $text {[failed ECO route, error } text
+    regsub -all -line {^(ERROR:|Error:)} $text {failed ECO route, \1} text
+    puts -nonewline $text
+    utl::warn FLW 72 "the ECO's route of new and resized cells failed (log $side): threshold swaps only"
+    set ::env(ECO_SCOPE) threshold
+}
+exec {*}$apply >@ stdout 2>@ stderr
 exit

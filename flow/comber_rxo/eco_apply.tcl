@@ -26,10 +26,10 @@ set footprints [footprint_snapshot]
 # stopped on u_queues.g_queue[3].t_stamp[16]/SE with every change set tried,
 # including one with no changed cell within 2 um of that flop, so the stop
 # belongs to the database and not to the changes. The wires of each net
-# named are removed and the route is run again, at most three times. The
+# named are removed and the route is run again, once. The
 # router's output goes to a side log during each attempt and is copied into
 # the stage log after it; a stop that is recovered is logged as a warning
-# naming the pin, and any other stop, or a fourth, fails the stage.
+# naming the pin, and any other stop, or a second, fails the session.
 # Every attempt runs the pin access of the whole die again, which takes
 # longer than the first pass on this block, so the attempts are timed.
 proc route_with_access_retry {args} {
@@ -49,7 +49,7 @@ proc route_with_access_retry {args} {
             puts -nonewline $text
             return
         }
-        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 2} {
             puts -nonewline $text
             utl::error FLW 61 "detailed route of the ECO stopped on attempt $attempt: $message"
         }

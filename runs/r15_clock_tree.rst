@@ -211,3 +211,22 @@ Standard cells                  146,464                146,687
 The step times of the stage were 947 s for the global route, 770 s for its timing report, ``repair_design``
 and the incremental route, 692 s for the setup repair, 173 s for the hold repair, 37 s for legalization and
 209 s for checks and reports.
+
+6. Detailed route
+=================
+
+The detailed route (4,253 s on 14 threads, peak 25.9 GB) ended with no violation after 14 passes (55,862
+and 16,325 after the first two, against 55,477 and 16,874 on run r12's route), with 1,145,567 um of wire and
+1,930,353 vias. Extraction with the kit's rules reads setup at SS -61.8 ps (TNS -22.1 ns) and hold at FF
++2.9 ps, so the step from the global route lost 64.3 ps of setup against the 20 ps margin of the global route
+stage (run r12: 122.9 ps). The 20 worst paths all run from ``u_release.pop_select[11]`` to
+``u_depmatrix.age`` (-61.8 to -56.3 ps).
+
+The same two pins, timed on the global route database with its parasitics, gave an arrival 118 ps earlier at
+``u_depmatrix.age[390]/D`` (1,396.5 against 1,514.8 ps). The timer takes another route through the logic on
+each database, so the two paths share only their last ten cells, and those take 244.9 ps at the global
+route and 279.8 ps after extraction. The largest differences are on buffers that drive long nets (for
+example ``place32162``, 36.3 against 59.5 ps). The launch clock arrives 5.8 ps later after extraction
+(367.0 ps) and the capture clock, on a gated branch, at 327.3 ps, so this path also pays about 40 ps of clock
+skew between the free-running tree and the gated branches. The own correlation check was not run on this
+database; it runs on the final layout with sign-off's parasitics.

@@ -230,3 +230,38 @@ example ``place32162``, 36.3 against 59.5 ps). The launch clock arrives 5.8 ps l
 (367.0 ps) and the capture clock, on a gated branch, at 327.3 ps, so this path also pays about 40 ps of clock
 skew between the free-running tree and the gated branches. The own correlation check was not run on this
 database; it runs on the final layout with sign-off's parasitics.
+
+7. ECO
+======
+
+The ECO stage (commit 851de1f, 2,958 s) read the detailed route's extraction at -61.8 ps of setup, +2.9 ps
+of hold and 51 slew violations. Its repair, in a session of its own on those parasitics, reached +5.1 ps of
+setup and +5.4 ps of hold with 1,639 threshold swaps, 25 resized cells, 6 hold buffers and 8 slew buffers,
+which changed 132 nets, under the limit of 300 for a route. The route of the new and resized cells then
+failed twice, and the stage applied the threshold swaps alone, as the next lines of its log show.
+
+::
+
+   detailed route attempt 1: 823 s
+   [WARNING FLW-0063] attempt 1 stopped on pin u_queues.g_queue\[14\].t_stamp\[5\]/SE without access
+   point: wires of net net46497 removed, routing again
+   detailed route attempt 2: 849 s
+   [WARNING FLW-0072] the ECO's route of new and resized cells failed (log .../5_3_eco_all.log):
+   threshold swaps only
+   threshold swaps applied: 1639; nets without wires before 0, after 0
+
+On 14 threads the router's pin access over the whole die took 7 min 5 s (40 min 47 s on 5 threads in the
+trial on run r13's database). Each attempt stopped in its first pass, with 1,712 and 3,944 violations
+left at the stop, on the scan enable pin of a ``t_stamp`` flop of another queue (``g_queue[14].t_stamp[5]``,
+then ``g_queue[18].t_stamp[13]``). Neither flop nor its scan enable net is in the change list, so the
+router had taken up a net that the ECO did not touch, and removing that net's wires moved the stop to the
+next such pin. Why those pins lose their access points has not been found. The threshold swaps alone took
+setup to -27.4 ps (TNS -1.1 ns) with hold unchanged at +2.9 ps and the 51 slew violations still open.
+
+=================================  ===================  ====================
+Figure                             Detailed route       After the ECO
+=================================  ===================  ====================
+Setup WNS / TNS at SS              -61.8 ps / -22.1 ns  -27.4 ps / -1.1 ns
+Hold WNS at FF                     +2.9 ps              +2.9 ps
+Slew violations (Liberty limits)   51                   51
+=================================  ===================  ====================

@@ -34,9 +34,12 @@ and +18.6 ps of hold at FF with 1,782 hold buffers. The worst paths are already 
 what remains at the top is their structure and length (record r15, sections 3 and 4). Run r15 was built
 again from synthesis after its build folder was lost, with every figure through the clock tree equal, and its
 global route on the fitted wires ends at +2.5 ps of setup and +14.8 ps of hold with no overflow (record r15,
-section 5). Its detailed route, ECO and sign-off are still to come. Its netlist is that of commit 671e3b8,
-before the east-port change, so a run of the current RTL follows. The figures below name the run that made
-each one.
+section 5). Its detailed route ended clean and read -61.8 ps of setup with the kit's extraction, a loss of
+64.3 ps against the stage's 20 ps margin (section 6). The ECO's repair reached +5.1 ps, but its route
+stopped on pins without access points twice, so the stage applied its threshold swaps alone and ends at
+-27.4 ps (section 7). The final stage and a whole sign-off of this layout were running when this was
+written. Its netlist is that of commit 671e3b8, before the east-port change, so a run of the current RTL
+follows. The figures below name the run that made each one.
 
 ![Routed layout, run r13](runs/routed.png)
 
@@ -68,7 +71,8 @@ the commit and run it comes from (run records in `runs/`).
 | Clock tree stage time | within 45 min on 8 threads | 49 min (miss) beside one 4-thread trial (111 min in its first build on a machine shared with trials); 79 min in run r14, 221 min in run r12 | run r15, commit f266941 |
 | `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | +3.0 ps, TNS 0 | run r12, global-route parasitics |
 | Hold at FF, after global route and its repair | met | +15.0 ps | run r12, global-route parasitics |
-| Detailed route | no violation | 0 violations after 13 passes | run r12, detailed route stage |
+| Detailed route | no violation | 0 violations after 14 passes (run r12: 13) | run r15, detailed route stage, commit f266941 |
+| `core_clk` setup at SS, detailed route and ECO | met | -61.8 ps, TNS -22.1 ns after the route; -27.4 ps, TNS -1.1 ns after the threshold ECO (miss); the ECO's new cells could not be routed | run r15, stage extraction with the kit's rules |
 | `core_clk` setup at SS, extracted | met | -84.1 ps, TNS -102 ns on 4,329 endpoints (miss), after the threshold ECO; -119.9 ps before it | run r13, sign-off of the final layout |
 | Hold at every corner, extracted | met | -15.4 ps (SS), -6.7 ps (TT), -10.1 ps (FF), scan hops in both modes (miss) | run r13, sign-off |
 | SLVT share of cells | at most 32% | 9.49% | own check on run r13's final layout |
@@ -188,18 +192,17 @@ tree against 20 ps; the ECO lost nothing.
 
 Every known miss stands in `signoff/pending` with its figure and reason. In order of work:
 
-- Setup at SS. Run r15's clock tree stage ends at -58.2 ps (TNS -99.9 ns) on paths from the pop select
-  across the logic band to the queues' tail and pointer registers; at placement the meta macros' paths
-  through the SEC-DED correction into the dependency matrix came next. Those paths are SLVT from end to end: swapping every
-  negative-slack cell to SLVT in a trial recovered three quarters of the TNS and none of the WNS (record
-  r15, section 4). Run r15's global route repaired its entry's -53.0 ps to +2.5 ps, so its detailed route
-  and extraction decide what is left; the worst 20 paths at its entry ran from the pop select to the retry
-  registers of the queues and to the age matrix, through the allocator's next index, and from the meta
-  syndrome to the release registers (record r15, section 5).
-- An ECO that adds and resizes cells on the routed block. No incremental route has ended clean on run r13's
-  database: the router redoes pin access over the whole die (41 min on 5 threads) and stops with DRT-1231
-  on one untouched pin in every attempt; the stage applies only threshold swaps when the repair changes more
-  than 300 nets.
+- Setup at SS. Run r15's global route ended at +2.5 ps, but its detailed route read -61.8 ps with the
+  kit's extraction (64.3 ps lost against a 20 ps margin) and the threshold ECO left -27.4 ps. The worst
+  paths run from the pop select to the age matrix: long nets whose buffers are slower after extraction than
+  the fitted estimate gives, and about 40 ps of skew between the late free-running tree, which the tree
+  builder delays with three buffers at its root, and the gated branches (record r15, section 6). Both the
+  wire model of long nets and the balance of the two trees come before the next route. At the global route's
+  entry the worst 20 paths ran from the pop select to the queues' retry registers and the age matrix,
+  through the allocator's next index, and from the meta syndrome to the release registers (section 5).
+- An ECO that adds and resizes cells on the routed block. On run r15 the repair needed 14 new cells and
+  25 resized ones, but the route stopped twice with DRT-1231 on the scan enable pins of untouched t_stamp
+  flops, a different pin each time, so the stage fell back to threshold swaps (record r15, section 7).
 - The clock tree stage's run time (49 min against 45), most of it in the first hold repair and the two
   setup repairs, and its register clock spread (64.8 ps at SS against 60, 50.7 ps at FF against 45), which
   the own clock-tree check now judges.

@@ -41,11 +41,11 @@ stopped on pins without access points twice, so the stage applied its threshold 
 written. Its netlist is that of commit 671e3b8, before the east-port change, so a run of the current RTL
 follows. The figures below name the run that made each one.
 
-![Routed layout, run r13](runs/routed.png)
+![Routed layout, run r15](runs/routed.png)
 
 The second picture (`make layout-picture`) shows the final layout's cells and signal routing, with the M8
-and M9 supply mesh hidden. Drawn from run r13's final database, it is byte for byte the picture of run
-r12's, since the ECO between them changed no wire and no cell outline.
+and M9 supply mesh hidden, drawn from run r15's final database (commit f266941's flow on the netlist of
+commit 671e3b8).
 
 ## Targets and results
 

@@ -54,6 +54,7 @@ r15    671e3b8      global route, entry     12           -53.0      -8.7        
 r15    671e3b8      global route            12           +2.5       0           +14.8   0         -       146,687    17,792.1
 r15    671e3b8      detailed route          12           -61.8      -22.1       +2.9    -         0       146,687    17,792.1
 r15    671e3b8      ECO, threshold swaps    12           -27.4      -1.1        +2.9    -         0       146,687    17,792.1
+r15    671e3b8      final                   12           -27.4      -1.1        +2.9    -         0       146,687    17,792.1
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
@@ -94,7 +95,7 @@ Clock tree         13,280     -          4,767      2,923
 Global route       3,785      -          -          2,875
 Detailed route     4,674      -          -          4,253
 ECO                -          2,034      -          2,958
-Final              -          997        -          -
+Final              -          997        -          575
 Views              -          846        -          -
 Sign-off run       -          7,980      -          -
 Own checks         -          5,520      -          -

@@ -433,8 +433,9 @@ proc scan_connect {order segment report} {
             set clocks "$::core_clock,$::apb_clock"
         }
 
-        # scan_out is tied low until the first stitch
-        if {[$sink getObjectType] eq "dbBTerm"} {
+        # scan_out is tied low until the first stitch. getObjectType gives
+        # the type's number, not its name.
+        if {[$sink getObjectType] == $odb::dbBTermObj} {
             set old [$sink getNet]
             $sink disconnect
             if {$old ne "NULL" && ![llength [$old getBTerms]]} {

@@ -46,10 +46,12 @@ The checks are listed in the next table.
      - Setup and hold slack lost from each stage to the next
      - the stage's margin
    * - ``check-clock-tree``
-     - ``utilization``, ``clock_tree_ss``, ``clock_tree_tt``, ``clock_tree_ff``, ``clock_slew_ss``,
-       ``clock_slew_tt``, ``clock_slew_ff``, ``clock_pin_slew_tt``
-     - Utilization, clock skew, insertion delay, clock-path slew and clock pin slew at TT
-     - recorded, clock-path slew to the SDC's limit
+     - ``utilization``, ``clock_tree_ss``, ``clock_tree_tt``, ``clock_tree_ff``, ``clock_skew_ss``,
+       ``clock_skew_tt``, ``clock_skew_ff``, ``clock_slew_ss``, ``clock_slew_tt``, ``clock_slew_ff``,
+       ``clock_pin_slew_tt``
+     - Utilization, clock skew, insertion delay, register clock spread, clock-path slew and clock pin
+       slew at TT
+     - recorded, spread 60 ps at SS and 45 ps at FF, clock-path slew to the SDC's limit
 
 Standard cells are the cells of LEF class ``CORE``, ``CORE TIEHIGH`` and
 ``CORE TIELOW``. Macros, taps, fillers and decaps are not counted.
@@ -219,6 +221,15 @@ arrivals at every register and macro clock pin, by clock, in functional mode
 with the sign-off parasitics at SS, TT and FF. This is the global skew of the
 tree. It matches ``report_clock_latency``. No limit is set for these figures,
 so they are recorded.
+
+The register clock spread is the skew budget of the Comber-RXO Specification,
+section 11.3. It is read in the same functional session from the late rising
+arrivals of ``core_clk`` at the flop and latch clock pins, without the macros
+and without the root clock gates, whose outputs carry the clock on. The 1st
+and 99th percentiles are the values at ranks ``round(0.01 (n - 1))`` and
+``round(0.99 (n - 1))`` of the sorted arrivals, and their difference must be
+at most 60 ps at SS and 45 ps at FF. TT is recorded. A corner's shift session
+runs even when its functional session misses.
 
 Clock-path slew is read in one session for each corner and mode, so that no
 constraint of one mode is left behind in the other. The functional session
@@ -645,9 +656,10 @@ its port net and ``core_clk``'s.
 
 Each check was run once on a bad input, with the message in the next table.
 Every failure also leaves a ``MISS`` line in the result file and a non-zero
-exit of make. ``make check-clock-tree-test`` repeats the two clock tree cases
-at TT on run r13's final layout with placement parasitics, and fails unless
-the corner misses and both messages appear. ``make views-check-test`` runs
+exit of make. ``make check-clock-tree-test`` repeats the three clock tree
+cases at TT with placement parasitics (run r13's final layout at first, run
+r15's clock tree database for the skew budget), and fails unless the corner
+misses and every message appears. ``make views-check-test`` runs
 the view check on excerpts of five pins in ``tests/cases/views/``, written by
 ``make_cases.py`` from the views written again from run r13's final
 database (section 4.4), and compares every result line with the expected
@@ -698,6 +710,12 @@ one. The excerpt as written must pass and each bad one must fail.
    * - clock tree
      - shift constraints with a clock-path limit of 1 ps (``tests/cases/clock_tree/limit_1ps.sdc``)
      - ``shift: worst 166.6 ps at clkbuf_leaf_129_core_clk_regs/A (buffer), 16794 of 16797 pins over``
+   * - clock tree
+     - skew budget of 0.001 ps at TT (``CLOCK_SKEW_BUDGET='tt 0.001'``), run r15's clock tree database
+     - ``clock_skew_tt 52.8 ps 0.001 ps MISS core_clk register clock arrivals at tt, 13402 pins``
+   * - clock tree
+     - macro instance names looked up with their escapes, on run r15's clock tree database
+     - ``invalid command name "NULL"``: the session stopped and the corner failed
    * - clock tree
      - ``CLOCK_SPEF_SS`` naming a missing file
      - ``cannot run: .../missing.spef is missing or empty``

@@ -43,15 +43,15 @@ ci:
 
 # The whole sign-off. After the final stage three jobs run side by side:
 # the hand-off views, signoff's checks, and the project's own checks, which
-# start once signoff has written its parasitics. Each job logs to its own
-# file, all three always run to their end, and any one failing fails the
-# target.
+# start once signoff has written its parasitics. The stage slack check reads
+# signoff's report, so it runs after signoff ends. Each job logs to its own
+# file, all always run to their end, and any one failing fails the target.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 SIGNOFF_WAIT  ?= 7200
 
 signoff: final
-	@mkdir -p $(BUILD)/logs; rm -f $(SIGNOFF_OUT)/parasitics/*.spef; status=0; \
+	@mkdir -p $(BUILD)/logs; rm -f $(SIGNOFF_OUT)/parasitics/*.spef $(CHECK_RESULTS)/stage_wns.txt; status=0; \
 	$(MAKE) --no-print-directory views views-check > $(BUILD)/logs/signoff_views.log 2>&1 & views=$$!; \
 	signoff run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/logs/signoff_run.log 2>&1 & run=$$!; \
 	waited=0; \
@@ -63,8 +63,10 @@ signoff: final
 	    sleep 30; waited=$$((waited + 30)); \
 	done; \
 	sleep 30; \
-	$(MAKE) --no-print-directory own-checks > $(BUILD)/logs/signoff_own_checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS='$(filter-out check-stage-wns,$(OWN_CHECKS))' \
+	    > $(BUILD)/logs/signoff_own_checks.log 2>&1 || status=1; \
 	wait $$run || status=1; \
+	$(MAKE) --no-print-directory check-stage-wns >> $(BUILD)/logs/signoff_own_checks.log 2>&1 || status=1; \
 	wait $$views || status=1; \
 	tail -n 40 $(BUILD)/logs/signoff_run.log; \
 	grep -E '^(own checks|[a-z_]+ +.* (pass|MISS) )' $(BUILD)/logs/signoff_own_checks.log || true; \

@@ -265,3 +265,33 @@ Setup WNS / TNS at SS              -61.8 ps / -22.1 ns  -27.4 ps / -1.1 ns
 Hold WNS at FF                     +2.9 ps              +2.9 ps
 Slew violations (Liberty limits)   51                   51
 =================================  ===================  ====================
+
+8. Sign-off
+===========
+
+``make signoff`` was started on run r15's layout from a checkout of commit f266941 with the ECO and
+check changes of commits 851de1f to bcbee21, after the final stage (575 s, 146,687 cells, 60.1%). Its first
+sign-off run was stopped after 30 minutes, because its parasitics had been deleted: a dry run of
+``make signoff`` in a second checkout that shares the build folder carried out the recipe's first line,
+since make runs every recipe line that calls make even with ``-n``. The checks that had ended by then gave
+the next results, and the run was started again from the same final stage.
+
+=================================  ================================================================================
+Check                              Result of the stopped run
+=================================  ================================================================================
+structure                          FAIL: 16 ``scan_out`` nets with two drivers (below)
+lvs, drc, equiv                    PASS (drc on 104 of 520 windows)
+placement, crossings               PASS
+power, grid, rtl, size             PASS
+bench, coverage, mutants, gatesim  open on the pending rows of commit f266941 (run ``class_limits``)
+views check                        18 of 21, clock-to-output of ``rel_hdr[0]`` and ``rel_class`` 9 to 10.5 ps later
+                                   in the block's own timing than in the models, at every corner
+correlation                        2.79% median, 24.38% worst (5% and 15%), worst at ``u_depmatrix.age[437]/D``
+scan, slvt, hold buffers           16 of 16 chains, SLVT 10.93%, hold buffers 3.20% of cell area, all pass
+=================================  ================================================================================
+
+The structure failure comes from the scan stitch. Its test for the ``scan_out`` port compared the object
+type's number with a name, so it never removed the tie cell that held each port low in synthesis. The
+16 tie cells stayed on orphan nets named ``scan_out[0]`` to ``scan_out[15]``, and the final netlist
+writes each as a second driver of its port. Commit c52b0c2 corrects the test. A stitch of run r15's
+floorplan database with it leaves no tie cell on a ``scan_out`` net, against 16 before.

@@ -75,11 +75,11 @@ the commit and run it comes from (run records in `runs/`).
 | `core_clk` setup at SS, detailed route and ECO | met | -61.8 ps, TNS -22.1 ns after the route; -27.4 ps, TNS -1.1 ns after the threshold ECO (miss); the ECO's new cells could not be routed | run r15, stage extraction with the kit's rules |
 | `core_clk` setup at SS, extracted | met | -84.1 ps, TNS -102 ns on 4,329 endpoints (miss), after the threshold ECO; -119.9 ps before it | run r13, sign-off of the final layout |
 | Hold at every corner, extracted | met | -15.4 ps (SS), -6.7 ps (TT), -10.1 ps (FF), scan hops in both modes (miss) | run r13, sign-off |
-| SLVT share of cells | at most 32% | 9.49% | own check on run r13's final layout |
+| SLVT share of cells | at most 32% | 10.93% (run r13: 9.49%) | own check on run r15's final layout |
 | Idle standard-cell power against full load | at most 15% | 14.01% (5.394 of 38.489 mW at TT) | own check on run r13's final layout, sign-off's TT parasitics |
-| Hold buffers against cell area | under 10% | 5.34% | own check on run r13's final layout |
+| Hold buffers against cell area | under 10% | 3.20% (run r13: 5.34%) | own check on run r15's final layout |
 | Static IR drop per rail | within 3% | VDD 3.028%, VSS 2.581% (miss); 2.70% and 1.79% with the register files' own grid, on run r13's layout | run r13, sign-off; trial in record r14, section 2 |
-| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 23.38%, 34.34% (miss) with the kit's values; 3.42%, 20.17% with the fitted wires (worst still a miss) | own check on run r13's final layout; record r14, section 1 |
+| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 2.79%, 24.38% (worst a miss) on run r15's layout, built with the fitted wires; 23.38%, 34.34% with the kit's values on run r13's | own check on run r15's final layout, sign-off's SS parasitics (record r15, section 8); run r13 |
 | Clock-path slew, every clock tree pin | at most 75 ps (constraints; 60 ps at the clock pins at TT) | 160.6 ps at SS, 58 pins over (miss); the tree was built before the limit | own check on run r13's final layout |
 | WNS lost between stages against margin | within each margin | global route to detailed route: 122.9 ps setup, 21.5 ps hold, against 20 and 15 ps; placement to clock tree 24.3 ps hold against 20 (miss); detailed route to ECO within margin | own check on run r13 |
 

@@ -46,6 +46,8 @@ ci:
 # start once signoff has written its parasitics. The stage slack check reads
 # signoff's report, so it runs after signoff ends. Each job logs to its own
 # file, all always run to their end, and any one failing fails the target.
+# The recipe calls make, so make runs it even with -n: a dry run deletes the
+# sign-off parasitics and starts sign-off.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_OUT   := build/signoff/$(DESIGN)
 SIGNOFF_WAIT  ?= 7200

@@ -266,6 +266,26 @@ Hold WNS at FF                     +2.9 ps              +2.9 ps
 Slew violations (Liberty limits)   51                   51
 =================================  ===================  ====================
 
+The late clock arrivals of the ``core_clk`` registers on the ECO's database with its own extraction at SS
+are given by clock branch in the next table (register clock pins grouped by the branch of their leaf
+buffer, macros and single registers on long-wire buffers left out).
+
+=====================  =========  =========  =========  =========  =========
+Branch                 Registers  Mean       1st pct.   Median     99th pct.
+=====================  =========  =========  =========  =========  =========
+``clk_admit``          225        333.3      326.6      331.1      346.9
+``clk_buffer``         3,159      343.3      331.9      342.5      353.1
+``core_clk_regs``      1,868      346.3      322.0      346.8      385.8
+``clk_alloc``          1,106      360.6      349.2      360.9      369.2
+``clk_core``           7,042      372.0      356.8      373.1      383.4
+=====================  =========  =========  =========  =========  =========
+
+The gated branches each spread by 20 to 27 ps, but their means lie 39 ps apart, and the free-running
+branch, which the tree builder's latency balancing delays with three buffers at its root, spreads by
+64 ps on its own. The skew budget of the Specification, section 11.3, is therefore missed between branches more than within them,
+and the next tree balances the branches' means after the tree is built. One register behind the long-wire
+buffer ``wire47019`` is clocked at 457.1 ps, the latest of all.
+
 8. Sign-off
 ===========
 

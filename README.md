@@ -205,7 +205,11 @@ Every known miss stands in `signoff/pending` with its figure and reason. In orde
   flops, a different pin each time, so the stage fell back to threshold swaps (record r15, section 7).
 - The clock tree stage's run time (49 min against 45), most of it in the first hold repair and the two
   setup repairs, and its register clock spread (64.8 ps at SS against 60, 50.7 ps at FF against 45), which
-  the own clock-tree check now judges.
+  the own clock-tree check now judges. The gated branches' mean arrivals lie 39 ps apart and the
+  free-running branch spreads by 64 ps on its own (record r15, section 7), so the branches are to be
+  balanced after the tree is built.
+- The hand-off views of run r15 pass 18 of 21 view checks: the models give the clock-to-output of
+  `rel_hdr[0]` and `rel_class` 6 to 10.5 ps earlier than the block's own timing, against 5 ps.
 - The gate-level runs of bench run class_limits wait for the next synthesized netlist and layout, because
   the netlists of runs r13 and r15 come from commit 671e3b8, before the east-port show rule that the run
   needs.

@@ -315,3 +315,25 @@ type's number with a name, so it never removed the tie cell that held each port 
 16 tie cells stayed on orphan nets named ``scan_out[0]`` to ``scan_out[15]``, and the final netlist
 writes each as a second driver of its port. Commit c52b0c2 corrects the test. A stitch of run r15's
 floorplan database with it leaves no tie cell on a ``scan_out`` net, against 16 before.
+
+The second sign-off run, on the same final layout, had judged the next checks when this was written
+(the rest, among them clocks, ir, routing and the constraint audits, were still running).
+
+=========================  ====================================================================================
+Check                      Result
+=========================  ====================================================================================
+slack, setup func SS       -24.8 ps on 109 of 28,542 endpoints (TNS -0.79 ns), worst ``u_queues.g_queue[30].ptr[9]``
+                           to the address of bank 2's header macro (run r13: -84.1 ps on 4,329 endpoints)
+slack, hold                -1.2 ps (SS), -6.8 ps (TT), -10.5 ps (FF) in both modes, on one or two endpoints, all
+                           from ``scan_in[4]`` to ``u_alloc.level[7]/SI`` (run r13: -15.4, -6.7, -10.1 ps on
+                           scan hops)
+electrical                 50 scan enable pins over the 320 ps slew limit at SS in both modes, worst 377.3 ps
+                           (run r13: 406 pins up to 3.45 ns behind the reset NAND)
+parasitics, corners        PASS
+drc, lvs, macros, equiv    PASS
+gatesim                    22 of 24, run ``class_limits`` on both netlists (RTL before the east-port change)
+structure                  FAIL, the 16 ``scan_out`` ports of the stopped run
+=========================  ====================================================================================
+
+The ECO's entry counted 51 slew violations, which its repair mended with eight buffers in five nets whose
+names were not read. Those buffers and its six hold buffers were dropped with the failed route (section 7).

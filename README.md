@@ -74,7 +74,9 @@ the commit and run it comes from (run records in `runs/`).
 | Detailed route | no violation | 0 violations after 14 passes (run r12: 13) | run r15, detailed route stage, commit f266941 |
 | `core_clk` setup at SS, detailed route and ECO | met | -61.8 ps, TNS -22.1 ns after the route; -27.4 ps, TNS -1.1 ns after the threshold ECO (miss); the ECO's new cells could not be routed | run r15, stage extraction with the kit's rules |
 | `core_clk` setup at SS, extracted | met | -84.1 ps, TNS -102 ns on 4,329 endpoints (miss), after the threshold ECO; -119.9 ps before it | run r13, sign-off of the final layout |
-| Hold at every corner, extracted | met | -15.4 ps (SS), -6.7 ps (TT), -10.1 ps (FF), scan hops in both modes (miss) | run r13, sign-off |
+| `core_clk` setup at SS, sign-off | met | -24.8 ps on 109 endpoints, TNS -0.79 ns (miss); run r13: -84.1 ps on 4,329 | run r15, sign-off of the final layout (record r15, section 8) |
+| Hold at every corner, extracted | met | -1.2 ps (SS), -6.8 ps (TT), -10.5 ps (FF) on one scan input path in both modes (miss); run r13: -15.4, -6.7, -10.1 ps on scan hops | run r15, sign-off |
+| Slew at SS | at most 320 ps | 50 scan enable pins up to 377.3 ps (miss); run r13: 406 pins up to 3.45 ns | run r15, sign-off |
 | SLVT share of cells | at most 32% | 10.93% (run r13: 9.49%) | own check on run r15's final layout |
 | Idle standard-cell power against full load | at most 15% | 14.01% (5.394 of 38.489 mW at TT) | own check on run r13's final layout, sign-off's TT parasitics |
 | Hold buffers against cell area | under 10% | 3.20% (run r13: 5.34%) | own check on run r15's final layout |

@@ -337,3 +337,22 @@ structure                  FAIL, the 16 ``scan_out`` ports of the stopped run
 
 The ECO's entry counted 51 slew violations, which its repair mended with eight buffers in five nets whose
 names were not read. Those buffers and its six hold buffers were dropped with the failed route (section 7).
+
+The own checks, which ``make signoff`` runs on the final layout with sign-off's parasitics, gave the next
+results. The register clock spread meets the skew budget once routed, although the clock tree stage's
+placement parasitics read 64.8 and 50.7 ps (section 5).
+
+::
+
+   clock_skew_ss    57.7 ps        60 ps            pass  core_clk register clock arrivals at ss, 13402 pins:
+                    1st pct. 324.9 ps, 99th pct. 382.7 ps, first 308.5, last 456.4
+   clock_skew_ff    41.9 ps        45 ps            pass  1st pct. 212.0 ps, 99th pct. 253.9 ps
+   clock_slew_ss    112.9 ps       SDC clock path   MISS  worst 112.9 ps at clkbuf_leaf_332_clk_buffer/A (buffer),
+                    16 of 16957 pins over (limit 75 ps)
+   clock_pin_slew_tt 84.8 ps       record           pass  worst register or macro clock pin
+                    u_release.pop_select[19]/CLK against 60 ps at tt
+   idle_power       13.74%         <= 15%           pass  idle 5.366 mW against workload 39.044 mW at tt
+   correlation      2.79%/24.38%   5%/15%           MISS
+   slvt             10.93%         <= 32%           pass
+   hold_buffers     3.20%          < 10%            pass
+   scan             16 of 16       all              pass

@@ -67,7 +67,7 @@ the commit and run it comes from (run records in `runs/`).
 | `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -58.2 ps, TNS -99.9 ns (miss); -217.7 ps in run r14 | run r15, commit 2f2e102's clock stage |
 | `core_clk` setup at SS, global route | met to the stage margin | +2.5 ps, TNS 0 (margin 20 ps not reached); hold +14.8 ps at FF; no overflow | run r15, commit f266941 |
 | Hold at FF, after the clock tree | met | +18.6 ps, 1,782 resizer hold buffers (run r14: +12.6 ps, 8,004) | run r15 |
-| Register clock spread, 1st to 99th percentile | at most 60 ps at SS, 45 ps at FF (Specification 11.3) | 64.8 ps at SS (miss), 50.7 ps at FF (miss); 84.6 ps at SS in run r14 | run r15, own clock-tree check on the clock tree stage, placement parasitics |
+| Register clock spread, 1st to 99th percentile | at most 60 ps at SS, 45 ps at FF (Specification 11.3) | 57.7 ps at SS, 41.9 ps at FF on the final layout (pass); 64.8 and 50.7 ps at the clock tree stage with placement parasitics | run r15, own clock-tree check, sign-off's parasitics (record r15, section 8) |
 | Clock tree stage time | within 45 min on 8 threads | 49 min (miss) beside one 4-thread trial (111 min in its first build on a machine shared with trials); 79 min in run r14, 221 min in run r12 | run r15, commit f266941 |
 | `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | +3.0 ps, TNS 0 | run r12, global-route parasitics |
 | Hold at FF, after global route and its repair | met | +15.0 ps | run r12, global-route parasitics |
@@ -78,11 +78,11 @@ the commit and run it comes from (run records in `runs/`).
 | Hold at every corner, extracted | met | -1.2 ps (SS), -6.8 ps (TT), -10.5 ps (FF) on one scan input path in both modes (miss); run r13: -15.4, -6.7, -10.1 ps on scan hops | run r15, sign-off |
 | Slew at SS | at most 320 ps | 50 scan enable pins up to 377.3 ps (miss); run r13: 406 pins up to 3.45 ns | run r15, sign-off |
 | SLVT share of cells | at most 32% | 10.93% (run r13: 9.49%) | own check on run r15's final layout |
-| Idle standard-cell power against full load | at most 15% | 14.01% (5.394 of 38.489 mW at TT) | own check on run r13's final layout, sign-off's TT parasitics |
+| Idle standard-cell power against full load | at most 15% | 13.74% (5.366 of 39.044 mW at TT) | own check on run r15's final layout, sign-off's TT parasitics |
 | Hold buffers against cell area | under 10% | 3.20% (run r13: 5.34%) | own check on run r15's final layout |
 | Static IR drop per rail | within 3% | VDD 3.028%, VSS 2.581% (miss); 2.70% and 1.79% with the register files' own grid, on run r13's layout | run r13, sign-off; trial in record r14, section 2 |
 | Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 2.79%, 24.38% (worst a miss) on run r15's layout, built with the fitted wires; 23.38%, 34.34% with the kit's values on run r13's | own check on run r15's final layout, sign-off's SS parasitics (record r15, section 8); run r13 |
-| Clock-path slew, every clock tree pin | at most 75 ps (constraints; 60 ps at the clock pins at TT) | 160.6 ps at SS, 58 pins over (miss); the tree was built before the limit | own check on run r13's final layout |
+| Clock-path slew, every clock tree pin | at most 75 ps (constraints; 60 ps at the clock pins at TT) | 112.9 ps at SS, 16 pins over (miss); run r13: 160.6 ps, 58 pins | own check on run r15's final layout |
 | WNS lost between stages against margin | within each margin | global route to detailed route: 122.9 ps setup, 21.5 ps hold, against 20 and 15 ps; placement to clock tree 24.3 ps hold against 20 (miss); detailed route to ECO within margin | own check on run r13 |
 
 Figures that rest on the fakeram macros' typical-only Liberty views are estimates. The placement, clock
@@ -206,17 +206,17 @@ Every known miss stands in `signoff/pending` with its figure and reason. In orde
   25 resized ones, but the route stopped twice with DRT-1231 on the scan enable pins of untouched t_stamp
   flops, a different pin each time, so the stage fell back to threshold swaps (record r15, section 7).
 - The clock tree stage's run time (49 min against 45), most of it in the first hold repair and the two
-  setup repairs, and its register clock spread (64.8 ps at SS against 60, 50.7 ps at FF against 45), which
-  the own clock-tree check now judges. The gated branches' mean arrivals lie 39 ps apart and the
-  free-running branch spreads by 64 ps on its own (record r15, section 7), so the branches are to be
-  balanced after the tree is built.
+  setup repairs. The register clock spread meets the skew budget on run r15's final layout (57.7 ps at SS,
+  41.9 ps at FF), but not at the clock tree stage with placement parasitics (64.8 and 50.7 ps), where the
+  gated branches' mean arrivals lie 39 ps apart (record r15, sections 5, 7 and 8).
 - The hand-off views of run r15 pass 18 of 21 view checks: the models give the clock-to-output of
   `rel_hdr[0]` and `rel_class` 6 to 10.5 ps earlier than the block's own timing, against 5 ps.
 - The gate-level runs of bench run class_limits wait for the next synthesized netlist and layout, because
   the netlists of runs r13 and r15 come from commit 671e3b8, before the east-port show rule that the run
   needs.
-- Clock-path slew: run r13's tree has 58 pins over the new 75 ps limit at SS; runs r14 and r15 build their
-  trees to it with the root gates sized up, not yet checked on a routed layout.
+- Clock-path slew: run r15's final layout has 16 tree pins over the 75 ps limit at SS, worst 112.9 ps at
+  the input of a leaf buffer (run r13: 58 pins, 160.6 ps), and one register clock pin at 84.8 ps at TT
+  against 60 ps.
 - Static IR drop: VDD 3.028% on run r13; the register files' own grid gives 2.70% in a trial and is in run
   r15's floorplan, not yet analysed on a routed layout.
 - The whole sign-off of a run built with these changes, the stage margins derived from the fitted wires'

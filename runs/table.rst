@@ -55,12 +55,13 @@ r15    671e3b8      global route            12           +2.5       0           
 r15    671e3b8      detailed route          12           -61.8      -22.1       +2.9    -         0       146,687    17,792.1
 r15    671e3b8      ECO, threshold swaps    12           -27.4      -1.1        +2.9    -         0       146,687    17,792.1
 r15    671e3b8      final                   12           -27.4      -1.1        +2.9    -         0       146,687    17,792.1
+r16    trial        placement               12           -52.2      -65.9       -9.7    -         -       -          -
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
 synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst,
 r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst, r10_macro_clock_feed.rst,
-r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst, r14_wire_model.rst and r15_clock_tree.rst.
+r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst, r14_wire_model.rst, r15_clock_tree.rst and r16_rtl_timing_trial.rst.
 Placement and clock tree figures use placement parasitics at SS (hold at FF), and global route figures the
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and
@@ -71,7 +72,7 @@ parasitics. Its ECO row gives the ECO's repair on those parasitics (setup with c
 pessimism removal off, as its repair reads it, hold after its hold repair) and the violations after the
 fourth pass of its full route, which was stopped; the repair added 65 buffers and 9 clones
 (record r12, section 6). Run r13's rows read the extracted database after the threshold ECO, which
-left every wire of run r12's detailed route in place (record r13, section 2). Run r12's row after setup repair is read with clock reconvergence
+left every wire of run r12's detailed route in place (record r13, section 2). Run r16 is an uncommitted RTL trial on commit 5cb1a8f's RTL (record r16). Run r12's row after setup repair is read with clock reconvergence
 pessimism removal off, and its resistance-aware trial is a scratch global route of its clock tree database
 (record r12, section 3). The global placement rows of r10 and r11 are timed before placement's
 repair, and their overflow comes from a global route of the global placement with the platform's reserve of

@@ -201,7 +201,10 @@ Every known miss stands in `signoff/pending` with its figure and reason. In orde
   builder delays with three buffers at its root, and the gated branches (record r15, section 6). Both the
   wire model of long nets and the balance of the two trees come before the next route. At the global route's
   entry the worst 20 paths ran from the pop select to the queues' retry registers and the age matrix,
-  through the allocator's next index, and from the meta syndrome to the release registers (section 5).
+  through the allocator's next index, and from the meta syndrome to the release registers (section 5). An
+  RTL trial against the placement's three worst path groups took them out of the worst 20 but left
+  placement at -52.2 ps against -40.5 ps, so nothing of it was committed. The landing of the meta word
+  into the matrices is the next limit (record r16).
 - An ECO that adds and resizes cells on the routed block. On run r15 the repair needed 14 new cells and
   25 resized ones, but the route stopped twice with DRT-1231 on the scan enable pins of untouched t_stamp
   flops, a different pin each time, so the stage fell back to threshold swaps (record r15, section 7).

@@ -338,6 +338,22 @@ structure                  FAIL, the 16 ``scan_out`` ports of the stopped run
 The ECO's entry counted 51 slew violations, which its repair mended with eight buffers in five nets whose
 names were not read. Those buffers and its six hold buffers were dropped with the failed route (section 7).
 
+Later in the same run the remaining checks gave the next results.
+
+=========================  ====================================================================================
+Check                      Result
+=========================  ====================================================================================
+ir                         VDD 2.28%, VSS 1.79% (limit 3%; run r13: 3.028% and 2.581%), failed only on the
+                           pending row of commit f266941 that nothing fails under any more
+clocks                     14 of 16: ``u_release.pop_select[19]/CLK`` has 84.8 ps of slew at TT against 60 ps in
+                           both modes; port skew and every other pin pass
+constraint audits          PASS: sdc 23, constrained 19 and exceptions 3 items, with the shift constraints'
+                           routed audits
+=========================  ====================================================================================
+
+The register whose clock pin misses is the one behind the tree's long-wire buffer ``wire47019`` (section 7),
+so the pin lies far from its leaf cluster.
+
 The own checks, which ``make signoff`` runs on the final layout with sign-off's parasitics, gave the next
 results. The register clock spread meets the skew budget once routed, although the clock tree stage's
 placement parasitics read 64.8 and 50.7 ps (section 5).

@@ -80,7 +80,7 @@ the commit and run it comes from (run records in `runs/`).
 | SLVT share of cells | at most 32% | 10.93% (run r13: 9.49%) | own check on run r15's final layout |
 | Idle standard-cell power against full load | at most 15% | 13.74% (5.366 of 39.044 mW at TT) | own check on run r15's final layout, sign-off's TT parasitics |
 | Hold buffers against cell area | under 10% | 3.20% (run r13: 5.34%) | own check on run r15's final layout |
-| Static IR drop per rail | within 3% | VDD 3.028%, VSS 2.581% (miss); 2.70% and 1.79% with the register files' own grid, on run r13's layout | run r13, sign-off; trial in record r14, section 2 |
+| Static IR drop per rail | within 3% | VDD 2.28%, VSS 1.79% with the register files' own grid; run r13: 3.028%, 2.581% | run r15, sign-off of the final layout (record r15, section 8) |
 | Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 2.79%, 24.38% (worst a miss) on run r15's layout, built with the fitted wires; 23.38%, 34.34% with the kit's values on run r13's | own check on run r15's final layout, sign-off's SS parasitics (record r15, section 8); run r13 |
 | Clock-path slew, every clock tree pin | at most 75 ps (constraints; 60 ps at the clock pins at TT) | 112.9 ps at SS, 16 pins over (miss); run r13: 160.6 ps, 58 pins | own check on run r15's final layout |
 | WNS lost between stages against margin | within each margin | global route to detailed route: 122.9 ps setup, 21.5 ps hold, against 20 and 15 ps; placement to clock tree 24.3 ps hold against 20 (miss); detailed route to ECO within margin | own check on run r13 |
@@ -220,8 +220,8 @@ Every known miss stands in `signoff/pending` with its figure and reason. In orde
 - Clock-path slew: run r15's final layout has 16 tree pins over the 75 ps limit at SS, worst 112.9 ps at
   the input of a leaf buffer (run r13: 58 pins, 160.6 ps), and one register clock pin at 84.8 ps at TT
   against 60 ps.
-- Static IR drop: VDD 3.028% on run r13; the register files' own grid gives 2.70% in a trial and is in run
-  r15's floorplan, not yet analysed on a routed layout.
+- Clock pin slew at TT: `u_release.pop_select[19]/CLK` reads 84.8 ps against 60 ps on run r15, the one
+  register behind a long-wire buffer of the tree.
 - The whole sign-off of a run built with these changes, the stage margins derived from the fitted wires'
   correlation, and the release.
 

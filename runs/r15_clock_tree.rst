@@ -372,3 +372,11 @@ placement parasitics read 64.8 and 50.7 ps (section 5).
    slvt             10.93%         <= 32%           pass
    hold_buffers     3.20%          < 10%            pass
    scan             16 of 16       all              pass
+
+The run ended in 5,521 s with SIGNOFF FAIL: 18 checks passed, routing among them (6 of 6, 1,145,570 um of
+wire); structure failed on the 16 ``scan_out`` ports and ir on its stale pending row; bench, coverage,
+mutants and gatesim were open on the RTL before the east-port change, and slack, clocks and electrical on
+the misses above. The figures went to ``runs/signoff.csv`` (power 92.62 mW at TT). The stage slack check,
+run after sign-off, read two steps over their margins: the global route to the detailed route lost 64.3 ps
+of setup against 20 ps, and the ECO's database to sign-off lost 13.4 ps of hold against 10 ps (+2.9 ps at
+FF with the stage's extraction, -10.5 ps in sign-off).

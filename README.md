@@ -37,9 +37,10 @@ global route on the fitted wires ends at +2.5 ps of setup and +14.8 ps of hold w
 section 5). Its detailed route ended clean and read -61.8 ps of setup with the kit's extraction, a loss of
 64.3 ps against the stage's 20 ps margin (section 6). The ECO's repair reached +5.1 ps, but its route
 stopped on pins without access points twice, so the stage applied its threshold swaps alone and ends at
--27.4 ps (section 7). The final stage and a whole sign-off of this layout were running when this was
-written. Its netlist is that of commit 671e3b8, before the east-port change, so a run of the current RTL
-follows. The figures below name the run that made each one.
+-27.4 ps (section 7). Its whole sign-off gives SIGNOFF FAIL with setup at -24.8 ps on 109 endpoints, hold
+missed only on one scan input path, IR within 3% and the structure failure since fixed (section 8, and
+the sign-off section below). Its netlist is that of commit 671e3b8, before the east-port change, so a run
+of the current RTL follows. The figures below name the run that made each one.
 
 ![Routed layout, run r15](runs/routed.png)
 

@@ -97,8 +97,8 @@ Global route       3,785      -          -          2,875
 Detailed route     4,674      -          -          4,253
 ECO                -          2,034      -          2,958
 Final              -          997        -          575
-Views              -          846        -          -
-Sign-off run       -          7,980      -          -
+Views              -          846        -          876
+Sign-off run       -          7,980      -          5,521
 Own checks         -          5,520      -          -
 =================  =========  =========  =========  =========
 
@@ -107,4 +107,5 @@ were not kept with it. Run r13's sign-off run and own checks ran outside make, b
 times are the wall-clock spans of record r13, sections 5 and 6. Run r15's times are those of its rebuild from
 synthesis (record r15, section 5), which shared the machine with one 4-thread trial at most; its first build
 took 1,705 s, 4,041 s and 6,662 s for global placement, placement and the clock tree beside trials of up to
-about 12 more threads.
+about 12 more threads. Run r15's views were written in its first ``make signoff`` and its sign-off run time is that of the
+second, after the first was stopped (record r15, section 8); its own checks ran beside it and were not timed.

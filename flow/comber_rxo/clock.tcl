@@ -28,6 +28,42 @@ detailed_placement
 step_time "scan enable tree"
 
 # ----------------------------------------------------------------------------
+# Output buffers at the pins
+# ----------------------------------------------------------------------------
+# Placement repair leaves many outputs driven by a buffer far from the pin
+# (98 of 240 over 10 um on run r15, up to 65 um). The timing model puts the
+# port's load on that driver, so the delay of the load through the block's
+# wire was missing from it, up to 11 ps. Each such output gets a buffer at
+# its pin. The scan outputs are left to the chain stitch below.
+proc distant_output_ports {limit} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]
+            || [string match "$::scan_out_port*" [$bterm getName]]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getBBox]
+            set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $x)
+                                + abs(([$cell yMin] + [$cell yMax]) / 2 - $y)}]
+            if {$distance > [ord::microns_to_dbu $limit]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+buffer_ports [distant_output_ports 10.0] BUFx4_ASAP7_75t_R $report_dir/4_cts_output_buffers.rpt
+detailed_placement
+step_time "output buffers"
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The tree builder clones a gate whose loads lie far apart, unless the gate

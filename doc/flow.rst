@@ -95,8 +95,10 @@ File                What it must do
 ``droute.tcl``      Route in detail, fail on an unrouted net, save ``5_2_route`` before extraction, since
                     extraction drops the router's patches, and extract it (``extract_routed``), which
                     writes ``5_2_route.spef`` for the ECO
-``eco.tcl``         Read ``5_2_route.spef`` at each corner, repair setup by threshold swaps, then hold,
-                    slew, capacitance and unbuffered ports with new and resized cells, write the changes
+``eco.tcl``         Read ``5_2_route.spef`` at each corner, repair slew, capacitance and unbuffered
+                    ports, swap each clock buffer that gives a pin over the clock-path limit for the next
+                    size (``upsize_clock_drivers``), repair setup by threshold swaps and then hold with
+                    new and resized cells, write the changes
                     with ``eco_write_changes`` to ``5_3_eco_changes.txt`` and run ``eco_apply.tcl`` in an
                     OpenROAD run of its own, with ``ECO_SCOPE`` set to ``all``, or to ``threshold`` when the
                     repair changed more nets than ``eco_max_nets``, and again with ``threshold`` when
@@ -106,7 +108,8 @@ File                What it must do
                     loses its wires, then apply the other changes (``eco_apply_changes``), legalize the new
                     and resized cells with every other cell locked, remove the wires of the changed nets
                     only, route them incrementally (a stop on a pin without an access point removes
-                    that net's wires and routes once more), save ``5_3_eco`` and extract it
+                    that net's wires and routes again, up to eight attempts, the later ones with the
+                    access points of the first), save ``5_3_eco`` and extract it
 ``finish.tcl``      Place the fill cells of every threshold flavour, pass the final checks, save
                     ``6_final``, stream the GDS (``stream_gds 6_final``) and extract
 ``views.tcl``       With ``VIEW_STEP=layout`` write ``views/<block>.gds``, ``.v``, ``.lef``, one SPEF for
@@ -339,7 +342,8 @@ File               Procedures
                    ``separate_net_names``, ``report_macro_clock_slew``
 ``route.tcl``      ``route_layers``, ``legalize_routed``, ``overflow_count``, ``extract_routed``
 ``eco.tcl``        ``routing_snapshot``, ``footprint_snapshot``, ``legalize_changed``,
-                   ``destroy_changed_wires``, ``eco_write_changes``, ``eco_apply_changes``
+                   ``destroy_changed_wires``, ``eco_write_changes``, ``eco_apply_changes``,
+                   ``upsize_clock_drivers``
 ``finish.tcl``     ``write_klayout_tech``, ``stream_gds``
 =================  ===================================================================================
 

@@ -12,7 +12,7 @@ GROUTE_INPUTS := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl \
 DROUTE_INPUTS := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl \
                  flow/$(DESIGN)/droute.tcl constraints/func.sdc
 
-ECO_INPUTS    := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl flow/lib/eco.tcl \
+ECO_INPUTS    := $(PNR_SETUP) flow/lib/common.tcl flow/lib/route.tcl flow/lib/eco.tcl flow/lib/cts.tcl \
                  flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/eco_apply.tcl constraints/func.sdc
 
 VIEWS_INPUTS  := $(PNR_SETUP) flow/lib/common.tcl flow/$(DESIGN)/views.tcl constraints/func.sdc constraints/shift.sdc

@@ -6,6 +6,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
 source $flow_dir/lib/route.tcl
 source $flow_dir/lib/eco.tcl
+source $flow_dir/lib/cts.tcl
 
 load_stage 5_2_route
 set ::clock_tree_built 1
@@ -79,6 +80,9 @@ buffer_ports $ports_to_buffer BUFx4_ASAP7_75t_R $report_dir/5_3_eco_port_buffers
 unset_case_analysis [get_ports [list $test_mode_port $scan_enable]]
 repair_design
 read_constraints $sdc_func
+
+# The constraints hold clock-path slew to 75 ps, and the tree was built to 65
+set clock_pins_over [upsize_clock_drivers 75 $clock_buffers $report_dir/5_3_eco_clock_drivers.rpt]
 
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp

@@ -21,24 +21,27 @@ set footprints [footprint_snapshot]
 # ----------------------------------------------------------------------------
 # Detailed route with pin access retry
 # ----------------------------------------------------------------------------
-# On a routed database the router can stop with DRT-1231 (a pin without an
-# access point) on a net that the ECO did not touch. On run r13's database it
-# stopped on u_queues.g_queue[3].t_stamp[16]/SE with every change set tried,
-# including one with no changed cell within 2 um of that flop, so the stop
-# belongs to the database and not to the changes. The wires of each net
-# named are removed and the route is run again, once. The
-# router's output goes to a side log during each attempt and is copied into
-# the stage log after it; a stop that is recovered is logged as a warning
-# naming the pin, and any other stop, or a second, fails the session.
-# Every attempt runs the pin access of the whole die again, which takes
-# longer than the first pass on this block, so the attempts are timed.
+# On a routed database the router stops with DRT-1231 (a pin without an
+# access point) in its first pass even with nothing changed: run r15's
+# detailed route, loaded and routed again as it was, stopped on
+# u_queues.g_queue[14].t_stamp[5]/SE after 7 minutes, with the access points
+# computed again or with those stored by the first route (record r17,
+# section 3). The pins named are scan enable pins that cross a boundary of
+# the router's work regions, with their access point on the other side. The
+# wires of each net named are removed and the route is run again, up to
+# eight attempts. Attempts after the first keep the access points that the
+# first one computed and stored. The router's output goes to a side log
+# during each attempt and is copied into the stage log after it; a stop that
+# is recovered is logged as a warning naming the pin, and any other stop
+# fails the session.
 proc route_with_access_retry {args} {
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
         set side $::build_dir/logs/5_3_eco_route_attempt$attempt.log
         set start [clock seconds]
         utl::redirectFileBegin $side
-        set failed [catch {detailed_route {*}$args} message]
+        set access [expr {$attempt > 1 ? "-no_pin_access" : ""}]
+        set failed [catch {detailed_route {*}$access {*}$args} message]
         utl::redirectFileEnd
         puts "detailed route attempt $attempt: [expr {[clock seconds] - $start}] s"
         set channel [open $side]
@@ -49,7 +52,7 @@ proc route_with_access_retry {args} {
             puts -nonewline $text
             return
         }
-        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 2} {
+        if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 8} {
             puts -nonewline $text
             utl::error FLW 61 "detailed route of the ECO stopped on attempt $attempt: $message"
         }

@@ -122,6 +122,65 @@ proc destroy_changed_wires {snapshot} {
     return [dict size $nets]
 }
 
+# ----------------------------------------------------------------------------
+# Clock drivers over the clock-path limit
+# ----------------------------------------------------------------------------
+# The tree is built on estimated wires, and a few routed branches give their
+# pins more slew than the limit. The buffer driving such a pin is swapped for
+# the next larger size in the tree's buffer list. A gate, or a buffer already
+# at the largest size, is only reported.
+proc upsize_clock_drivers {limit sizes report} {
+    set drives {}
+    foreach master $sizes {
+        regexp {^BUFx([0-9]+)} $master -> drive
+        lappend drives $drive
+    }
+    set lines {}
+    set done {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input" || ![llength [get_property $pin clocks]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $limit} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            lappend lines [format "%-60s %7.1f ps  no cell drives it" [get_full_name $pin] $slew]
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {[dict exists $done $name]} {
+            continue
+        }
+        dict set done $name 1
+        set master [get_property $cell ref_name]
+        set bigger {}
+        if {[regexp {^BUFx([0-9]+)} $master -> drive]} {
+            foreach size $drives candidate $sizes {
+                if {$size > $drive} {
+                    set bigger $candidate
+                    break
+                }
+            }
+        }
+        if {$bigger eq {}} {
+            lappend lines [format "%-60s %7.1f ps  %s %s kept" [get_full_name $pin] $slew $name $master]
+            continue
+        }
+        replace_cell $cell $bigger
+        lappend lines [format "%-60s %7.1f ps  %s %s to %s" [get_full_name $pin] $slew $name $master $bigger]
+    }
+    set channel [open $report w]
+    puts $channel "clock pins over $limit ps and their drivers"
+    puts $channel [join $lines \n]
+    close $channel
+    puts [exec cat $report]
+    return [llength $lines]
+}
+
 # Nets that have pins on two or more objects but no wire
 proc nets_without_wires {} {
     set count 0

@@ -135,7 +135,7 @@ picture:
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/density_picture.tcl
 	test -s $(BUILD)/reports/$(PICTURE_STAGE)_density.png
 
-# Cells and signal routing of a routed database, with the supply mesh hidden;
+# Macros and M2 to M5 signal routing of a routed database;
 # runs/routed.png is made by this target
 LAYOUT_ODB ?= $(BUILD)/6_final.odb
 

@@ -362,7 +362,10 @@ proc scan_head_net {block chain} {
 }
 
 # The pin that takes a chain's last QN: the scan_out port, or the input of
-# the buffer chain in front of it
+# the buffer chain in front of it. The walk stops at a net with any other
+# load. Repair can put a buffer between a flop's QN and both its logic and
+# the scan_out buffers, and moving that buffer's input to the next chain's
+# last flop changed the function of run r17's layout (record r17, section 6).
 proc scan_tail_sink {block chain} {
     set port [$block findBTerm "$::scan_out_port\[$chain\]"]
     if {$port eq "NULL"} {
@@ -372,12 +375,15 @@ proc scan_tail_sink {block chain} {
     set net [$port getNet]
     while {$net ne "NULL"} {
         set driver NULL
+        set loads [llength [$net getBTerms]]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
+            } else {
+                incr loads
             }
         }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || $loads != 1} {
             break
         }
         set sink [$driver findITerm A]

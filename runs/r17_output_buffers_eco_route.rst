@@ -22,10 +22,14 @@ global placement         1,033      -          -           -           -
 placement                1,433      -30.5      -22.0       -9.8        135,383
 clock tree               1,964      -29.5      -15.2       +19.1       144,983
 global route, entry      -          -16.9      -0.22       -5.4        144,983
+global route             3,511      -33.7      -0.25       +15.4       145,127
+detailed route           4,270      -57.6      -4.86       -4.5        145,127
+ECO                      1,962      -12.3      -0.10       -4.5        145,138
+final                    427        -12.3      -0.10       -4.5        145,138
 =======================  =========  =========  ==========  ==========  ===========
 
-Setup is read at SS and hold at FF, on placement parasitics up to the clock tree and on the global
-routes' parasitics at global route. Against run r15 the placement gained 10.0 ps and the clock tree
+Setup is read at SS and hold at FF, on placement parasitics up to the clock tree, on the global
+routes' parasitics at global route, and with the kit's extraction from the detailed route on. Against run r15 the placement gained 10.0 ps and the clock tree
 28.7 ps of setup. The clock tree stage took 1,964 s against 2,923 s, of which hold repair 187 s against
 1,219 s.
 
@@ -99,3 +103,72 @@ Pin                                     Slew (ps)   Driver
 ``clkbuf_leaf_332_clk_buffer/A``        113.4       ``clkbuf_5_16__f_clk_buffer`` (BUFx12)
 ``wire47021/A``                         93.1        ``clkbuf_3_4_0_clk_alloc`` (BUFx12)
 ======================================  ==========  ===========================================
+
+5. Global route, detailed route and ECO
+=======================================
+
+The global route stage's setup repair reached +20.1 ps on its own estimate, and the stage ended at
+-33.7 ps after hold repair and the incremental route of the changed nets. The worst path runs from bank
+2's meta macro through ``_172367_`` (NAND2x2), which drives 23 um of wire to a rebuffer that the repair
+added, at 137 ps of slew. The cause of the 54 ps between the repair's estimate and the stage's figure was
+not read further. The detailed route ended clean after 12 passes at -57.6 ps, a loss of 23.9 ps against
+the stage's 20 ps margin (run r15: 64.3 ps).
+
+The ECO's repair on the route's extraction took setup from -62.2 to +5.3 ps with 493 threshold swaps,
+one resized cell and seven pin swaps, and added 10 slew buffers on 8 nets and one hold buffer. Its route
+of the 36 changed nets ended clean on the first attempt (1,067 s on 14 threads, six passes, no stop
+without access point), so new and resized cells were routed in an ECO for the first time. Extracted
+again, the layout reads -12.3 ps of setup (TNS -0.10 ns), still on the meta macro's paths into
+``u_depmatrix.dep`` and ``age``: the router's first pass reroutes wires across the whole die, not only
+the changed nets, and the worst path moved by 17.6 ps. Hold reads -4.5 ps at FF on ``scan_in[10]`` to
+``u_ingress.i1_hdr[51]``, a port path that the ECO's hold repair read at +1.9 ps or more, so it added no
+buffer there. Five data pins remain over the 320 ps slew limit at SS, worst ``_136977_/A2`` at
+338.6 ps.
+
+Four clock-tree pins were over 75 ps at SS in the ECO session, all driven by the largest buffer size or
+by a root gate, so ``upsize_clock_drivers`` changed nothing (worst ``wire46837/A`` at 141.2 ps). On the
+final layout with the stage's extraction, the own clock-tree check at TT reads 136.0 ps at
+``wire46837/A`` with 5 pins over 75 ps, and 35.5 ps at the worst register clock pin, under the 60 ps bar.
+
+6. Sign-off and the scan restitch fault
+=======================================
+
+``make signoff`` ran on commit 2279aa8 with every stage taken from the cache of this run. The views and
+their check took 641 s and pass 21 of 21, with the worst clock-to-output 3.0 ps inside the 5 ps tolerance
+(section 2). The sign-off run took about 3,560 s and gave SIGNOFF FAIL: 21 checks passed, equiv, rtl,
+gatesim and clocks failed, and slack and electrical are open on their pending rows.
+
+=============  ===============================================================================
+Check          Result
+=============  ===============================================================================
+slack          setup at SS -11.2 ps on 19 of 28,548 endpoints (TNS 0.071 ns), bank 2's meta macro
+               to ``u_depmatrix.dep[182]``; hold met at every corner in both modes, worst +4.2 ps
+               at FF
+electrical     5 pins over 320 ps at SS, worst ``_136977_/A2`` at 338 ps
+clocks         port skew 98.2 ps at SS against 58.8 ps at ``u_release.r1_entry[0]/CLK``, 2 of 661
+               port registers over; cause not read
+equiv          722 of 13,487 registers differ from the synthesized netlist
+rtl            1,666 of 11,765 registers differ from the RTL
+gatesim        the final netlist fails four bench runs on every seed; the synthesized netlist passes
+ir             VDD 2.61%, VSS 1.82%
+=============  ===============================================================================
+
+The worst paths, IR drop maps and clock tree records of this sign-off are in ``runs/r17_excerpts/``
+(written by ``runs/excerpts.py``). The project's own checks read: scan 16 of 16, SLVT 9.46%, hold
+buffers 3.20%, idle power 13.49% (5.220 of 38.704 mW at TT) pass; correlation 5.22% and 22.60% against
+5% and 15%, clock-path slew 140.0 ps at SS on 6 pins, register clock spread 62.9 ps at SS and 46.4 ps at
+FF against 60 and 45 ps, and the stage slack check, two steps over (global route to detailed route 23.9 ps
+of setup and 19.9 ps of hold against 20 and 15 ps), miss.
+
+The equivalence failure was traced by comparing the connections of the placement and clock tree
+databases. The clock tree stage stitches the scan chains again along the tree, and ``scan_tail_sink``
+walks back from each ``scan_out`` port through buffers to find the pin that takes the chain's last QN.
+On run r17 it walked through ``load_slew46025``, a buffer that placement repair put on the QN net of
+``u_queues.g_queue[23].aged[1]``, chain 7's last flop at the first stitch, and that drives both logic and
+the buffers towards ``scan_out[7]``. The restitch moved that buffer's input to the new last flop of the
+chain, ``u_release.post_stamp[4][0]``, so the logic behind it reads the wrong register in functional
+mode. The walk now stops at any net with another load. On run r17's placement database the corrected
+walk names ``wire46024/A`` for chain 7, where the old one named ``load_slew46025/A``, and gives the same
+pin as before for the other 15 chains. Run r15's layout passed equiv with the same walk, because no
+repair buffer sat in that place. The fix changes an input of the floorplan stage, so it takes effect with
+the next layout from synthesis; no layout with it has been built or signed off.

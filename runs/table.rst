@@ -56,12 +56,19 @@ r15    671e3b8      detailed route          12           -61.8      -22.1       
 r15    671e3b8      ECO, threshold swaps    12           -27.4      -1.1        +2.9    -         0       146,687    17,792.1
 r15    671e3b8      final                   12           -27.4      -1.1        +2.9    -         0       146,687    17,792.1
 r16    trial        placement               12           -52.2      -65.9       -9.7    -         -       -          -
+r17    41a4672      placement               12           -30.5      -22.0       -9.8    -         -       135,383    16,647.8
+r17    41a4672      clock tree              12           -29.5      -15.2       +19.1   -         -       144,983    17,576.8
+r17    41a4672      global route, entry     12           -16.9      -0.22       -5.4    0         -       144,983    17,576.8
+r17    41a4672      global route            12           -33.7      -0.25       +15.4   0         -       145,127    17,600.3
+r17    41a4672      detailed route          12           -57.6      -4.86       -4.5    -         0       145,127    17,600.3
+r17    41a4672      ECO, cells and swaps    12           -12.3      -0.10       -4.5    -         0       145,138    17,602.4
+r17    41a4672      final                   12           -12.3      -0.10       -4.5    -         0       145,138    17,602.4
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
 synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst,
 r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst, r10_macro_clock_feed.rst,
-r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst, r14_wire_model.rst, r15_clock_tree.rst and r16_rtl_timing_trial.rst.
+r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst, r14_wire_model.rst, r15_clock_tree.rst, r16_rtl_timing_trial.rst and r17_output_buffers_eco_route.rst.
 Placement and clock tree figures use placement parasitics at SS (hold at FF), and global route figures the
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and
@@ -85,22 +92,22 @@ The time of each stage is given in the next table, in seconds, as its log record
 Every stage ran on 8 threads, except the detailed route and the ECO on 14. A dash marks a stage that the
 run did not make.
 
-=================  =========  =========  =========  =========
-Stage              r12        r13        r14        r15
-=================  =========  =========  =========  =========
-Synthesis          -          -          507        261
-Floorplan          -          -          196        95
-Global placement   -          -          1,256      770
-Placement          2,356      -          2,154      1,559
-Clock tree         13,280     -          4,767      2,923
-Global route       3,785      -          -          2,875
-Detailed route     4,674      -          -          4,253
-ECO                -          2,034      -          2,958
-Final              -          997        -          575
-Views              -          846        -          876
-Sign-off run       -          7,980      -          5,521
-Own checks         -          5,520      -          -
-=================  =========  =========  =========  =========
+=================  =========  =========  =========  =========  =========
+Stage              r12        r13        r14        r15        r17
+=================  =========  =========  =========  =========  =========
+Synthesis          -          -          507        261        347
+Floorplan          -          -          196        95         125
+Global placement   -          -          1,256      770        1,033
+Placement          2,356      -          2,154      1,559      1,433
+Clock tree         13,280     -          4,767      2,923      1,964
+Global route       3,785      -          -          2,875      3,511
+Detailed route     4,674      -          -          4,253      4,270
+ECO                -          2,034      -          2,958      1,962
+Final              -          997        -          575        427
+Views              -          846        -          876        641
+Sign-off run       -          7,980      -          5,521      3,560
+Own checks         -          5,520      -          -          -
+=================  =========  =========  =========  =========  =========
 
 Run r12's synthesis, floorplan and global placement were made earlier on the same netlist and their times
 were not kept with it. Run r13's sign-off run and own checks ran outside make, beside each other, and their
@@ -108,4 +115,6 @@ times are the wall-clock spans of record r13, sections 5 and 6. Run r15's times 
 synthesis (record r15, section 5), which shared the machine with one 4-thread trial at most; its first build
 took 1,705 s, 4,041 s and 6,662 s for global placement, placement and the clock tree beside trials of up to
 about 12 more threads. Run r15's views were written in its first ``make signoff`` and its sign-off run time is that of the
-second, after the first was stopped (record r15, section 8); its own checks ran beside it and were not timed.
+second, after the first was stopped (record r15, section 8); its own checks ran beside it and were not timed. Run r17's views are the sum of its five view steps, which ran beside its
+sign-off run in ``make signoff``; the sign-off run's time is the span of its log, and its own checks ran beside it
+and were not timed (record r17, section 6).

@@ -12,24 +12,26 @@ store of 16 SRAM macros and leave on the east edge to the application router. Wh
 registers is specified in the Comber-RXO Interface Specification, and the design behind it in the
 Comber-RXO Specification.
 
-The block is not signed off. The sign-off run on the final layout of run r13 ended SIGNOFF FAIL with 21
-checks passed, and the items still open are listed in section 10. Every figure in this document comes from
-run r13 (record r13) unless another run is named. Timing figures rest on typical-only SRAM models and are
-estimates (section 8).
+The block is not signed off. The sign-off run on the final layout of run r17 ended SIGNOFF FAIL with 21
+checks passed. Its final netlist is not equivalent to the synthesized one, because the scan restitch of
+the clock tree stage moved the input of a buffer that also drives logic (fixed in the flow for the next
+layout), and the items still open are listed in section 10. Figures come from run r17 where the run is
+named, and from run r13 otherwise. Timing figures rest on typical-only SRAM models and are estimates
+(section 8).
 
-The physical figures of the final layout of run r13 are given in the next table.
+The physical figures of the final layout of run r17 are given in the next table.
 
 =================================  ==========================================================
 Item                               Value
 =================================  ==========================================================
 Die                                250.722 x 193.320 um (48,469.6 um2)
 Core                               248.562 x 191.160 um, 1.08 um inside the die on every side
-Standard cells                     146,617 (17,552.3 um2), fillers and taps not counted
+Standard cells                     145,138 (17,602.4 um2), fillers and taps not counted
 Macros                             16 (10,767.7 um2)
-Utilization of the core            59.6%
+Utilization of the core            59.7%
 Signal routing                     M2 to M7, nothing above M7
 Supply mesh                        M8 and M9, supply pins on M9
-Power at TT, sign-off workload     92.22 mW
+Power at TT, sign-off workload     92.34 mW (run r17)
 =================================  ==========================================================
 
 2. Ports and budgets
@@ -52,8 +54,35 @@ South  ``apb_*``, ``scan_*``, ``test_mode``, ``core_clk``, ``core_rst_n``      1
 
 The APB group on the south edge includes ``apb_clk`` and ``apb_rst_n``. The width, direction and function of
 every port are listed in the Comber-RXO Interface Specification, section 2. Every output is driven by a
-flop, and every input except ``rel_ready`` goes straight to a flop. Run r13's layout has no port buffers,
-and 18 ports meet logic with no buffer between (section 10).
+flop, and every input except ``rel_ready`` goes straight to a flop, apart from the buffers at the pins.
+
+In run r17's layout no signal port meets logic directly. Placement puts a ``BUFx4_ASAP7_75t_R`` at the pin
+of every port whose net reaches logic (287 ports), and the clock tree stage adds one at the pin of every
+output whose driver lies more than 10 um from it (46 outputs, ``crd_class`` and 44 ``rel_*`` bits). Each
+clock port drives one ``BUFx12_ASAP7_75t_SL`` at its pin. A port whose net met only a buffer or an
+inverter keeps that cell at its pin. Hold repair later put one or more ``BUFx2_ASAP7_75t_R`` between 221
+inputs and their port buffers. The cells at the pins of run r17's final layout are given in the next table.
+
+=========================================================  ===========================================
+Ports                                                      Cell at the pin
+=========================================================  ===========================================
+``ing_*`` (177)                                            ``BUFx2_ASAP7_75t_R`` (176),
+                                                           ``BUFx4_ASAP7_75t_R`` (1)
+``rel_ready`` (3)                                          ``BUFx4_ASAP7_75t_R``
+Other inputs except the clocks (58)                        ``BUFx2_ASAP7_75t_R`` (45),
+                                                           ``BUFx4_ASAP7_75t_R`` (13)
+``apb_pwdata[30:25]``, ``apb_pwdata[23:21]``               none, not connected inside the block
+``core_clk``, ``apb_clk``                                  ``BUFx12_ASAP7_75t_SL``
+``rel_*`` outputs (185)                                    ``INVx1_ASAP7_75t_L`` (93),
+                                                           ``BUFx2_ASAP7_75t_L`` (47),
+                                                           ``BUFx4_ASAP7_75t_R`` (44),
+                                                           ``BUFx6f_ASAP7_75t_L`` (1)
+``ing_ready``, ``crd_valid``, ``crd_class`` (4)            ``BUFx4_ASAP7_75t_R`` (2),
+                                                           ``BUFx4_ASAP7_75t_SL`` (1),
+                                                           ``INVx1_ASAP7_75t_L`` (1)
+``apb_prdata``, ``scan_out`` (48)                          ``BUFx4_ASAP7_75t_R``
+``apb_pready``, ``apb_pslverr``, ``apb_irq``               ``INVx1_ASAP7_75t_L``
+=========================================================  ===========================================
 
 2.2 Functional mode
 -------------------
@@ -150,33 +179,44 @@ port, so the top must include the block's insertion delay when it balances its o
 block. The timing models carry each clock pin's insertion as minimum and maximum clock tree path arcs
 (section 9).
 
-The clock figures of run r13's final layout, with the sign-off parasitics, are given in the next table.
-Insertion and skew come from the project's own clock tree check, which reads the late rising arrival at
-every register and macro clock pin (Comber-RXO Own Sign-off Checks, section 3.6). Its skew is the spread
-of those arrivals over the whole tree and not that of one launch and capture pair. Port skew is sign-off's
-spread of the port registers around their mean arrival, and it was within its limit in both modes at
-every corner.
+The clock figures of run r17's final layout, with the sign-off parasitics, are given in the next table.
+Insertion and tree skew come from the project's own clock tree check, which reads the late rising arrival
+at every register and macro clock pin (Comber-RXO Own Sign-off Checks, section 3.6). Its skew is the spread
+of those arrivals over the whole tree and not that of one launch and capture pair. The mean register
+arrival leaves out the macro clock pins, and the port budgets count from it. The port registers are those
+that a functional input reaches and those that drive a functional output, scan outputs left out, and their
+rows give the earliest and latest of their late rising arrivals in functional mode. Sign-off's port skew,
+the spread of the port registers around their mean arrival, is given as run r13's figure, which was within
+its limit in both modes at every corner.
 
 =====================================  ===========================  ===============================
 Figure                                 ``core_clk``                 ``apb_clk``
 =====================================  ===========================  ===============================
-Insertion delay at SS                  409.1 to 519.6 ps            not measured in run r13 (61.2
-                                                                    to 64.6 ps in run r12)
-Tree skew at SS                        110.6 ps                     not measured
-Insertion delay at FF                  239.4 to 319.3 ps            not measured
-Tree skew at FF                        79.9 ps                      not measured
-Insertion delay and skew at TT         not measured                 not measured
-Port skew at SS                        27.6 ps (limit 58.8 ps)      within its limit, not recorded
-Port skew at TT and FF                 within limits, not recorded  within limits, not recorded
-Mean arrival at the port registers     not recorded                 not recorded
-Clock pin slew at TT                   one pin over (below)         within the 60 ps limit
+Insertion delay at SS                  304.8 to 460.9 ps            82.0 to 85.4 ps
+Tree skew at SS                        156.1 ps                     3.4 ps
+Insertion delay at TT                  235.9 to 371.0 ps            62.7 to 65.8 ps
+Tree skew at TT                        135.1 ps                     3.0 ps
+Insertion delay at FF                  197.6 to 322.5 ps            51.8 to 54.8 ps
+Tree skew at FF                        124.9 ps                     2.9 ps
+Mean register arrival at SS, TT, FF    357.5, 277.9, 234.8 ps       83.2, 63.9, 52.9 ps
+Port registers at SS                   321.9 to 361.6 ps            82.0 to 85.4 ps
+Port registers at TT                   249.5 to 281.0 ps            62.7 to 65.8 ps
+Port registers at FF                   209.6 to 238.9 ps            51.8 to 54.8 ps
+Port skew at SS, run r13               27.6 ps (limit 58.8 ps)      within its limit, not recorded
+Worst clock pin slew at TT             35.3 ps                      13.4 ps
 =====================================  ===========================  ===============================
 
-One clock pin of ``core_clk``, ``u_alloc.free_map[343]/CLK``, sees 79.4 ps of slew at TT against the 60 ps
-limit in both modes, and its cause has not been read. Both constraint sets now hold clock-path slew to 75 ps
-at every corner, which keeps TT under 60 ps (Comber-RXO Specification, section 11.1), and the flow builds
-the tree to 65 ps at SS. Run r13 was built before that limit. The ``apb_clk`` figure of run r12 was taken before
-the threshold ECO of run r13, on the same clock tree.
+The latest ``core_clk`` register, ``u_release.r1_entry[0]``, which ends chain 8, sets the top of the
+insertion range at every corner. From the 1st to the 99th percentile the register arrivals of ``core_clk``
+spread over 62.9 ps at SS, 51.3 ps at TT and 46.4 ps at FF, against the skew budgets of 60 ps at SS and 45
+ps at FF (Comber-RXO Specification, section 11.3).
+
+No register or macro clock pin of run r17 exceeds the 60 ps limit at TT in either mode. The worst is
+``u_ingress.i1_meta[22]/CLK`` at 35.3 ps, and ``u_alloc.free_map[343]/CLK``, which saw 79.4 ps in run r13,
+sees 12.3 ps. Both constraint sets hold clock-path slew to 75 ps at every corner, which keeps TT under 60 ps
+(Comber-RXO Specification, section 11.1), and the flow builds the tree to 65 ps at SS. Inside the tree the
+input of the buffer ``wire46837`` exceeds that limit at every corner (140.0 ps at SS, 134.7 ps at TT and
+133.3 ps at FF), and 6 clock-path pins are over it at SS, 4 at TT and 3 at FF.
 
 4. Resets
 =========
@@ -201,8 +241,9 @@ during and after each reset in sections 12.1 and 12.2.
 
 In functional mode the wire from each reset port to the first flop of its synchronizer is bounded by one
 ``core_clk`` period (1,176 ps) without clock latency, and has no hold check. In shift mode the tester holds
-both reset ports deasserted, and the constraints hold them at 1 (section 2.3).
-The scan-safe core reset that ``test_mode`` selects has no buffer tree at run r13 (section 10).
+both reset ports deasserted, and the constraints hold them at 1 (section 2.3). In run r17's layout the
+scan-safe core reset that ``test_mode`` selects reaches its 118 loads through a buffer tree of up to seven
+levels.
 
 5. Credit contract
 ==================
@@ -250,30 +291,32 @@ Pin            Width  Function
 ``test_mode``  1      Static, bypasses both reset synchronizers so that each reset port acts directly
 =============  =====  ======================================================================================
 
-The chains are given in the next table. The 13,484 scan flops are ``SDFH`` flops, which have only an
-inverted output, so a chain of odd length returns its bits inverted. The lengths are those of run r12,
-whose scan flops run r13 kept, and the library's stitch puts the longer chains first.
+The chains are given in the next table. The 13,487 scan flops are ``SDFH`` flops, which have only an
+inverted output, so a chain of odd length returns its bits inverted. The lengths are those of run r17's
+final layout, and the library's stitch puts the longer chains first.
 
 =========  ==========  =================================================  ============
 Chains     Flops       Clock                                              Polarity
 =========  ==========  =================================================  ============
-0 to 11    843 each    ``core_clk``                                       inverted
-12 to 14   842 each    ``core_clk``                                       not inverted
+0 to 14    843 each    ``core_clk``                                       inverted
 15         842         759 on ``core_clk``, lockup latch, 83 on           not inverted
                        ``apb_clk``
 =========  ==========  =================================================  ============
 
-In run r13's layout the core-domain flops are cut into vertical stripes, one a chain, taken from west to
-east in the order of the ``scan_in`` pins, and each chain runs up the west half of its stripe and down the
-east half, so that both ends lie near the south edge. The APB-domain flops close chain 15 behind the lockup
-latch ``scan_lockup_15`` (a ``DLLx1`` on an ungated ``core_clk`` leaf, transparent while ``core_clk`` is
-low, with its output net ``scan_lockup_15_q``). Because the tester drives both clocks in phase, a bit
-crosses the latch within the cycle. No chain ends on the first flop of a synchronizer or on a flop that
-drives a port. The flow writes each chain's flops in order, with its length and polarity, to
-``build/comber_rxo/reports/scan_chains.txt``.
+In run r17's layout the clock tree stage stitches the chains again along the clock tree, so that most scan
+hops join flops on one clock leaf (1,488 hops cross between leaves, against 7,434 before). The core-domain
+flops are taken in the order of a walk over the tree's leaves and cut into consecutive pieces, one a chain,
+in the west-to-east order of the ``scan_in`` pins. Each chain starts at the flop nearest its ``scan_in`` pin
+and ends near its ``scan_out`` pin. The APB-domain flops close chain 15 behind the lockup latch
+``scan_lockup_15`` (a ``DLLx2`` on an ungated ``core_clk`` leaf, transparent while ``core_clk`` is low, with
+its output net ``scan_lockup_15_q``). Because the tester drives both clocks in phase, a bit crosses the
+latch within the cycle. No chain ends on the first flop of a synchronizer. Chain 15 ends on
+``u_apb_bridge.apb_pslverr``, which also drives ``apb_pslverr`` through an inverter, so that port toggles
+while chain 15 shifts. No other chain ends on a flop that drives a port. The flow writes each chain's flops
+in order, with its length and polarity, to ``build/comber_rxo/reports/scan_chains.txt``.
 
 A load of the longest chain takes 843 shift cycles (8.43 us at 10 ns). The project's own scan check
-shifted random bits through all 16 chains on run r13's final netlist in simulation (Comber-RXO Own Sign-off
+shifted random bits through all 16 chains on run r17's final netlist in simulation (Comber-RXO Own Sign-off
 Checks, section 3.1). Only the shift mode is constrained, so capture with ``test_mode`` high and
 ``scan_en`` low is not timed. The hold misses on scan hops and at the reset synchronizers in shift mode
 are listed in section 10.
@@ -285,7 +328,7 @@ are listed in section 10.
 ------------------------
 
 The block has one supply domain with the pins ``VDD`` and ``VSS``. Each pin is the set of M9 straps of its
-net, 47 for each net in run r13's abstract, running the height of the core. The grid is given in the next
+net, 47 for each net in run r17's abstract, running the height of the core. The grid is given in the next
 table.
 
 =======  ==========  ========  ========  ===========================================================
@@ -330,19 +373,19 @@ the block elsewhere, or through a grid of its own, must repeat the analysis with
 7.3 IR drop
 -----------
 
-Static IR drop must stay within 3% on each rail. The figures of run r13's sign-off, with 92.22 mW at TT on
-the workload and the feed points of section 7.2, are given in the next table.
+Static IR drop must stay within 3% on each rail. The figures of run r17's sign-off, with the feed points of
+section 7.2 and the 92.3 mW at TT on the workload that the IR analysis reports, are given in the next table.
 
 =====  ====================  ======  ================================================
 Rail   Drop                  Limit   Result
 =====  ====================  ======  ================================================
-VDD    3.028% (21.2 mV)      3%      not met, worst at bank 2's link register file
-VSS    2.581%                3%      met
+VDD    2.61% (18.3 mV)       3%      met, worst just below bank 0's link register file
+VSS    1.82% (12.7 mV)       3%      met, worst beside bank 3's link register file
 =====  ====================  ======  ================================================
 
 These figures take the supply as ideal at the feed points. In a chip the drop of the top's grid, bumps and
 package up to those points adds to the block's, so the 3% must be divided between the top and the block. At
-run r13 the block uses all of it on VDD and 86% of it on VSS, which leaves the top nothing on VDD. A chip
+run r17 the block uses 87% of it on VDD and 61% of it on VSS, which leaves the top 2.7 mV on VDD. A chip
 budget that gives the block a smaller share needs a stronger block grid (section 10).
 
 8. SRAM macro models
@@ -393,6 +436,9 @@ File                                          View         Content
 ``model_ss.sdc``, ``_tt``, ``_ff``            Constraints  The constraints each model was written from
 ============================================  ===========  ==================================================
 
+The views of run r17 are exactly these 14 files. Its abstract holds 491 pins, the 489 signal pins of section
+2.1 and the two supply pins, and its GDS is the final stage's layout unchanged.
+
 9.2 Reading the views
 ---------------------
 
@@ -415,34 +461,31 @@ connections and the clock tree that the flow added.
 10. Open items
 ==============
 
-The block is not signed off. Every known miss stands as a row of ``signoff/pending``, and every row at run
-r13 is given in the next table.
+The block is not signed off. Every known miss stands as a row of ``signoff/pending``, and the rows at run
+r17 are given in the next table.
 
-=========================  ======================================================================================
-Row                        Status at run r13
-=========================  ======================================================================================
-``comber_rxo:slack``       Functional setup at SS -84.1 ps on 4,329 endpoints (TNS 102 ns), on long nets whose
-                           cells already have the fastest threshold flavour. Hold -15.4 ps at SS, -6.7 ps at TT
-                           and -10.1 ps at FF on scan hops in both modes. With the corrected shift constraints,
-                           shift hold -45.5 ps at SS at the reset synchronizers' first flops
-``comber_rxo:clocks``      One clock pin (``u_alloc.free_map[343]/CLK``) at 79.4 ps of slew at TT against
-                           60 ps, cause not read. Port skew passes
-``comber_rxo:electrical``  406 pins over the 320 ps slew limit at SS (up to 3.45 ns), all behind the
-                           unbuffered scan-safe reset net (220.3 fF against 46.08 fF in shift mode), and 18
-                           ports meeting logic with no buffer
-``comber_rxo:ir``          VDD 3.028% (21.2 mV) against 3% at bank 2's link register file, VSS 2.581%
-``power_grid_layers``      M5 landing straps under the M8 and M9 mesh, because the grid generator refused
-                           every via stack from the rails through an M8 strap
-``ir_sizing``              The grid holds 3% only up to about 52 mW with point feeds at the 50 um bumps
-                           (run r05), and the block draws 92.22 mW at TT
-``eco_stage``              The routed ECO swaps threshold flavours only (setup -119.9 to -84.1 ps). With new
-                           and resized cells its incremental route left 65,718 violations after one pass
-``correlation``            Placement estimate 23.38% off the extracted delay at the median and 34.34% at
-                           worst, against 5% and 15%
-``stage_wns``              Global to detailed route lost 122.9 ps of setup and 21.5 ps of hold against 20 and
-                           15 ps, and placement to clock tree 24.3 ps of hold against 20 ps
-=========================  ======================================================================================
+===========================  ====================================================================================
+Row                          Status at run r17
+===========================  ====================================================================================
+``comber_rxo:equiv``         722 registers of the final netlist differ from the synthesized netlist, and
+``comber_rxo:rtl``           1,666 from the RTL; the final netlist fails four bench runs at gate level. The
+``comber_rxo:gatesim``       scan restitch moved a logic-driving buffer's input to another chain's last flop.
+                             The flow is fixed for the next layout, which has not been built
+``comber_rxo:slack``         Functional setup at SS -11.2 ps on 19 endpoints (TNS 0.071 ns), from bank 2's meta
+                             macro into the dependency matrix. Hold is met at every corner in both modes
+``comber_rxo:clocks``        Port skew of ``core_clk`` 98.2 ps at SS against 58.8 ps at ``u_release.r1_entry[0]``,
+                             2 of 661 port registers over, cause not read. Clock pin slew passes
+``comber_rxo:electrical``    5 pins over the 320 ps slew limit at SS, worst 338 ps
+``power_grid_layers``        M5 landing straps under the M8 and M9 mesh, because the grid generator refused
+                             every via stack from the rails through an M8 strap
+``correlation``              Placement estimate 5.22% off the extracted delay at the median and 22.60% at worst,
+                             against 5% and 15%
+``stage_wns``                Global to detailed route lost 23.9 ps of setup and 19.9 ps of hold against 20 and
+                             15 ps
+``clock_slew_ss/tt/ff``      Up to 140.0 ps at the input of a long-wire tree buffer against the 75 ps clock-path
+                             limit
+``clock_skew_ss/ff``         Register clock spread 62.9 ps at SS and 46.4 ps at FF against 60 and 45 ps
+===========================  ====================================================================================
 
-The sdc, constrained and exceptions checks failed at run r13 only on pending rows that have since been
-removed. The timing audits behind them have passed on the placed database with the corrected shift
-constraints but have not run again on a routed layout.
+IR drop (VDD 2.61%, VSS 1.82%), the hand-off views' check (21 of 21) and the routed ECO with new cells,
+open at run r13, pass on run r17.

@@ -7,51 +7,30 @@ the application router in an order that obeys the PCIe ordering rules. A depende
 heads decides which head may leave. The block is one flat level, `comber_rxo`, on the ASAP7 kit at 850 MHz
 (`core_clk`, 1.176 ns), with an APB register port on its own 100 MHz clock.
 
-![Global placement density](runs/layout.png)
+![Final layout, run r17](runs/routed.png)
 
-The picture (`make picture`) shows the global placement density of the committed floorplan (run r11): the
-four banks of macros along the north edge with their pin channels, the row of four link register files at
-the top of the logic band, and the logic band below.
+The picture (`make layout-picture`) shows run r17's final layout: the four banks of SRAM macros along the
+north edge, the row of four link register files below them, and the logic band in the south half, drawn
+with its M2 to M5 signal routing. The west (ingress) and east (release) pins lie beside the logic band,
+and the APB, scan and clock pins along the south edge.
 
-The block is **not signed off**, and no release has been made. The RTL was frozen at commit 671e3b8 and has
-changed once since, for the east-port show rule that keeps posted writes moving while reads and completions
-are held (Comber-RXO Interface Specification, section 5.2). It is frozen again at commit
-41a4672, and the outline of commit 671e3b8 stands (Comber-RXO Specification, section 16): a core of 248.562
-x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2, the locked outline goal). Run r13
-took run r12's detailed route through a threshold ECO, the final stage, the views and a whole sign-off:
-SIGNOFF FAIL with slack, clocks, electrical and ir open (records r12 and r13).
-
-Run r14 started the flow again with the wire estimates fitted to run r13's sign-off extraction (the
-placement estimate's delay error on run r13's layout falls from 23.38% to 3.42% at the median and from
-34.34% to 20.17% at worst), port buffers and the buffer trees of case-held nets at placement, the scan
-chains stitched again along the clock tree, and a 75 ps clock-path slew limit (record r14). Its clock tree
-stage ended at -217.7 ps of setup at SS. Run r15 (record r15) found the two causes: taps of the clock tree
-left at the centres of their sub-regions, which clocked far leaves up to 118 ps late and asked for 8,004
-hold buffers, and the legalization of those buffers, which alone cost 50 ps of setup in a trial. With the
-taps moved onto their loads, the root clock gates sized up, hold buffers kept within the setup margin and
-setup repaired again after their legalization, run r15's clock tree stage ends at -58.2 ps of setup at SS
-and +18.6 ps of hold at FF with 1,782 hold buffers. The worst paths are already SLVT from end to end, so
-what remains at the top is their structure and length (record r15, sections 3 and 4). Run r15 was built
-again from synthesis after its build folder was lost, with every figure through the clock tree equal, and its
-global route on the fitted wires ends at +2.5 ps of setup and +14.8 ps of hold with no overflow (record r15,
-section 5). Its detailed route ended clean and read -61.8 ps of setup with the kit's extraction, a loss of
-64.3 ps against the stage's 20 ps margin (section 6). The ECO's repair reached +5.1 ps, but its route
-stopped on pins without access points twice, so the stage applied its threshold swaps alone and ends at
--27.4 ps (section 7). Its whole sign-off gives SIGNOFF FAIL with setup at -24.8 ps on 109 endpoints, hold
-missed only on one scan input path, IR within 3% and the structure failure since fixed (section 8, and
-the sign-off section below). Its netlist is that of commit 671e3b8, before the east-port change, so a run
-of the current RTL follows. The figures below name the run that made each one.
-
-![Routed layout, run r15](runs/routed.png)
-
-The second picture (`make layout-picture`) shows the final layout's cells and signal routing, with the M8
-and M9 supply mesh hidden, drawn from run r15's final database (commit f266941's flow on the netlist of
-commit 671e3b8).
+The block is **not signed off**, and no release has been made. The RTL is frozen at commit 41a4672 (the
+east-port show rule of the Comber-RXO Interface Specification, section 5.2), in the outline of commit
+671e3b8: a core of 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2,
+the locked outline goal). Run r17 is the first layout of that RTL (record r17). Its `make signoff` on
+commit 2279aa8 gave SIGNOFF FAIL with 21 checks passed: setup at SS misses by 11.2 ps on 19 endpoints,
+hold is met at every corner, IR is within 3% and the views pass their check, but the final netlist is
+not equivalent to the synthesized one. The clock tree stage's scan restitch had moved the input of a
+repair buffer that also drives logic to another chain's last flop (record r17, section 6). The fault is
+fixed in commit c966fc7, which changes an input of the floorplan stage, so the next layout (run r18)
+starts again from the floorplan. Run r17 is therefore no release candidate, and the release commit, the
+`v1.0` and `flow-lib-1.0` tags and the release run wait for a layout that passes equivalence.
 
 ## Targets and results
 
-The next table compares the specification's targets with the results measured so far. Each figure names
-the commit and run it comes from (run records in `runs/`).
+The next table compares the specification's targets with the results measured. Each figure names the run
+and commit it comes from (run records in `runs/`). Run r17 is the netlist of commit 41a4672 built by the
+flow of commit 2279aa8; its sign-off figures come from `make signoff` of that commit.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -60,36 +39,35 @@ the commit and run it comes from (run records in `runs/`).
 | Release rate, one queue whose writes could share a bank | at least 85% | 100% | bench run single_queue+bank_share, commit 5c0e0c2 |
 | Posted writes while reads and completions are held at their class limits | at least 85% | 89% (60% with the east-port rule of commit 671e3b8) | bench run class_limits, commit 41a4672 |
 | Admission into an empty queue to `rel_valid` | at most 10 cycles | 8 cycles | bench run ordering, commit 4847223 |
-| Line and branch coverage | at least 90% each | 99.55% (884 of 888 lines), 98.0% (392 of 400 branches) | signoff coverage, commit 41a4672 |
-| Mutants caught, all modules / control | 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | signoff mutants, commit 41a4672 |
-| Size | about 50,000 cells | 125,616 cells (12 slots) | synthesis r04, commit 671e3b8 (open) |
-| Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 (53.2% with scan flops, fanout buffers removed) | floorplan r06 |
-| `core_clk` setup at SS, placed | WNS no worse than -0.059 ns | -40.5 ps, TNS -65.8 ns (miss) with the fitted wires and the register files' own grid; -75.1 ps in run r14 | run r15, netlist of commit 671e3b8 |
-| `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -58.2 ps, TNS -99.9 ns (miss); -217.7 ps in run r14 | run r15, commit 2f2e102's clock stage |
-| `core_clk` setup at SS, global route | met to the stage margin | +2.5 ps, TNS 0 (margin 20 ps not reached); hold +14.8 ps at FF; no overflow | run r15, commit f266941 |
-| Hold at FF, after the clock tree | met | +18.6 ps, 1,782 resizer hold buffers (run r14: +12.6 ps, 8,004) | run r15 |
-| Register clock spread, 1st to 99th percentile | at most 60 ps at SS, 45 ps at FF (Specification 11.3) | 57.7 ps at SS, 41.9 ps at FF on the final layout (pass); 64.8 and 50.7 ps at the clock tree stage with placement parasitics | run r15, own clock-tree check, sign-off's parasitics (record r15, section 8) |
-| Clock tree stage time | within 45 min on 8 threads | 49 min (miss) beside one 4-thread trial (111 min in its first build on a machine shared with trials); 79 min in run r14, 221 min in run r12 | run r15, commit f266941 |
-| `core_clk` setup at SS, after global route and its repair | no worse than -0.059 ns | +3.0 ps, TNS 0 | run r12, global-route parasitics |
-| Hold at FF, after global route and its repair | met | +15.0 ps | run r12, global-route parasitics |
-| Detailed route | no violation | 0 violations after 14 passes (run r12: 13) | run r15, detailed route stage, commit f266941 |
-| `core_clk` setup at SS, detailed route and ECO | met | -61.8 ps, TNS -22.1 ns after the route; -27.4 ps, TNS -1.1 ns after the threshold ECO (miss); the ECO's new cells could not be routed | run r15, stage extraction with the kit's rules |
-| `core_clk` setup at SS, extracted | met | -84.1 ps, TNS -102 ns on 4,329 endpoints (miss), after the threshold ECO; -119.9 ps before it | run r13, sign-off of the final layout |
-| `core_clk` setup at SS, sign-off | met | -24.8 ps on 109 endpoints, TNS -0.79 ns (miss); run r13: -84.1 ps on 4,329 | run r15, sign-off of the final layout (record r15, section 8) |
-| Hold at every corner, extracted | met | -1.2 ps (SS), -6.8 ps (TT), -10.5 ps (FF) on one scan input path in both modes (miss); run r13: -15.4, -6.7, -10.1 ps on scan hops | run r15, sign-off |
-| Slew at SS | at most 320 ps | 50 scan enable pins up to 377.3 ps (miss); run r13: 406 pins up to 3.45 ns | run r15, sign-off |
-| SLVT share of cells | at most 32% | 10.93% (run r13: 9.49%) | own check on run r15's final layout |
-| Idle standard-cell power against full load | at most 15% | 13.74% (5.366 of 39.044 mW at TT) | own check on run r15's final layout, sign-off's TT parasitics |
-| Hold buffers against cell area | under 10% | 3.20% (run r13: 5.34%) | own check on run r15's final layout |
-| Static IR drop per rail | within 3% | VDD 2.28%, VSS 1.79% with the register files' own grid; run r13: 3.028%, 2.581% | run r15, sign-off of the final layout (record r15, section 8) |
-| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 2.79%, 24.38% (worst a miss) on run r15's layout, built with the fitted wires; 23.38%, 34.34% with the kit's values on run r13's | own check on run r15's final layout, sign-off's SS parasitics (record r15, section 8); run r13 |
-| Clock-path slew, every clock tree pin | at most 75 ps (constraints; 60 ps at the clock pins at TT) | 112.9 ps at SS, 16 pins over (miss); run r13: 160.6 ps, 58 pins | own check on run r15's final layout |
-| WNS lost between stages against margin | within each margin | global route to detailed route 64.3 ps of setup against 20 ps; ECO to sign-off 13.4 ps of hold against 10 ps (miss); run r13: three steps over | own check on run r15's final layout, after sign-off |
+| Line and branch coverage | at least 90% each | pass (signoff coverage, 3 of 3) | run r17 sign-off, commit 2279aa8 |
+| Mutants caught, all modules / control | 85% / 70% | pass (signoff mutants, 2 of 2) | run r17 sign-off, commit 2279aa8 |
+| Size | about 50,000 cells | 145,138 cells, 17,602.4 um2 (12 slots; open) | run r17 final layout |
+| Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 | floorplan r06 |
+| `core_clk` setup at SS, placed | no worse than -0.059 ns | -30.5 ps, TNS -22.0 ns | run r17, commit 20bbe7e |
+| `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -29.5 ps, TNS -15.2 ns; hold +19.1 ps at FF | run r17, commit 20bbe7e |
+| Clock tree stage time | within 45 min on 8 threads | 33 min (1,964 s) | run r17 |
+| `core_clk` setup at SS, global route | met to the stage margin | -33.7 ps, TNS -0.25 ns (miss); hold +15.4 ps; no overflow | run r17 |
+| Detailed route | no violation | 0 violations after 12 passes | run r17, commit 5fc776a |
+| Routed ECO with new and resized cells | routes clean | 11 new cells, 1 resized, 493 threshold swaps, 36 nets routed again, 0 violations on the first attempt | run r17, commit 5fc776a (record r17, section 5) |
+| `core_clk` setup at SS, sign-off | met | -11.2 ps on 19 endpoints, TNS 0.071 ns (miss); run r15: -24.8 ps on 109 | run r17 sign-off |
+| Hold at every corner, sign-off | met | met in both modes, worst +4.2 ps at FF; run r15: -10.5 ps | run r17 sign-off |
+| Slew at SS | at most 320 ps | 5 pins up to 338 ps (miss); run r15: 50 pins up to 377.3 ps | run r17 sign-off |
+| Equivalence of the final netlist | proved | 722 registers differ (miss), the scan restitch fault, fixed in commit c966fc7 for the next layout | run r17 sign-off |
+| Clock pin slew at TT | at most 60 ps | 35.3 ps | run r17, own clock-tree check on sign-off's parasitics |
+| Port skew | at most 58.8 ps | 98.2 ps at SS at `u_release.r1_entry[0]/CLK` (miss) | run r17 sign-off |
+| Register clock spread, 1st to 99th percentile | at most 60 ps at SS, 45 ps at FF (Specification 11.3) | 62.9 ps at SS, 46.4 ps at FF (miss); run r15: 57.7 and 41.9 ps | run r17, own check |
+| Clock-path slew, every clock tree pin | at most 75 ps | 140.0 ps at SS at `wire46837/A`, 6 pins over (miss); run r15: 112.9 ps, 16 pins | run r17, own check |
+| SLVT share of cells | at most 32% | 9.46% | run r17, own check |
+| Idle standard-cell power against full load | at most 15% | 13.49% (5.220 of 38.704 mW at TT) | run r17, own check |
+| Hold buffers against cell area | under 10% | 3.20% | run r17, own check |
+| Static IR drop per rail | within 3% | VDD 2.61%, VSS 1.82% | run r17 sign-off |
+| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 5.22%, 22.60% (miss); run r15: 2.79%, 24.38% | run r17, own check on sign-off's SS parasitics |
+| WNS lost between stages against margin | within each margin | global route to detailed route 23.9 ps of setup (margin 20) and 19.9 ps of hold (margin 15) (miss); run r15: 64.3 ps of setup | run r17, own check |
+| Hand-off views against the block's timing | within 5 ps | 21 of 21 checks, worst 3.0 ps | run r17, `make views-check` |
+| Whole flow and sign-off | about 6 h | 4.2 h of stages (15,072 s) and 59 min of sign-off, about 5.2 h | run r17, `runs/table.rst` |
 
-Figures that rest on the fakeram macros' typical-only Liberty views are estimates. The placement, clock
-tree, route and sign-off figures come from the committed floorplan, with the link register files in a row
-(runs r12 and r13). Run r13's final layout is run r12's detailed route with 3,413 threshold swaps from the
-ECO stage, made by `make signoff` (record r13).
+Figures that rest on the fakeram macros' typical-only Liberty views are estimates. Earlier runs' figures
+are kept in their records and in `runs/table.rst`.
 
 ## What is here
 
@@ -144,13 +122,10 @@ thread count (8, `NUM_THREADS`, and 14 for the detailed route and the ECO, which
 `make signoff` is the whole sign-off: it builds the layout from a clean checkout, then runs three jobs side
 by side, the views and their check, `signoff run signoff/comber_rxo.toml --record` (both modes, every
 corner), and `make own-checks` once sign-off has written its parasitics, and fails when any of them fails.
-Run r13 took the ECO stage 2,034 s, the final stage 997 s, the views 846 s, the sign-off run 2 h 13 min and
-the own checks 1 h 32 min (record r13, section 4). In run r14, global placement took 1,256 s and placement
-2,154 s and the clock tree 4,767 s on 8 threads, where run r12's clock tree stage took 13,280 s, most of
-it in hold repair; run r12's global and detailed routes took 3,785 s and 4,674 s (`runs/table.rst` gives
-every stage's time).
-`make layout-picture` draws the cells and signal routing of a routed database (`runs/routed.png`, the
-final layout of run r15).
+Run r17 took 15,072 s from synthesis to the final stage and its sign-off run about 3,560 s, with the
+views (641 s) and the own checks beside it (`runs/table.rst` gives every stage's time).
+`make layout-picture` draws the macros and the M2 to M5 signal routing of a routed database
+(`runs/routed.png`, the final layout of run r17).
 
 `make drc-map-test` checks `flow/drc_map.py`, which counts the detailed router's markers or the global
 router's overflowing gcells in bins of the die, on a known report and on two that it must refuse. The CI
@@ -159,65 +134,47 @@ never committed.
 
 ## Sign-off
 
-The whole sign-off has run on run r15's final layout (`make signoff`, both modes, every corner; record r15,
-section 8). That layout carries the netlist of commit 671e3b8, before the east-port change, and was built
-by the flow of commit f266941 with the ECO's fallback of commit 851de1f.
+The whole sign-off has run on run r17's final layout (`make signoff` of commit 2279aa8, both modes,
+every corner; record r17, section 6).
 
 | Group | Checks that passed | Checks that failed or are open |
 |---|---|---|
-| function | design (14 of 14) | bench, coverage, mutants and gatesim on run class_limits, which the RTL of that netlist misses and commit 41a4672 passes |
-| logic | size, crossings (8 of 8), equiv (6 of 6), rtl (6 of 6) | structure: 16 `scan_out` ports driven twice by tie cells that the scan stitch left, fixed in commit c52b0c2 |
-| layout | placement (4 of 4), macros (19 of 19), grid (7 of 7), power (92.62 mW at TT) | ir: VDD 2.28% and VSS 1.79% pass, the check failed only on a stale pending row, now removed |
-| decks | drc (3 of 3), lvs (7 of 7) | none |
-| timing | parasitics (3 of 3), corners (11 of 11), sdc (23 of 23), constrained (19 of 19), exceptions (3 of 3) | slack (setup -24.8 ps on 109 endpoints at SS; hold -1.2, -6.8 and -10.5 ps at SS, TT and FF on `scan_in[4]` to `u_alloc.level[7]/SI`), clocks (`u_release.pop_select[19]/CLK` 84.8 ps at TT against 60), electrical (50 scan enable pins up to 377.3 ps at SS) |
-| routing | routing (6 of 6) | none |
+| function | design, bench (16 of 16), coverage, mutants | gatesim: the final netlist fails four bench runs (the scan restitch fault) |
+| logic | size, structure, crossings | equiv (722 registers) and rtl (1,666 registers), the scan restitch fault |
+| layout | placement, macros, grid, power, ir (VDD 2.61%, VSS 1.82%) | none |
+| decks | drc, lvs | none |
+| timing | parasitics, corners, sdc, constrained, exceptions | slack (setup -11.2 ps on 19 endpoints at SS; hold met), electrical (5 pins up to 338 ps), clocks (port skew 98.2 ps against 58.8 ps) |
+| routing | routing | none |
 
-The verdict is SIGNOFF FAIL: 18 checks passed, structure and ir failed, and bench, coverage, mutants,
-gatesim, slack, clocks and electrical are open with their rows in `signoff/pending`. The run wrote its
-figures to `runs/signoff.csv` (generated by signoff). The slack check's shift mode passes setup at every
-corner, and its shift hold misses only on the same scan input path.
+The verdict is SIGNOFF FAIL: 21 checks passed, gatesim, equiv, rtl and clocks failed, and slack and
+electrical are open on their rows in `signoff/pending`, which now lists the failed ones too. The run wrote
+its figures to `runs/signoff.csv` (generated by signoff), and `runs/r17_excerpts/` holds the worst path of
+each mode and corner, the IR drop maps and the clock tree records (generated by `runs/excerpts.py`).
 
-The project's own checks ran on the same layout with the sign-off run's parasitics (`doc/checks.rst`;
-record r15, section 8): all 16 scan chains shift, SLVT share 10.93%, hold buffers 3.20% of cell area, idle
-power 13.74% of the workload's (5.366 of 39.044 mW at TT) and the register clock spread (57.7 ps at SS,
-41.9 ps at FF) pass. The placement estimate of the 1,000 worst data paths is 2.79% off the extracted delay
-at the median and 24.38% at worst, against 5% and 15% (miss), the clock-path slew reaches 112.9 ps on 16
-tree pins against 75 ps (miss), the stage slack check misses on two steps, and the view check passes 18 of
-21 (clock-to-output of three ports).
+The project's own checks ran beside it on sign-off's parasitics (`doc/checks.rst`): scan (16 of 16),
+SLVT share 9.46%, hold buffers 3.20%, idle power 13.49% and the register clock pin slew at TT (35.3 ps)
+pass, and the view check passes 21 of 21. Correlation (5.22% and 22.60%), the clock-path slew (140.0 ps
+on 6 pins at SS), the register clock spread (62.9 ps at SS, 46.4 ps at FF) and the stage slack check (two
+steps over) miss.
 
 ## Open items
 
 Every known miss stands in `signoff/pending` with its figure and reason. In order of work:
 
-- Setup at SS. Run r15's global route ended at +2.5 ps, but its detailed route read -61.8 ps with the
-  kit's extraction (64.3 ps lost against a 20 ps margin) and the threshold ECO left -27.4 ps. The worst
-  paths run from the pop select to the age matrix: long nets whose buffers are slower after extraction than
-  the fitted estimate gives, and about 40 ps of skew between the late free-running tree, which the tree
-  builder delays with three buffers at its root, and the gated branches (record r15, section 6). Both the
-  wire model of long nets and the balance of the two trees come before the next route. At the global route's
-  entry the worst 20 paths ran from the pop select to the queues' retry registers and the age matrix,
-  through the allocator's next index, and from the meta syndrome to the release registers (section 5). An
-  RTL trial against the placement's three worst path groups took them out of the worst 20 but left
-  placement at -52.2 ps against -40.5 ps, so nothing of it was committed. The landing of the meta word
-  into the matrices is the next limit (record r16).
-- An ECO that adds and resizes cells on the routed block. On run r15 the repair needed 14 new cells and
-  25 resized ones, but the route stopped twice with DRT-1231 on the scan enable pins of untouched t_stamp
-  flops, a different pin each time, so the stage fell back to threshold swaps (record r15, section 7).
-- The clock tree stage's run time (49 min against 45), most of it in the first hold repair and the two
-  setup repairs. The register clock spread meets the skew budget on run r15's final layout (57.7 ps at SS,
-  41.9 ps at FF), but not at the clock tree stage with placement parasitics (64.8 and 50.7 ps), where the
-  gated branches' mean arrivals lie 39 ps apart (record r15, sections 5, 7 and 8).
-- The hand-off views of run r15 pass 18 of 21 view checks: the models give the clock-to-output of
-  `rel_hdr[0]` and `rel_class` 6 to 10.5 ps earlier than the block's own timing, against 5 ps.
-- The gate-level runs of bench run class_limits wait for the next synthesized netlist and layout, because
-  the netlists of runs r13 and r15 come from commit 671e3b8, before the east-port show rule that the run
-  needs.
-- Clock-path slew: run r15's final layout has 16 tree pins over the 75 ps limit at SS, worst 112.9 ps at
-  the input of a leaf buffer (run r13: 58 pins, 160.6 ps), and one register clock pin at 84.8 ps at TT
-  against 60 ps.
-- Clock pin slew at TT: `u_release.pop_select[19]/CLK` reads 84.8 ps against 60 ps on run r15, the one
-  register behind a long-wire buffer of the tree.
-- A run of the current RTL (commit 41a4672 and the scan stitch fix), the stage margins derived from the
-  fitted wires' correlation, and the release.
+- A layout with the scan restitch fix (commit c966fc7), built again from the floorplan (run r18, started
+  on commit ad1ea99), and its sign-off. Run r17's final netlist is not equivalent to the synthesized one.
+- Setup at SS: -11.2 ps on 19 endpoints from bank 2's meta macro into the dependency matrix, the meta
+  word's landing (record r16). The ECO's repair reached +5.3 ps, but the router's first pass reroutes
+  wires across the die and moved the worst path by 17.6 ps (record r17, section 5).
+- Port skew at `u_release.r1_entry[0]` (98.2 ps against 58.8 ps) and the register clock spread (62.9 ps
+  at SS against 60); the cause has not been read.
+- Clock-path slew: long tree wires behind drivers of the largest size, which the ECO cannot upsize
+  (worst `wire46837/A`, 140.0 ps at SS).
+- Five data pins over the 320 ps slew limit after the ECO.
+- The wire model's correlation (5.22% at the median, 22.60% at worst) and the stage margins, not yet
+  derived from the correlation figures; the fit still comes from run r13's extraction.
+- The release: the release commit, the tags `v1.0` and `flow-lib-1.0`, and `signoff run --release` on the
+  release run, after a layout passes equivalence. `flow/lib/scan.tcl` still cites a run of this block in
+  one comment, which goes with the next change to that file.
 
 The known weaknesses of the design are listed in the Comber-RXO Specification, section 19.

@@ -146,7 +146,7 @@ slack          setup at SS -11.2 ps on 19 of 28,548 endpoints (TNS 0.071 ns), ba
                at FF
 electrical     5 pins over 320 ps at SS, worst ``_136977_/A2`` at 338 ps
 clocks         port skew 98.2 ps at SS against 58.8 ps at ``u_release.r1_entry[0]/CLK``, 2 of 661
-               port registers over; cause not read
+               port registers over
 equiv          722 of 13,487 registers differ from the synthesized netlist
 rtl            1,666 of 11,765 registers differ from the RTL
 gatesim        the final netlist fails four bench runs on every seed; the synthesized netlist passes
@@ -172,3 +172,11 @@ walk names ``wire46024/A`` for chain 7, where the old one named ``load_slew46025
 pin as before for the other 15 chains. Run r15's layout passed equiv with the same walk, because no
 repair buffer sat in that place. The fix changes an input of the floorplan stage, so it takes effect with
 the next layout from synthesis; no layout with it has been built or signed off.
+
+The port skew failure has the same root as the worst clock-path slew. ``u_release.r1_entry[0]`` is chain
+8's last flop, so the constraints time it as the register of ``scan_out[8]``. Its leaf,
+``clkbuf_leaf_314_clk_buffer``, hangs behind ``wire46837``, the long-wire buffer that the tree builder
+added after ``clkbuf_5_18_0_clk_buffer``: 75.6 ps in that buffer and 60.6 ps in the leaf, driven with
+134 ps of slew, make its clock the latest of the tree, 460.9 ps at SS against a mean of 335.8 ps at the
+port registers (probe on run r17's final database with sign-off's SS parasitics).
+

@@ -166,10 +166,10 @@ Every known miss stands in `signoff/pending` with its figure and reason. In orde
 - Setup at SS: -11.2 ps on 19 endpoints from bank 2's meta macro into the dependency matrix, the meta
   word's landing (record r16). The ECO's repair reached +5.3 ps, but the router's first pass reroutes
   wires across the die and moved the worst path by 17.6 ps (record r17, section 5).
-- Port skew at `u_release.r1_entry[0]` (98.2 ps against 58.8 ps) and the register clock spread (62.9 ps
-  at SS against 60); the cause has not been read.
-- Clock-path slew: long tree wires behind drivers of the largest size, which the ECO cannot upsize
-  (worst `wire46837/A`, 140.0 ps at SS).
+- Port skew at `u_release.r1_entry[0]` (98.2 ps against 58.8 ps) and the worst clock-path slew (140.0 ps
+  at SS at `wire46837/A`) have one root: a clock leaf behind a long-wire tree buffer, whose driver is
+  already of the largest size, so the ECO cannot mend it. That flop ends scan chain 8 and so counts as a
+  port register (record r17, section 6). The register clock spread (62.9 ps at SS against 60) is open too.
 - Five data pins over the 320 ps slew limit after the ECO.
 - The wire model's correlation (5.22% at the median, 22.60% at worst) and the stage margins, not yet
   derived from the correlation figures; the fit still comes from run r13's extraction.

@@ -180,3 +180,10 @@ added after ``clkbuf_5_18_0_clk_buffer``: 75.6 ps in that buffer and 60.6 ps in 
 134 ps of slew, make its clock the latest of the tree, 460.9 ps at SS against a mean of 335.8 ps at the
 port registers (probe on run r17's final database with sign-off's SS parasitics).
 
+
+The leaf's eight loads, ``u_release.r1_entry[0]`` to ``[7]``, sit near x = 42 um, but its parent
+``clkbuf_5_18_0_clk_buffer`` and that buffer's five other leaves sit near x = 205 um. The tree builder
+placed the leaf beside its loads and reached it from the east branch through 160 um of wire, with
+``wire46837`` half way at x = 119 um. Why the clustering put these west flops under an east branch was not
+read; a tree whose branches are formed after the last placement change, or a limit on a branch's wire,
+is the next thing to try.

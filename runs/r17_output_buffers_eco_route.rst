@@ -187,3 +187,16 @@ placed the leaf beside its loads and reached it from the east branch through 160
 ``wire46837`` half way at x = 119 um. Why the clustering put these west flops under an east branch was not
 read; a tree whose branches are formed after the last placement change, or a limit on a branch's wire,
 is the next thing to try.
+
+7. Run r18, started with the fix
+================================
+
+Run r18 runs the flow of commit ad1ea99, whose only stage input change against run r17 is the restitch
+fix. Synthesis was taken from the cache. Floorplan, global placement and placement gave the same figures
+as run r17 (placement -30.5 ps, TNS -22.0 ns, hold -9.8 ps), since the first stitch runs before placement
+repair adds any buffer. The clock tree stage took 1,086 s on an otherwise idle machine and ended at
+-29.5 ps of setup and +19.1 ps of hold, as in run r17. In its database ``load_slew46025`` takes
+``u_queues.g_queue[23].aged[1]`` again and ``wire46024`` takes the new last flop of chain 7, and the
+fan-in of ``aged[1]`` compared to depth 12 equals that of the placement database, where run r17's
+differed. The run had not passed global route when this record was written, and nothing after the clock
+tree has been built or signed off.

@@ -63,12 +63,14 @@ r17    41a4672      global route            12           -33.7      -0.25       
 r17    41a4672      detailed route          12           -57.6      -4.86       -4.5    -         0       145,127    17,600.3
 r17    41a4672      ECO, cells and swaps    12           -12.3      -0.10       -4.5    -         0       145,138    17,602.4
 r17    41a4672      final                   12           -12.3      -0.10       -4.5    -         0       145,138    17,602.4
+r18    41a4672      placement               12           -30.5      -22.0       -9.8    -         -       135,383    16,647.8
+r18    41a4672      clock tree              12           -29.5      -15.2       +19.1   -         -       144,981    17,576.3
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
 synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst,
 r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst, r10_macro_clock_feed.rst,
-r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst, r14_wire_model.rst, r15_clock_tree.rst, r16_rtl_timing_trial.rst and r17_output_buffers_eco_route.rst.
+r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst, r14_wire_model.rst, r15_clock_tree.rst, r16_rtl_timing_trial.rst and r17_output_buffers_eco_route.rst (run r18 in its section 7).
 Placement and clock tree figures use placement parasitics at SS (hold at FF), and global route figures the
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and

@@ -198,5 +198,9 @@ repair adds any buffer. The clock tree stage took 1,086 s on an otherwise idle m
 -29.5 ps of setup and +19.1 ps of hold, as in run r17. In its database ``load_slew46025`` takes
 ``u_queues.g_queue[23].aged[1]`` again and ``wire46024`` takes the new last flop of chain 7, and the
 fan-in of ``aged[1]`` compared to depth 12 equals that of the placement database, where run r17's
-differed. The run had not passed global route when this record was written, and nothing after the clock
-tree has been built or signed off.
+differed. Its global route stage took 2,176 s. The route entered at -11.4 ps and the stage's setup repair again
+reached +20.1 ps on its own estimate, but after hold repair and the incremental route of the changed
+nets the stage ended at -54.3 ps (TNS -0.92 ns, worst from bank 2's meta macro to
+``u_queues.g_queue[18].h_stamp[9]``), against -33.7 ps in run r17 from nearly the same database. The
+loss after the repair, 54 ps in run r17 and 74 ps here, is the global route stage's open cause and
+comes before the next detailed route. Nothing after global route has been built or signed off.

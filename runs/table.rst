@@ -65,6 +65,8 @@ r17    41a4672      ECO, cells and swaps    12           -12.3      -0.10       
 r17    41a4672      final                   12           -12.3      -0.10       -4.5    -         0       145,138    17,602.4
 r18    41a4672      placement               12           -30.5      -22.0       -9.8    -         -       135,383    16,647.8
 r18    41a4672      clock tree              12           -29.5      -15.2       +19.1   -         -       144,981    17,576.3
+r18    41a4672      global route, entry     12           -11.4      -0.11       -4.5    0         -       144,981    17,576.3
+r18    41a4672      global route            12           -54.3      -0.92       +14.5   0         -       145,166    17,604.4
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at

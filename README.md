@@ -162,7 +162,7 @@ steps over) miss.
 Every known miss stands in `signoff/pending` with its figure and reason. In order of work:
 
 - A layout with the scan restitch fix (commit c966fc7), built again from the floorplan, and its sign-off.
-  Run r18 (commit ad1ea99) reached the clock tree with run r17's figures and the chain 7 tail corrected
+  Run r18 (commit ad1ea99) reached global route (-54.3 ps after its repair) with the chain 7 tail corrected
   (record r17, section 7). Run r17's final netlist is not equivalent to the synthesized one.
 - Setup at SS: -11.2 ps on 19 endpoints from bank 2's meta macro into the dependency matrix, the meta
   word's landing (record r16). The ECO's repair reached +5.3 ps, but the router's first pass reroutes

@@ -231,11 +231,12 @@ The findings of the review of the revised plan are listed in the next table.
        completions then never take the entries that posted writes need. After a transfer, a class that
        the router has refused rejoins the east port's round robin only after seven transfers without a
        refused class shown, or when no other class is a candidate (section 5.2 of that specification).
-       With both classes held and TLPs of every class waiting, posted writes leave in 17 of every 19
+       With both classes held and every class a candidate, posted writes leave in 17 of every 19
        cycles. The earlier rule showed the next held class after every posted transfer and gave 0.60.
      - Bench run class_limits: reads and completions fill to their limits with their ready bits low while
-       posted writes stream against their credits. No posted TLP meets a low ``ing_ready``, and posted
-       writes leave at 0.89 (bar 0.85). The block holds at most 940 TLPs in the measuring window and 624
-       or more in its last 3,000 cycles, against 1,022 or more with the earlier rule, so the run no longer
-       reaches a nearly full store. An assertion in ``crx_release`` checks that each held class is shown
-       at least once in every 20 cycles.
+       posted writes stream against their credits, and posted writes leave at 0.89 (bar 0.85). The block holds
+       at most 940 TLPs in the measuring window and 624 or more in its last 3,000 cycles, against 1,022 or
+       more with the earlier rule, so the run no longer reaches a nearly full store. Within the class limits
+       the bank stall can still hold a posted TLP in a cycle in which two banks are full and every bank with a
+       free entry is read (Comber-RXO Interface Specification, section 4.4). An assertion in ``crx_release``
+       checks that each held class is shown at least once in every 20 cycles.

@@ -168,11 +168,12 @@ reset (section 12.2).
 4.4 Class limits
 ----------------
 
-A read or completion that the router holds off keeps its entry in the store for as long as it is held. If
-such TLPs could fill the store, admission would stall for posted TLPs too, and a router that waits for a
-posted write before it takes a read would never be served. The transaction layer therefore keeps the TLPs of
-each class in the block within the limits in the next table. A TLP counts against its class from the cycle
-in which it is taken on the west port to the cycle in which its credit is returned on ``crd_valid``.
+A read or completion that the router holds off keeps its entry in the store for as long as it is held. If such
+TLPs could fill the store, admission would stall for posted TLPs too, and a router that waits for a posted
+write before it takes a read would never be served. The transaction layer therefore keeps the TLPs of each
+class in the block within the limits in the next table. A TLP counts against its class from the cycle in which
+it is taken on the west port through the cycle in which its credit is returned on ``crd_valid``, so a returned
+credit can be used from the next cycle.
 
 ============  ======  ====================================================================================
 Class         Limit   Enforced by
@@ -184,16 +185,9 @@ completion    256     The read requester, which reserves room for every completi
 all           1,024   Sum of the three limits, the size of the store
 ============  ======  ====================================================================================
 
-Lower limits are allowed. Within the limits the block never holds more than 1,024 TLPs, so a TLP offered on
-the west port always finds a free entry, and held reads and completions never take the entries that posted
-TLPs need. While every class is within its limit, ``ing_ready`` must be high in every cycle in which a posted
-TLP is offered, except while the age throttle holds admission (section 6.3), after a fatal error and while
-the core reset is applied. The bank stall of section 13 would need two full banks with the remaining free
-entries all in the banks read in that cycle. In the class limits run of the testbench the reads and
-completions stay at their limits while posted TLPs are offered as fast as their credits allow, and no posted
-TLP meets a low ``ing_ready``. The posted TLPs leave faster than their credits let them in, so the block
-holds at most 940 TLPs in the measuring window and 624 or more through its last 3,000 cycles, and the run
-does not reach a nearly full store. This part of the contract rests on that run rather than on a proof.
+Lower limits are allowed. Within the limits the block never holds more than 1,024 TLPs, so the store never
+fills, and held reads and completions never take the entries that posted TLPs need. Within the limits, the bank stall of section 4.1 can still hold a posted TLP in a cycle in which
+two banks are full and every bank with a free entry is read.
 
 The posted TLPs must also keep the rate of section 7 while the router holds reads and completions at their
 limits. The show rule of section 5.2 provides this.
@@ -222,10 +216,11 @@ remains in the block and is shown again later. This is how a posted TLP passes a
 router holds off. Once high, ``rel_valid`` stays high until a transfer, except when the core reset is applied
 (section 12) and after a fatal error (section 11.3).
 
-The class shown in the next cycle is chosen as in the next table. A class is a candidate when it holds a TLP
-that may be released at that moment. Each class has a refused flag, which is set in every cycle in which the
-class is shown and not transferred and cleared by a transfer of that class. A transfer count gives the
-transfers since a transfer last moved the east port to a class whose refused flag was set. It saturates at
+The class shown in the next cycle is chosen as in the next table. A class is a candidate when the head of its
+output FIFO (Comber-RXO Specification, section 6), or the TLP that R2 writes into its empty FIFO, may be
+shown. TLPs still in the store do not count. Each class has a refused flag, which is set in every cycle in
+which the class is shown and not transferred and cleared by a transfer of that class. A transfer count gives
+the transfers since a transfer last moved the east port to a class whose refused flag was set. It saturates at
 7 and is cleared by such a transfer.
 
 ======================================  ==================================================================
@@ -240,17 +235,18 @@ Shown TLP not transferred               The first candidate class after the show
                                         one, with the shown class last
 ======================================  ==================================================================
 
-Classes follow the order posted, non-posted, completion and back to posted. The round-robin pointer moves
-with the choices of the first two rows, except that a choice after a transfer that leaves out a refused
-candidate keeps the pointer, so the held classes still take their turns in order. A class whose ready bit
-is held low therefore does not stop the other classes. The transfer count and the refused flags are loaded
-through the transfer select of section 5.1, like the other east registers.
+Classes follow the order posted, non-posted, completion and back to posted. The round-robin pointer moves with
+the choices of the first two rows, except that a choice after a transfer that leaves out any refused candidate
+keeps the pointer, so the held classes still take their turns in order. The transfer count is taken before the
+transfer of that cycle is counted. A class whose ready bit is held low therefore does not stop the other
+classes. The transfer count and the refused flags are loaded through the transfer select of section 5.1, like
+the other east registers.
 
-While the router holds non-posted and completion ready low and takes every posted TLP, and TLPs of all three
-classes are always waiting, the east port repeats a pattern of 19 cycles: a non-posted TLP, 8 posted
-transfers, a completion and 9 posted transfers. Posted TLPs then leave in 17 of every 19 cycles and in at
-least 8 of every 9, and each held class is shown once in every 19 cycles. The class limits run of the
-testbench measures 0.89 against the 0.85 of section 7.
+While the router holds non-posted and completion ready low and takes every posted TLP, and every class is a
+candidate in every cycle, the east port repeats a pattern of 19 cycles: a non-posted TLP, 8 posted transfers,
+a completion and 9 posted transfers. Posted TLPs then leave in 17 of every 19 cycles and in at least 8 of
+every 9, and each held class is shown once in every 19 cycles. The class limits run of the testbench measures
+0.89 against the 0.85 of section 7.
 
 While only ``rel_ready[0]`` is high and the refused flags of both held classes are set, a held class that
 stays a candidate is shown at least once in every 20 cycles, whatever the other classes hold. The extra
@@ -295,10 +291,10 @@ The rule holds for any pattern of ``rel_ready``.
 ------------
 
 While ``rel_ready`` is high for every class, the block releases a TLP in every cycle in which it holds a TLP
-that may leave, apart from the short stalls listed in the Comber-RXO Specification, section 7.5. The pick is
-round robin over the classes and, within a class, over the slots. A queue head that may leave is therefore
-picked within 3 x ``NUM_SLOTS`` picks, and a non-posted or completion TLP is never held indefinitely by a
-stream of younger posted TLPs.
+that may leave, apart from the short stalls listed in the Comber-RXO Specification, section 7.5, and no more
+than 10 cycles pass without a transfer. The pick is round robin over the classes and, within a class, over the
+slots. A queue head that may leave is therefore picked within 3 x ``NUM_SLOTS`` picks, and a non-posted or
+completion TLP is never held indefinitely by a stream of younger posted TLPs.
 
 6.3 Age throttle
 ----------------
@@ -360,9 +356,10 @@ address. An access begins with a setup phase (``apb_psel`` high, ``apb_penable``
 access-phase cycle in which ``apb_pready`` is high. Every access has wait states, because it crosses to the
 core clock domain and back.
 
-The registers live in the core clock domain. Each access crosses over a request and acknowledge handshake
-and ends at most 12 ``apb_clk`` cycles after its setup phase while ``core_clk`` runs at 850 MHz. The wait
-states (access-phase cycles with ``apb_pready`` low) measured in simulation are given in the next table.
+The registers live in the core clock domain. Each access crosses over a request and acknowledge handshake and
+ends at most 12 ``apb_clk`` cycles after its setup phase while ``core_clk`` runs at 850 MHz and ``apb_clk`` at
+up to 300 MHz. The wait states (access-phase cycles with ``apb_pready`` low) measured in simulation are given
+in the next table.
 
 =====================  =====================  ===========
 ``core_clk``           ``apb_clk``            Wait states
@@ -372,9 +369,9 @@ states (access-phase cycles with ``apb_pready`` low) measured in simulation are 
 100 MHz                100 MHz                12
 =====================  =====================  ===========
 
-A write takes effect in the core before ``apb_pready`` rises. Read data is sampled in the core once per
-access and is valid on ``apb_prdata`` in the cycle in which ``apb_pready`` is high. ``apb_prdata`` holds
-the last read value after the access.
+A write takes effect in the core before ``apb_pready`` rises. Read data is sampled in the core once per access
+and is valid on ``apb_prdata`` in the cycle in which ``apb_pready`` is high. ``apb_prdata`` is meaningful only
+in the cycle in which ``apb_pready`` ends a read.
 
 The slave starts an access in the first ``apb_clk`` cycle in which its APB side is out of reset,
 ``apb_psel`` and ``apb_penable`` are high and no earlier handshake is still completing. An access that the
@@ -522,6 +519,9 @@ before F, with the block not empty in any cycle from S until taken        old
 any other                                                                 either
 ========================================================================  ==========
 
+A STATUS read whose access starts after F + 2 shows bit 1 clear unless a later write is pending, and a read
+made while the block has not been empty since S shows it set.
+
 9.8 Counters
 ------------
 
@@ -555,6 +555,8 @@ ADMIT_COUNT     Admission of the TLP from I2 into the store   Second after the e
 RELEASE_COUNT   Transfer on the east port                     Second after the event
 CORR_COUNT      Decode of the corrected word                  Third after the event
 UNCORR_COUNT    Transfer on the east port                     Second after the event
+STORE_LEVEL     Admission from I2, or the free in the cycle   First after the event
+                after the release read
 ==============  ============================================  ============================
 
 STORE_LEVEL bits 10:0 give the number of entries allocated in the store, from 0 to 1,024. A TLP is counted
@@ -708,12 +710,13 @@ in flight when ``apb_rst_n`` falls                                           aba
 any other access that meets ``core_rst_n`` low or the 4 cycles after it      either response (section 8.2)
 ===========================================================================  ===============================
 
-An access cut by the APB reset gets no ``apb_pready`` of its own, since the master is expected to be reset
-with it. A write that is cut takes effect once if its request had been raised before the reset was applied,
-and otherwise not at all, never with mixed address or data. If the master still presents the access when the
-APB side leaves reset, the access is performed again and ends normally, and a repeated write leaves the same
-register state. The core side completes a cut handshake by itself, and the next access waits for that, so
-the reset never creates a false access.
+An access in flight when ``apb_rst_n`` falls can still end, normally or with ``apb_pslverr``, in the two or
+three ``apb_clk`` cycles before the reset is applied. One that has not ended by then gets no ``apb_pready``,
+since the master is expected to be reset with it. A write that is cut takes effect once if its request had
+been raised before the reset was applied, and otherwise not at all, never with mixed address or data. If the
+master still presents the access when the APB side leaves reset, the access is performed again and ends
+normally, and a repeated write leaves the same register state. The core side completes a cut handshake by
+itself, and the next access waits for that, so the reset never creates a false access.
 
 13. Requests that meet
 ======================
@@ -745,8 +748,8 @@ Link write and link read of one entry in one cycle   Does not occur. A link is r
                                                      of the tail
 Two picks from one queue in consecutive cycles       Allowed. Order within the queue is kept
 Store full (1,024 entries)                           Admission stalls until an entry is freed. Within the
-                                                     class limits (section 4.4) an offered TLP always finds
-                                                     a free entry
+                                                     class limits the store never fills, but the bank stall
+                                                     of section 4.1 can still hold an offered TLP
 Slot map or DEFAULT_SLOT write during traffic        Section 9.7
 FUNC_EN write during traffic                         A TLP uses the enables in force in its last cycle in I0.
                                                      TLPs taken after ``apb_pready`` use the new enables. TLPs

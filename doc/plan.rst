@@ -1202,8 +1202,6 @@ The weaknesses of the design as it stands are listed below.
   because no register clears on read and a write need only act before ``apb_pready``. The other holds bit 5
   of the aging candidate count of one non-posted queue at 0, which can matter only when that queue holds 32
   or more TLPs at a maturity point, and no run of the testbench catches it.
-* The interface specification says that ``apb_prdata`` holds the last read value, but a bench probe showed
-  the written register's old value there after a write access. No test depends on either.
 * The pipeline model of the ordering protocol leaves out the link-chase timing, uses class FIFOs of 2
   entries and frees an entry at R2 (section 3), so those parts rest on the proof of section 5.4 and the
   testbench.

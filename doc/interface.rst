@@ -373,9 +373,11 @@ A write takes effect in the core before ``apb_pready`` rises. Read data is sampl
 and is valid on ``apb_prdata`` in the cycle in which ``apb_pready`` is high. ``apb_prdata`` is meaningful only
 in the cycle in which ``apb_pready`` ends a read.
 
-The slave starts an access in the first ``apb_clk`` cycle in which its APB side is out of reset,
-``apb_psel`` and ``apb_penable`` are high and no earlier handshake is still completing. An access that the
-master holds while the APB side leaves reset is therefore performed.
+The slave starts an access in the first ``apb_clk`` cycle in which its APB side is out of reset, ``apb_psel``
+and ``apb_penable`` are high and no earlier handshake is still completing. An access that the master holds
+while the APB side leaves reset is therefore performed, or ended with ``apb_pslverr`` and no effect when the
+APB side then sees the applied core reset. The APB side keeps sampling the applied core reset and the
+acknowledge during its own reset, so it sees the core's state from its first cycle out of reset.
 
 8.2 Error response
 ------------------
@@ -678,8 +680,9 @@ Uncertainty of the applied length (one ``core_clk`` period)                1.2 n
 Total                                                                      42.4 ns
 =========================================================================  ========
 
-The APB reset must outlast the chain in the next table, so that the APB side leaves reset with its request
-low and a low acknowledge at its synchronizer.
+The APB reset must outlast the chain in the next table, so that the APB side leaves reset with its request low
+and the acknowledge low. A longer acknowledge only delays the first access, because no access starts while the
+APB side sees it high.
 
 =========================================================================  ========
 Step                                                                       Time

@@ -504,11 +504,17 @@ the same cycle, so this preference keeps back-to-back picks of one queue free of
 a preference only and never stalls admission.
 
 When the refill meta read of a pop would use the bank of that cycle's release read, it is not issued. Any
-head, first or second successor that is pending with no read in flight is read later from a retry
-register, in a cycle with no conflict, and its stamp stays pending meanwhile. A retry that has waited one
-cycle takes precedence over the next pop's meta read. An admission never leaves a read owed, because it
-fills the position that it creates, so the retry candidates are worked out from the pop alone, and the
-lowest queue number wins among them.
+head, first or second successor that is pending with no read in flight is read later from a retry register, in
+a cycle with no conflict, and its stamp stays pending meanwhile. A retry that has waited one cycle takes
+precedence over the next pop's meta read. An admission never leaves a read owed, because it fills the position
+that it creates, so the retry candidates are worked out from the pop alone. The retry register takes them
+round robin, starting from the queue after the last one whose retry was issued, so a queue that owes a read
+waits for at most 3 x ``NUM_SLOTS`` - 1 retries of other queues. Within a queue the head goes first, then the
+first and the second successor. A retry that has waited one cycle loses only to the release read of its bank.
+When it loses twice in a row, the next pick is held, so the cycle after has no release read and the retry is
+issued. Each retry is therefore issued within 5 cycles of the one before, and a head that becomes pending has
+its meta read issued within 5 x 3 x ``NUM_SLOTS`` + 2 cycles (182 at 12 slots). Its stamp lands in the next
+cycle, or in the one after with a corrected word.
 
 The address of a header, prefix or meta macro follows the release read or the refill read of its bank when
 there is one, and otherwise takes the write address. The bank choice of the write therefore reaches only
@@ -531,6 +537,7 @@ stall   Admission, while a posted TLP is 2^14 or more stamps old, until it is tr
 stall   Admission and pick, for good, after a fatal error
 stall   Pick of a class, when its output FIFO is full with its reservations
 stall   Refill meta read, one or more cycles, when its bank equals the release read's
+stall   Pick, one cycle, after a waiting retry loses to the release read's bank twice in a row
 stall   Landing of a meta word, one cycle, after a corrected word from the chase
 bypass  The check after a pick uses the promoted head's row and column from A
 bypass  An admission into a queue whose only entry leaves in the same cycle becomes the head directly
@@ -686,13 +693,14 @@ chase). The five flags are registered before the adder, to keep the decoders of 
 so a corrected read is counted one cycle later than without them, from the third cycle after its decode. The
 release unit reports at most 2 a cycle to the counter and carries the rest, up to 15, into later cycles.
 
-A fatal error stops the block, because the queue structure can no longer be trusted. The fatal flag is set
-in the cycle after the error. From then on no pick and no admission is made, and the ingress is held in
-reset, so ``ing_ready`` falls in the cycle in which the flag is set. ``rel_valid`` is low from the cycle
-after, and the TLPs in the release stages and the class FIFOs are dropped. A TLP whose meta word at R2 is
-uncorrectable is neither written into its FIFO nor shown. A credit is still returned for every transfer
-made before ``rel_valid`` fell. STATUS bit 0 and ``apb_irq`` are set, and only the core reset clears them.
-Words are not written back after a correction.
+A fatal error stops the block, because the queue structure can no longer be trusted. The fatal flag is set in
+the cycle after the error. From then on no pick and no admission is made, and the ingress is held in reset, so
+``ing_ready`` falls in the cycle in which the flag is set. The held reset clears the stamp counter while the
+TLPs in the block keep their stamps, so the stamp of the stop cycle is kept and ORed into the current stamp,
+and the age compares see no jump. ``rel_valid`` is low from the cycle after, and the TLPs in the release
+stages and the class FIFOs are dropped. A TLP whose meta word at R2 is uncorrectable is neither written into
+its FIFO nor shown. A credit is still returned for every transfer made before ``rel_valid`` fell. STATUS bit 0
+and ``apb_irq`` are set, and only the core reset clears them. Words are not written back after a correction.
 
 10. Registers
 =============
@@ -749,15 +757,16 @@ Interrupt level              core to APB     ``u_irq_sync``                   ``
 ``core_rst_n``               port to core    ``u_core_reset``                 Core reset
 ===========================  ==============  ===============================  ===================================
 
-``crx_sync`` has two flops for each bit (``STAGES`` = 2), all cleared while its synchronous reset is low at
-a clock edge. Its first stage's input is gated by that reset, which the crossing check must accept as the
-allowed gating signal. The constraints bound each crossing with a maximum delay of one ``core_clk`` period
-and no hold check. In shift mode, where both clocks run in phase, the APB-to-core crossings keep that
-bound without a hold check, because every flop takes SI; the core-to-APB direction, which holds chain
-15's lockup hop, keeps its hold check. The tester holds both reset ports deasserted from the first shift of
-a pattern to the last and applies a reset only outside shift mode, because ``test_mode`` bypasses the
-synchronizers and a reset while shifting would clear the chains. The shift constraints therefore hold both
-ports at 1 by case analysis.
+``crx_sync`` has two flops for each bit (``STAGES`` = 2), all cleared while its synchronous reset is low at a
+clock edge. Its first stage's input is gated by that reset, which the crossing check must accept as the
+allowed gating signal. ``u_core_reset_sync`` and ``u_ack_sync`` have no reset, so that the APB side sees the
+applied core reset and the acknowledge during its own reset and from its first cycle after it. The constraints
+bound each crossing with a maximum delay of one ``core_clk`` period and no hold check. In shift mode, where
+both clocks run in phase, the APB-to-core crossings keep that bound without a hold check, because every flop
+takes SI; the core-to-APB direction, which holds chain 15's lockup hop, keeps its hold check. The tester holds
+both reset ports deasserted from the first shift of a pattern to the last and applies a reset only outside
+shift mode, because ``test_mode`` bypasses the synchronizers and a reset while shifting would clear the
+chains. The shift constraints therefore hold both ports at 1 by case analysis.
 
 Clock-path slew is held to 60 ps at TT at every clock pin. The kit's clock buffers drive a 1.40 times slower
 edge at SS than at TT over their whole load range, while the wire part of a slew does not change with the
@@ -843,8 +852,9 @@ reset. In ``test_mode`` the synchronizer is bypassed, so that scan controls the 
 applied. The flop behind ``ing_ready`` is set by the reset, so ``ing_ready`` rises in the first cycle after
 the applied reset ends. The ingress reset is also held after a fatal error (section 9). The APB side sees the
 applied core reset through a synchronizer and ends every access with ``apb_pslverr`` while it lasts.
-``apb_rst_n`` resets only the APB side of the bridge. The core keeps running with its registers, and a
-handshake cut by the APB reset is completed by the core side when it sees the request fall.
+``apb_rst_n`` resets only the APB side of the bridge, apart from the core reset and acknowledge synchronizers.
+The core keeps running with its registers, and a handshake cut by the APB reset is completed by the core side
+when it sees the request fall.
 
 The behaviour of each reset alone and together, the minimum lengths (8 ``apb_clk`` periods for the core
 reset, 4 for the APB reset) and their derivation are given in the Comber-RXO Interface Specification,

@@ -112,6 +112,8 @@ module comber_rxo
   logic [31:0]          i1_prefix;
   logic [63:0]          i1_meta;
   logic [QUEUE_W-1:0]   i1_queue;
+  logic [17:0]          stamp_count;
+  logic [17:0]          stamp_stopped;
   logic [17:0]          stamp_now;
   logic                 ingress_empty;
   logic                 ingress_rst;
@@ -142,6 +144,7 @@ module comber_rxo
   logic [QUEUE_W-1:0]   pop_queue;
   logic [ENTRY_W-1:0]   pop_entry;
   logic [BANKS-1:0]     release_bank;
+  logic                 retry_hold;
   logic                 free_valid;
   logic [ENTRY_W-1:0]   free_entry;
 
@@ -277,9 +280,25 @@ module comber_rxo
     /* verilator lint_on PINCONNECTEMPTY */
     .i1_queue         (i1_queue),
     .i1_meta          (i1_meta),
-    .stamp_now        (stamp_now),
+    .stamp_now        (stamp_count),
     .empty            (ingress_empty)
   );
+
+  // Stamp at a fatal stop
+  //
+  // The ingress reset that holds the stop also clears the stamp counter,
+  // while the posted TLPs in the block keep their stamps. The stamp of the
+  // stop cycle is kept and ORed in, since the counter stays zero for the
+  // whole stop, so the age compares see no jump and take no mux.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      stamp_stopped <= '0;
+    end else if (fatal) begin
+      stamp_stopped <= stamp_now;
+    end
+  end
+
+  assign stamp_now = stamp_count | stamp_stopped;
 
   // ==========================================================================
   // Admission I2 and allocator
@@ -340,6 +359,7 @@ module comber_rxo
     .pop_queue        (pop_queue),
     .pop_entry        (pop_entry),
     .release_bank     (release_bank),
+    .retry_hold       (retry_hold),
     .i1_take          (i1_take),
     .i1_queue         (i1_queue),
     .adm_valid        (adm_valid),
@@ -440,6 +460,7 @@ module comber_rxo
     .clk_buffer       (clk_buffer),
     .rst              (rst),
     .ready            (ready),
+    .hold_pick        (retry_hold),
     .fatal_in         (chase_fatal),
     .fatal            (fatal),
     .pop_valid        (pop_valid),
@@ -603,5 +624,16 @@ module comber_rxo
     .acc_wdata   (acc_wdata),
     .acc_rdata   (acc_rdata)
   );
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The held stop stamp relies on the stamp counter staying cleared.
+  always @(posedge core_clk) begin
+    if (!rst && stamp_stopped != '0) begin
+      assert (stamp_count == '0);
+    end
+  end
 
 endmodule

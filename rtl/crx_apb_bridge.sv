@@ -45,16 +45,20 @@ module crx_apb_bridge (
     .rst_n_out (apb_rst_n_applied)
   );
 
+  // The core reset and acknowledge synchronizers keep running through the
+  // APB reset. Cleared, they would show a running core and a low acknowledge
+  // for two cycles after the release, and an access held across it could
+  // start against a core that is still in reset.
   crx_sync u_core_reset_sync (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n_applied),
+    .rst_n (1'b1),
     .d     (core_rst),
     .q     (core_in_reset)
   );
 
   crx_sync u_ack_sync (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n_applied),
+    .rst_n (1'b1),
     .d     (ack),
     .q     (ack_seen)
   );

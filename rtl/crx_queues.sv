@@ -19,6 +19,7 @@ module crx_queues
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [ENTRY_W-1:0]           pop_entry,
   output logic [BANKS-1:0]             release_bank,
+  output logic                         retry_hold,
 
   input  logic                         i1_take,
   input  logic [QUEUE_W-1:0]           i1_queue,
@@ -138,6 +139,7 @@ module crx_queues
   logic [NQ-1:0]              need_read;
   logic [NQ-1:0]              retry_want;
   logic [NQ-1:0]              retry_pick;
+  logic [NQ-1:0]              retry_late;
 
   // ==========================================================================
   // Shared state
@@ -151,6 +153,8 @@ module crx_queues
   logic                     retry_valid;
   logic [ENTRY_W-1:0]       retry_entry;
   logic                     retry_urgent;
+  logic [NQ-1:0]            retry_after;
+  logic                     retry_lost;
   logic [BANKS-1:0]         retry_bank;
   logic                     retry_go;
   logic                     fill_go;
@@ -778,9 +782,19 @@ module crx_queues
   // ==========================================================================
 
   // A head, first or second successor whose word was not read when it moved
-  // up, or whose landing was dropped, is read here in a free slot. The lowest
-  // queue number goes first.
-  assign retry_pick = retry_want & (~retry_want + NQ'(1));
+  // up, or whose landing was dropped, is read here in a free slot. The pick
+  // is round robin from the queue after the last retry issued, so a queue
+  // that owes a read waits for at most NQ - 1 other retries. A fixed order
+  // would let low queues, which can owe a read in almost every cycle under
+  // load, hold a pending head off indefinitely.
+  //
+  // A retry that has waited a cycle loses only to the release read of its
+  // bank. When it loses twice in a row the next pick is held, so the cycle
+  // after it has no release read and the retry is issued. Picks of one bank
+  // in a row could otherwise hold it off for as long as they last.
+  assign retry_late = retry_want & retry_after;
+  assign retry_pick = retry_late != '0 ? retry_late & (~retry_late + NQ'(1))
+                                       : retry_want & (~retry_want + NQ'(1));
 
   for (genvar i = 0; i < ENTRY_W; i++) begin : g_retry_mux
     assign retry_ptr[i] = |(retry_pick & retry_column[i]);
@@ -793,12 +807,18 @@ module crx_queues
       retry_entry  <= '0;
       retry_bank   <= '0;
       retry_urgent <= 1'b0;
+      retry_after  <= '0;
+      retry_lost   <= 1'b0;
+      retry_hold   <= 1'b0;
     end else begin
       retry_valid  <= retry_want != '0;
       retry_select <= retry_pick;
       retry_entry  <= retry_ptr;
       retry_bank   <= bank_of(retry_ptr[ENTRY_W-1 -: 2]);
       retry_urgent <= retry_valid && !retry_go;
+      retry_lost   <= retry_valid && retry_urgent && !retry_go;
+      retry_hold   <= retry_valid && retry_urgent && !retry_go && retry_lost;
+      if (retry_go) retry_after <= ~(retry_select | (retry_select - NQ'(1)));
     end
   end
 

@@ -15,6 +15,7 @@ module crx_release
   input  logic                      rst,
 
   input  logic [NQ-1:0]             ready,
+  input  logic                      hold_pick,
   input  logic                      fatal_in,
   output logic                      fatal,
 
@@ -149,7 +150,7 @@ module crx_release
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       room[c]     = reserved[c] < 3'(OUT_DEPTH);
-      eligible[c] = fatal || !room[c] ? '0 : ready[c*NS +: NS];
+      eligible[c] = fatal || hold_pick || !room[c] ? '0 : ready[c*NS +: NS];
     end
   end
 

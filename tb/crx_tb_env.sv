@@ -152,6 +152,14 @@ package crx_tb_env_pkg;
     bit               fatal_allowed;
     bit               fatal_blocked;
 
+    // Queue heads timed in transfers while the whole router is ready
+    bit               head_watch;
+    int               head_limit;
+    int unsigned      head_serial [int];
+    int               head_transfers [int];
+    longint unsigned  head_since [int];
+    int               head_wait_max;
+
     function new(virtual crx_tb_if vif);
       this.vif = vif;
       test_name = "workload";
@@ -207,6 +215,9 @@ package crx_tb_env_pkg;
       fatal_allowed = 1'b0;
       fatal_blocked = 1'b0;
       apb_grace = 0;
+      head_watch = 1'b0;
+      head_limit = 0;
+      head_wait_max = 0;
     endfunction
 
     // ========================================================================
@@ -467,6 +478,7 @@ package crx_tb_env_pkg;
       prev_valid = 1'b0;
       prev_transfer = 1'b0;
       foreach (credits_out[c]) credits_out[c] = 0;
+      head_serial.delete();
     endfunction
 
     function void admit();
@@ -606,6 +618,8 @@ package crx_tb_env_pkg;
       if (stall_count > STALL_LIMIT)
         fail($sformatf("nothing released for %0d cycles with the router ready and %0d TLPs in the block", STALL_LIMIT, model.in_block));
 
+      if (head_watch) check_head_wait(transfer, all_ready);
+
       // Posted TLPs never wait for held reads or completions
       if (model.class_count[CLASS_POSTED] == 0 || (transfer && transfer_class == CLASS_POSTED)) posted_stall = 0;
       else if (vif.rel_ready[CLASS_POSTED]) posted_stall++;
@@ -616,6 +630,31 @@ package crx_tb_env_pkg;
       if (cycle % 512 == 0 && model.oldest(3'b111, oldest_entry)) begin
         if (ready_cycles - oldest_entry.admit_ready > AGE_LIMIT)
           fail($sformatf("%s has spent more than %0d router-ready cycles in the block", model.describe(oldest_entry.serial), AGE_LIMIT));
+      end
+    endfunction
+
+    // The head of a queue is its oldest TLP not yet transferred. It counts
+    // the transfers of other TLPs made while it is the head and every
+    // rel_ready bit is high.
+    function void check_head_wait(bit transfer, bit all_ready);
+      for (int q = 0; q < 3 * num_slots; q++) begin
+        int unsigned serial;
+        if (model.depth(q) == 0) begin
+          head_serial.delete(q);
+          continue;
+        end
+        serial = model.queue_list[q][0];
+        if (!head_serial.exists(q) || head_serial[q] != serial) begin
+          head_serial[q] = serial;
+          head_transfers[q] = 0;
+          head_since[q] = cycle;
+        end else if (all_ready && transfer) begin
+          head_transfers[q]++;
+          if (head_transfers[q] > head_wait_max) head_wait_max = head_transfers[q];
+          if (head_transfers[q] > head_limit)
+            fail($sformatf("%s has been the head of its queue since cycle %0d, for %0d transfers with rel_ready 111, more than %0d",
+                           model.describe(serial), head_since[q], head_transfers[q], head_limit));
+        end
       end
     endfunction
 

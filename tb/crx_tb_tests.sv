@@ -16,6 +16,9 @@ package crx_tb_test_pkg;
   localparam int AGED_POINT     = 32768;
   localparam int BANK_ROUNDS    = 240;
   localparam int LIMIT_WINDOW   = 4000;
+  localparam int SUSTAIN_WINDOW = 8000;
+  localparam int FILL_POSTED    = 500;
+  localparam int FILL_HELD      = 250;
 
   class crx_tb_tests extends crx_tb_env;
 
@@ -1341,6 +1344,10 @@ package crx_tb_test_pkg;
 
       // Link word, double error: fatal until a core reset
       fatal_case(crx_mem_fault_pkg::KIND_LINK);
+
+      // Meta word, double error behind held posted writes
+      fatal_status_case(top_stamp_flips(), id_for_slot(2));
+      fatal_status_case(fault_mask(crx_mem_fault_pkg::KIND_META, 2), 16'h0100);
     endtask
 
     // One TLP per pair of flipped prefix bits, each released with rel_err and
@@ -1663,6 +1670,57 @@ package crx_tb_test_pkg;
       wait_core(300);
       stop_traffic();
       wait_drained();
+    endtask
+
+    // Two of the stamp bits 17:14, so that a stamp taken from the bad word
+    // would look 2^14 or more old whatever the stamp was
+    function logic [127:0] top_stamp_flips();
+      int first;
+      int second;
+      first = $urandom_range(17, 14);
+      do second = $urandom_range(17, 14); while (second == first);
+      return (128'h1 << first) | (128'h1 << second);
+    endfunction
+
+    // Six writes of one queue with the router held, the fourth with an
+    // uncorrectable meta word. Every posted TLP is a few stamps old, so
+    // STATUS must show the fatal error and not the throttle.
+    task fatal_status_case(logic [127:0] flips, logic [15:0] id);
+      crx_tlp_t    writes [6];
+      logic [31:0] status;
+
+      fatal_allowed = 1'b1;
+      router(READY_ALL, 3'b111);
+      foreach (writes[k]) writes[k] = posted_write(id);
+      for (int k = 0; k < 3; k++) send(writes[k]);
+      wait_sent();
+      wait_core(8);
+      arm(crx_mem_fault_pkg::KIND_META, flips);
+      next_never_release = 1'b1;
+      for (int k = 3; k < 6; k++) send(writes[k]);
+      wait_sent();
+      wait_core(8);
+      expect_consumed(crx_mem_fault_pkg::KIND_META);
+      wait_irq(1'b1, 200);
+      regs.fatal = 1'b1;
+      wait_core(100);
+      fatal_blocked = 1'b1;
+
+      for (int k = 0; k < 4; k++) begin
+        reg_read(REG_STATUS, status);
+        if (!status[STATUS_FATAL] || status[STATUS_THROTTLED])
+          fail($sformatf("STATUS reads %h in read %0d after a meta error with flips %h behind held posted writes, expected fatal set and throttled clear",
+                         status, k + 1, flips[63:0]));
+        apb_idle($urandom_range(2, 20));
+      end
+      reg_expect(REG_ERR_STATUS, 32'h4, 32'h4);
+      if (vif.ing_ready) fail("ing_ready is high after a fatal error");
+
+      core_reset_pulse();
+      router(READY_ALL);
+      wait_core(READY_RISE_LIMIT + 2);
+      apb_idle(12);
+      reg_expect(REG_STATUS, 32'h1 << STATUS_EMPTY);
     endtask
 
     // ========================================================================
@@ -2140,6 +2198,97 @@ package crx_tb_test_pkg;
           reg_check(REG_IRQ_ENABLE);
         end
       end
+      held_write_sweep();
+    endtask
+
+    // Both resets fall in one APB cycle, and the APB reset rises after its
+    // minimum length. A write of 8 to DEFAULT_SLOT has its setup phase three
+    // APB cycles before that and is held until apb_pready. The core reset
+    // rises k core cycles after its own minimum length, for each k that keeps
+    // it within six APB cycles of the APB release.
+    task held_write_sweep();
+      real after;
+      int  refused;
+      int  performed;
+
+      stop_traffic();
+      router(READY_ALL);
+      wait_drained();
+      refused = 0;
+      performed = 0;
+      for (int k = 0; ; k++) begin
+        bit slverr;
+        held_write_case(k, after, slverr);
+        if (slverr) refused++;
+        else performed++;
+        if (after + core_period_ns > 6.0 * APB_PERIOD_NS) break;
+      end
+      note($sformatf("held DEFAULT_SLOT write up to %.1f ns before the core release: %0d ended with apb_pslverr, %0d normally",
+                     after, refused, performed));
+    endtask
+
+    task held_write_case(int extra, output real after, output bit slverr);
+      real         core_fall;
+      real         core_rise;
+      real         apb_rise;
+      logic [31:0] data;
+      int          waited;
+
+      @(posedge vif.apb_clk);
+      @(posedge vif.core_clk);
+      core_reset_req = 1'b1;
+      core_fall = $realtime + core_period_ns * 5.0 / 8.0;
+      fork
+        begin
+          wait_core(core_cycles(CORE_RESET_MIN) + extra);
+          core_reset_req = 1'b0;
+          core_rise = $realtime + core_period_ns * 5.0 / 8.0;
+        end
+        begin
+          @(negedge vif.apb_clk);
+          vif.apb_rst_n = 1'b0;
+
+          // Setup phase, access phase, then the APB release
+          @(negedge vif.apb_clk);
+          vif.apb_psel    = 1'b1;
+          vif.apb_penable = 1'b0;
+          vif.apb_pwrite  = 1'b1;
+          vif.apb_paddr   = REG_DEFAULT_SLOT;
+          vif.apb_pwdata  = 32'd8;
+          @(negedge vif.apb_clk);
+          vif.apb_penable = 1'b1;
+          apb_idle(2);
+          vif.apb_rst_n = 1'b1;
+          apb_rise = $realtime + 1.0;
+          waited = 0;
+          while (!vif.apb_pready) begin
+            @(negedge vif.apb_clk);
+            if (++waited > APB_TIMEOUT) fail("the DEFAULT_SLOT write held across the APB release did not complete");
+          end
+          slverr = vif.apb_pslverr;
+          @(negedge vif.apb_clk);
+          vif.apb_psel    = 1'b0;
+          vif.apb_penable = 1'b0;
+          vif.apb_pwrite  = 1'b0;
+        end
+      join
+      after = core_rise - apb_rise;
+      if (core_rise - core_fall < CORE_RESET_MIN * APB_PERIOD_NS)
+        fail($sformatf("testbench: the core reset lasted %.1f ns", core_rise - core_fall));
+
+      // An access that ended with apb_pslverr left the reset value
+      wait_core(READY_RISE_LIMIT + 2);
+      apb_idle(4);
+      if (!slverr) begin
+        regs.shadow.default_slot = regs.shadow.stored_default(32'd8);
+        regs.active.copy(regs.shadow);
+      end
+      reg_read(REG_DEFAULT_SLOT, data);
+      if (data !== {27'd0, regs.shadow.default_slot})
+        fail($sformatf("DEFAULT_SLOT reads %h after a write of 8 that ended %s, with the core reset released %.1f ns after the APB reset",
+                       data, slverr ? "with apb_pslverr" : "normally", after));
+      send(build(TLP_MWR32, 16'h7777));
+      wait_drained();
     endtask
 
     // ========================================================================
@@ -2287,7 +2436,7 @@ package crx_tb_test_pkg;
       int              high_level;
       int              held;
 
-      watchdog_limit = 40000;
+      watchdog_limit = 60000;
       setup_map();
       for (int slot = 0; slot < 4; slot++) ids.push_back(id_for_slot(slot));
       router(READY_ALL, 3'b110);
@@ -2346,7 +2495,79 @@ package crx_tb_test_pkg;
 
       router(READY_ALL);
       wait_drained();
+      sustained_three_class();
     endtask
+
+    // RO writes and RO completions of slots 0 to 5 and IDO reads of slots 6
+    // to 11, so every TLP may pass every TLP of another queue. The router
+    // holds all three classes until the block holds at least 500, 250 and
+    // 250 of them, then takes everything while a TLP is offered in every
+    // cycle.
+    //
+    // Bound on the transfers that a head sees with rel_ready at 111: it is
+    // picked within 3 x NUM_SLOTS picks, up to 15 earlier picks can still be
+    // in the output buffer (its reservations cover R0 to R2), and once picked
+    // it stands behind at most four TLPs in its class FIFO, between whose
+    // transfers the east port takes at most two other classes. That gives
+    // 3 x NUM_SLOTS - 1 + 15 + 10 other transfers.
+    task sustained_three_class();
+      int              open [$];
+      int              cls;
+      longint unsigned start_cycle;
+      longint unsigned start_count;
+
+      for (int k = 0; k < 12; k++)
+        reg_write(REG_SLOT_MAP + 12'(4 * k), map_value(1'b1, 1'b0, k, 16'h0100 * 16'(k + 1) + 16'h0001));
+      for (int k = 12; k < MAP_ENTRIES; k++) reg_write(REG_SLOT_MAP + 12'(4 * k), 32'h0);
+      reg_write(REG_FUNC_EN, 32'h0000_FFFF);
+      settle_map();
+      head_limit = 3 * num_slots + 3 * CLASS_FIFO + 2 * CLASS_FIFO - 1;
+
+      // Fill with the router held, a class at random in every cycle, sent
+      // when its credits allow
+      router(READY_ALL, 3'b111);
+      while (model.class_count[CLASS_POSTED] < FILL_POSTED || model.class_count[CLASS_NONPOSTED] < FILL_HELD ||
+             model.class_count[CLASS_COMPLETION] < FILL_HELD || !ingress_idle()) begin
+        if (ingress_idle()) begin
+          cls = $urandom_range(2);
+          if (credit_free(cls)) send(passing_tlp(cls));
+        end
+        wait_core(1);
+        if (cycle - test_start > watchdog_limit / 2) fail("testbench: the block did not fill to 500, 250 and 250 TLPs");
+      end
+      note($sformatf("filled to %0d, %0d and %0d TLPs at cycle %0d", model.class_count[CLASS_POSTED],
+                     model.class_count[CLASS_NONPOSTED], model.class_count[CLASS_COMPLETION], cycle));
+
+      // Router ready, input at one TLP per cycle within the credits
+      start_cycle = cycle;
+      start_count = transfers;
+      head_watch = 1'b1;
+      router(READY_ALL);
+      while (cycle < start_cycle + SUSTAIN_WINDOW) begin
+        if (ingress_idle()) begin
+          open.delete();
+          for (int c = 0; c < 3; c++) if (credit_free(c)) open.push_back(c);
+          if (open.size() > 0) send(passing_tlp(open[$urandom_range(open.size() - 1)]));
+        end
+        wait_core(1);
+      end
+      wait_sent();
+      figure("class_limits_sustained_rate_pct", longint'((transfers - start_count) * 100 / (cycle - start_cycle)));
+      wait_drained();
+      head_watch = 1'b0;
+      figure("class_limits_head_wait_max", head_wait_max);
+      note($sformatf("no queue head saw more than %0d transfers, limit %0d", head_wait_max, head_limit));
+    endtask
+
+    function crx_tlp_t passing_tlp(int cls);
+      int slot;
+      slot = $urandom_range(5);
+      case (cls)
+        CLASS_POSTED:    return posted_write(16'h0100 * 16'(slot + 1) + 16'h0001, 1'b1, 1'b0);
+        CLASS_NONPOSTED: return build($urandom_range(1) ? TLP_MRD64 : TLP_MRD32, 16'h0100 * 16'(slot + 7) + 16'h0001, 1'b0, 1'b1);
+        default:         return build($urandom_range(1) ? TLP_CPLD : TLP_CPL, 16'h0100 * 16'(slot + 1) + 16'h0001, 1'b1, 1'b0);
+      endcase
+    endfunction
 
     // Reads held for longer than the stamp window while posted writes
     // stream, then released into the running stream

@@ -113,8 +113,39 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
+# Flops behind a leaf that the tree builder reaches through a long-wire
+# buffer. Run r17 had two such leaves, each feeding eight u_release.r1_entry
+# flops in the west from an east branch 160 um away, and one of those flops
+# ended chain 8: as the scan_out[8] port register it was clocked 125 ps after
+# the mean of the port registers at SS, over the port skew limit. No chain
+# ends on such a flop.
+proc late_leaf_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set long 0
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && ![string match clkbuf_* [[$iterm getInst] getName]]} {
+                set long 1
+            }
+        }
+        if {!$long} {
+            continue
+        }
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict set flops [[$iterm getInst] getName] 1
+            }
+        }
+    }
+    puts "flops behind leaves fed by long-wire buffers: [dict size $flops]"
+    return $flops
+}
+
 step_time "taps, clock ports, legalization"
-scan_restitch $report_dir/scan_chains.txt
+scan_restitch $report_dir/scan_chains.txt [late_leaf_flops]
 step_time "scan restitch"
 
 # Port budgets now count from the mean arrival of the built tree

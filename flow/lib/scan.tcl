@@ -365,7 +365,7 @@ proc scan_head_net {block chain} {
 # the buffer chain in front of it. The walk stops at a net with any other
 # load. Repair can put a buffer between a flop's QN and both its logic and
 # the scan_out buffers, and moving that buffer's input to the next chain's
-# last flop changed the function of run r17's layout (record r17, section 6).
+# last flop would change the function of the logic behind it.
 proc scan_tail_sink {block chain} {
     set port [$block findBTerm "$::scan_out_port\[$chain\]"]
     if {$port eq "NULL"} {
@@ -594,8 +594,8 @@ proc scan_start_near {members point} {
 }
 
 # Moves the fit member nearest a point to the end, a preferred one (a dict
-# by name) if any is fit
-proc scan_end_near {members domains chain point {preferred {}}} {
+# by name) if any is fit, and one named in avoid only if no other is fit
+proc scan_end_near {members domains chain point {preferred {}} {avoid {}}} {
     lassign $point x y
     set best -1
     set best_key {}
@@ -603,7 +603,8 @@ proc scan_end_near {members domains chain point {preferred {}}} {
     foreach inst $members {
         if {![scan_unfit_end $inst $domains]} {
             lassign [scan_inst_point $inst] inst_x inst_y
-            set rank [expr {[dict size $preferred] && ![dict exists $preferred [$inst getName]]}]
+            set rank [expr {2 * [dict exists $avoid [$inst getName]]
+                            + ([dict size $preferred] && ![dict exists $preferred [$inst getName]])}]
             set key [list $rank [expr {abs($inst_x - $x) + abs($inst_y - $y)}]]
             if {$best < 0 || [lindex $key 0] < [lindex $best_key 0]
                     || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
@@ -624,9 +625,12 @@ proc scan_end_near {members domains chain point {preferred {}}} {
 # pins. Each chain starts at the flop nearest its scan_in pin and ends at the
 # fit flop nearest its scan_out pin, so that the port wires stay short; the
 # main segment of the mixed chain ends on an ungated flop if it can, as in
-# the first stitch. Buffers and nets left without loads by the old order are
+# the first stitch. The last flop is timed against its scan_out port, so a
+# block can name flops in avoid (a dict by name) whose clock arrives far
+# from the tree's mean, and no chain ends on one of them if it can end
+# elsewhere. Buffers and nets left without loads by the old order are
 # removed.
-proc scan_restitch {report} {
+proc scan_restitch {report {avoid {}}} {
     set block  [ord::get_db_block]
     set chains $::scan_chains
     set apb    $::scan_apb_chain
@@ -702,16 +706,16 @@ proc scan_restitch {report} {
         set members [scan_start_near $members [scan_pin_point $block "$::scan_in_port\[$chain\]"]]
         set out_point [scan_pin_point $block "$::scan_out_port\[$chain\]"]
         if {$chain == $apb} {
-            set members [scan_end_near $members $domains $chain $out_point $ungated]
+            set members [scan_end_near $members $domains $chain $out_point $ungated $avoid]
         } else {
-            set members [scan_end_near $members $domains $chain $out_point]
+            set members [scan_end_near $members $domains $chain $out_point {} $avoid]
         }
         dict set order $chain $members
         set start [expr {$end + 1}]
     }
     set segment [lmap entry $apb_walk {lindex $entry 0}]
     if {[llength $segment]} {
-        set segment [scan_end_near $segment $domains $apb [scan_pin_point $block "$::scan_out_port\[$apb\]"]]
+        set segment [scan_end_near $segment $domains $apb [scan_pin_point $block "$::scan_out_port\[$apb\]"] {} $avoid]
     }
 
     set before [scan_leaf_changes $block]
@@ -724,8 +728,8 @@ proc scan_restitch {report} {
 # Scan hops join neighbouring flops on one leaf, so their hold slack is the
 # flop's clock-to-output less the SI hold time, about 10 to 20 ps at FF,
 # below the hold margin of the clock tree stage on most hops. The resizer's
-# hold repair takes about a second for each buffer that it inserts (run r12
-# spent over three hours on 12,520), so one buffer is put in front of every
+# hold repair takes about a second for each buffer that it inserts, which
+# comes to hours at ten thousand hops, so one buffer is put in front of every
 # SI pin whose hold slack at any corner is under the margin, all at once,
 # and the repair then mends what remains.
 proc scan_hold_buffers {margin master_name report} {

@@ -875,16 +875,17 @@ skew between the two clocks in shift mode cannot cause a hold failure. No chain 
 synchronizer. The clock gates take ``scan_en`` as their test enable, and ``test_mode`` bypasses the reset
 synchronizers. ``scan_out`` is tied low in the RTL and rewired by the scan stitch.
 
-A scan hop carries the skew between the clock leaves of its two flops as a hold margin, and the stripes of
-the first stitch put neighbours on different leaves on most hops (run r12 left 12,520 hold buffers, 76% of
-them on scan hops, and its clock tree stage took 13,280 s, mostly in hold repair). After the tree is built,
-the flow walks it from each clock port, taking the flops of a leaf in nearest-neighbour order and the
-branches of each buffer in the order of their flops' mean x, so that the walk sweeps the block from west to
-east. The walk is cut into chains of the first stitch's lengths in the order of their ``scan_in`` pins, and
-each chain starts at its flop nearest the ``scan_in`` pin and ends at the fit flop nearest the ``scan_out``
-pin, since both ports are timed in functional mode. Neighbours then share a leaf buffer except where the
-walk moves on. On run r14's tree the stripes left 7,380 of the 13,484 hops between leaves, and the walk
-1,509.
+A scan hop carries the skew between the clock leaves of its two flops as a hold margin, and the stripes of the
+first stitch put neighbours on different leaves on most hops (run r12 left 12,520 hold buffers, 76% of them on
+scan hops, and its clock tree stage took 13,280 s, mostly in hold repair). After the tree is built, the flow
+walks it from each clock port, taking the flops of a leaf in nearest-neighbour order and the branches of each
+buffer in the order of their flops' mean x, so that the walk sweeps the block from west to east. The walk is
+cut into chains of the first stitch's lengths in the order of their ``scan_in`` pins, and each chain starts at
+its flop nearest the ``scan_in`` pin and ends at the fit flop nearest the ``scan_out`` pin, since both ports
+are timed in functional mode. A flop behind a leaf that the tree reaches through a long-wire buffer ends no
+chain, because its clock arrives well after the other port registers'. Neighbours then share a leaf buffer
+except where the walk moves on. On run r14's tree the stripes left 7,380 of the 13,484 hops between leaves,
+and the walk 1,509.
 
 The flow's cell list is derived from the kit's libraries. It removes the fractional-drive cells (``*xp*``,
 ``*x1p*``) for pin access, as the platform does, and keeps the kit's ``SDFH*`` scan flops and ``ICG*`` clock

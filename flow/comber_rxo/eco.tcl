@@ -84,8 +84,12 @@ read_constraints $sdc_func
 # The constraints hold clock-path slew to 75 ps, and the tree was built to 65
 set clock_pins_over [upsize_clock_drivers 75 $clock_buffers $report_dir/5_3_eco_clock_drivers.rpt]
 
+# Threshold swaps keep every wire, so they repair to a wider margin than the
+# moves that need a route. On run r17 the route of the ECO's 36 changed nets
+# rerouted others across the die, and the worst path lost 17.6 ps after the
+# repair had reached +5.3 ps.
 sta::set_crpr_enabled 0
-repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp
+repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_last_gasp
 report_changes $footprints 5_3_eco_swaps
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 sta::set_crpr_enabled 1

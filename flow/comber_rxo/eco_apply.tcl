@@ -113,6 +113,14 @@ puts $channel [format "%-28s %12d" "nets routed again" $rerouted]
 puts $channel [format "%-28s %12d" "router violations" $violations]
 close $channel
 puts [exec cat $report_dir/5_3_eco_drc_count.rpt]
+
+# A route that leaves violations fails the session, so that the stage falls
+# back to threshold swaps on the clean routed database. On run r19 the third
+# attempt, after two stops on scan enable pins without access points, kept
+# 573 violations (254 shorts) through its last passes.
+if {$violations > 0} {
+    utl::error FLW 64 "the ECO's route left $violations violations"
+}
 if {![design_is_routed -verbose]} {
     utl::error FLW 60 "nets left unrouted after the ECO"
 }

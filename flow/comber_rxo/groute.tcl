@@ -34,16 +34,30 @@ report_timing_summary 5_1_grt_route
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_design
+# Slew and capacitance are repaired with case analysis lifted, as at
+# placement and after the clock tree, since repair skips the scan enable
+# and scan-safe reset nets while it holds them constant, and sign-off judges
+# their slew. The margin of 10% is for the detailed route's parasitics: run
+# r19's detailed route left 60 pins over the slew limit, which only the
+# ECO's route of new buffers could repair, and that route failed (record
+# r19, section 4); run r15's final layout had 50 scan enable pins over it.
+unset_case_analysis [get_ports [list $scan_enable $test_mode_port]]
+repair_design -slew_margin 10 -cap_margin 10
+read_constraints $sdc_func
 legalize_routed
 step_time "repair_design, legalization"
 
 # Setup is repaired without clock reconvergence pessimism removal, as after
 # the clock tree, and hold with it. Hold buffers keep the detailed route's
 # setup margin.
+# The setup margin here is the loss from global to detailed route. It was
+# 64.3 ps on run r15, 23.9 ps on run r17 and 48.7 ps on run r19 (records
+# r15, section 6; r17, section 5; r19, section 2), all over the flow's
+# general 20 ps, so this block repairs to 40 ps.
+set setup_margin_grt_repair 40
 estimate_parasitics -global_routing
 sta::set_crpr_enabled 0
-repair_timing -setup -setup_margin $setup_margin_grt
+repair_timing -setup -setup_margin $setup_margin_grt_repair
 sta::set_crpr_enabled 1
 step_time "setup repair"
 repair_timing -hold -hold_margin $hold_margin_grt -setup_margin $setup_margin_route

@@ -67,12 +67,27 @@ r18    41a4672      placement               12           -30.5      -22.0       
 r18    41a4672      clock tree              12           -29.5      -15.2       +19.1   -         -       144,981    17,576.3
 r18    41a4672      global route, entry     12           -11.4      -0.11       -4.5    0         -       144,981    17,576.3
 r18    41a4672      global route            12           -54.3      -0.92       +14.5   0         -       145,166    17,604.4
+r19    cecd987      placement               12           -60.5      -73.4       -12.1   -         -       135,238    16,638.7
+r19    cecd987      clock tree              12           -11.3      -0.56       +18.6   -         -       144,986    17,613.6
+r19    cecd987      global route, entry     12           -14.7      -0.35       -9.7    0         -       144,986    17,613.6
+r19    cecd987      global route            12           +18.5      0           +14.8   0         -       145,099    -
+r19    cecd987      detailed route          12           -30.2      -1.09       +2.6    -         0       145,099    -
+r19    cecd987      ECO route of changes    12           -          -           -       -         573     -          -
+r20    cecd987      placement               12           -60.5      -73.4       -12.1   -         -       135,238    16,638.7
+r20    cecd987      clock tree              12           -11.3      -0.56       +18.6   -         -       144,986    17,613.6
+r20    cecd987      global route, entry     12           -14.7      -0.35       -9.7    0         -       144,986    17,613.6
+r20    cecd987      global route            12           +21.0      0           +14.9   0         -       145,224    17,661.6
+r20    cecd987      detailed route          12           -30.0      -1.55       +6.7    -         0       145,224    17,661.6
+r20    cecd987      ECO, threshold swaps    12           -11.9      -0.035      +6.7    -         0       145,224    17,661.6
+r20    cecd987      final                   12           -11.9      -0.035      +6.7    -         0       145,224    17,661.6
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
 synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst,
 r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst, r10_macro_clock_feed.rst,
-r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst, r14_wire_model.rst, r15_clock_tree.rst, r16_rtl_timing_trial.rst and r17_output_buffers_eco_route.rst (run r18 in its section 7).
+r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst, r14_wire_model.rst, r15_clock_tree.rst, r16_rtl_timing_trial.rst, r17_output_buffers_eco_route.rst (run r18 in its section 7) and
+r19_rtl_mend.rst (runs r19 and r20). Run r19's ECO row counts the violations that its route of new and
+resized cells kept, a database that the stage no longer keeps (record r19, section 4).
 Placement and clock tree figures use placement parasitics at SS (hold at FF), and global route figures the
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
 area includes the placer's routability inflation. Run r01 was made on the RTL before its first commit, and

@@ -7,24 +7,19 @@ the application router in an order that obeys the PCIe ordering rules. A depende
 heads decides which head may leave. The block is one flat level, `comber_rxo`, on the ASAP7 kit at 850 MHz
 (`core_clk`, 1.176 ns), with an APB register port on its own 100 MHz clock.
 
-![Final layout, run r17](runs/routed.png)
+![Final layout, run r20](runs/routed.png)
 
-The picture (`make layout-picture`) shows run r17's final layout: the four banks of SRAM macros along the
+The picture (`make layout-picture`) shows run r20's final layout: the four banks of SRAM macros along the
 north edge, the row of four link register files below them, and the logic band in the south half, drawn
 with its M2 to M5 signal routing. The west (ingress) and east (release) pins lie beside the logic band,
 and the APB, scan and clock pins along the south edge.
 
-The block is **not signed off**, and no release has been made. The RTL is frozen at commit 41a4672 (the
-east-port show rule of the Comber-RXO Interface Specification, section 5.2), in the outline of commit
-671e3b8: a core of 248.562 x 191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2,
-the locked outline goal). Run r17 is the first layout of that RTL (record r17). Its `make signoff` on
-commit 2279aa8 gave SIGNOFF FAIL with 21 checks passed: setup at SS misses by 11.2 ps on 19 endpoints,
-hold is met at every corner, IR is within 3% and the views pass their check, but the final netlist is
-not equivalent to the synthesized one. The clock tree stage's scan restitch had moved the input of a
-repair buffer that also drives logic to another chain's last flop (record r17, section 6). The fault is
-fixed in commit c966fc7, which changes an input of the floorplan stage, so the next layout (run r18)
-starts again from the floorplan. Run r17 is therefore no release candidate, and the release commit, the
-`v1.0` and `flow-lib-1.0` tags and the release run wait for a layout that passes equivalence.
+The block is **not signed off**, and no release has been made. The RTL is that of commit cecd987, which
+mends three faults of the earlier frozen RTL (commit 41a4672), each shown by a bench check that fails
+before the mend: a pending queue head could starve behind the fixed-priority retry of owed meta reads, a
+write held across the APB release could end with `apb_pslverr` and still take effect, and STATUS bit 2 read
+1 after a fatal error (record r19, section 1). The outline is that of commit 671e3b8: a core of 248.562 x
+191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2, the locked outline goal). Run r20 (record r19) is the layout of that RTL. Its `make signoff` on commit af9d592 ended SIGNOFF OPEN with 26 checks passed, equivalence, gate simulation and clocks among them. Setup at SS misses by 9.2 ps on 5 endpoints, hold by 3.6 ps at FF on one scan input, and 4 pins exceed the slew limit. The targets table and the sign-off section below still give run r17's figures where not stated otherwise; `signoff/pending` gives run r20's.
 
 ## Targets and results
 

@@ -56,9 +56,11 @@ set ports_to_buffer [unbuffered_ports]
 # timing repair has run and the net then changes (RSZ-0074). Setup follows,
 # by threshold swaps and then by any move, without clock reconvergence
 # pessimism removal as at the earlier stages, and hold last, at SS and FF. An incremental route of 1,481 changed nets did
-# not end in run r13 (record r13, section 1), so that part is meant for a
-# few dozen cells. When it changes more than eco_max_nets nets, only the
-# threshold swaps are applied, with a warning, and the rest stays open.
+# not end in run r13 (record r13, section 1). The moves are now routed with
+# the whole block, from its global routes, but the repair judged them on the
+# routed parasitics, so that part is still meant for a few dozen cells. When
+# it changes more than eco_max_nets nets, only the threshold swaps are
+# applied, with a warning, and the rest stays open.
 set eco_max_nets 300
 
 set changed [expr {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [llength $ports_to_buffer]}]
@@ -87,13 +89,17 @@ set clock_pins_over [upsize_clock_drivers 75 $clock_buffers $report_dir/5_3_eco_
 # Threshold swaps keep every wire, so they repair to a wider margin than the
 # moves that need a route. On run r17 the route of the ECO's 36 changed nets
 # rerouted others across the die, and the worst path lost 17.6 ps after the
-# repair had reached +5.3 ps.
+# repair had reached +5.3 ps. The other moves repair to 10 ps and hold to
+# 5 ps, since the block is routed again in detail after them: a full route
+# from the same guides moved slack by up to 7 ps on an ASAP7 block (signoff
+# help closing, "asap7, at 20,000 cells and more"), and
+# on run r20 hold at sign-off read 10.3 ps from the ECO's own figure.
 sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin 20 -sequence vt_swap -skip_last_gasp
 report_changes $footprints 5_3_eco_swaps
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 sta::set_crpr_enabled 1
-repair_timing -hold -hold_margin 3 -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -skip_buffer_removal
 report_changes $footprints 5_3_eco
 legalize_changed $footprints
 

@@ -9,20 +9,35 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] l
 source $flow_dir/lib/route.tcl
 source $flow_dir/lib/eco.tcl
 
-load_stage 5_2_route
+# Threshold swaps alone keep every wire of the routed database. Any other
+# change is applied to the global-routed database, and the whole block is
+# routed again in detail from its guides, as the detailed route stage does.
+# On runs r17, r19 and r20 the incremental route of a few dozen changed
+# nets on the routed database stopped with DRT-1231 on scan enable pins that
+# the ECO had not touched, and after their wires were removed it kept
+# violations that no later pass changed (573 on run r19, 624 on run r20,
+# record r19, sections 4 and 5). The routed database and the global-routed
+# one hold the same netlist and placement, since the detailed route stage
+# changes neither.
+set scope $::env(ECO_SCOPE)
+if {$scope eq "all"} {
+    load_stage 5_1_grt
+} else {
+    load_stage 5_2_route
+}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 route_layers
-
-set scope $::env(ECO_SCOPE)
 set changes $build_dir/5_3_eco_changes.txt
 set footprints [footprint_snapshot]
 
 # ----------------------------------------------------------------------------
 # Detailed route with pin access retry
 # ----------------------------------------------------------------------------
-# On a routed database the router stops with DRT-1231 (a pin without an
-# access point) in its first pass even with nothing changed: run r15's
+# The retry dates from the incremental route on the routed database and is
+# kept for the full route. On a routed database the router stops with
+# DRT-1231 (a pin without an access point) in its first pass even with
+# nothing changed: run r15's
 # detailed route, loaded and routed again as it was, stopped on
 # u_queues.g_queue[14].t_stamp[5]/SE after 7 minutes, with the access points
 # computed again or with those stored by the first route (record r17,
@@ -78,32 +93,45 @@ proc route_with_access_retry {args} {
 # ----------------------------------------------------------------------------
 # Applied before the global router's incremental mode opens, so that no net
 # of a swapped cell is marked for routing again
-set before [nets_without_wires]
-set swaps [eco_apply_changes $changes threshold]
-set after [nets_without_wires]
-puts "threshold swaps applied: $swaps; nets without wires before $before, after $after"
-if {$before || $after} {
-    utl::error FLW 68 "$after nets have no wires after the threshold swaps ($before before)"
+if {$scope eq "all"} {
+    if {![grt::have_routes]} {
+        utl::error FLW 73 "5_1_grt holds no global routes"
+    }
+    set swaps [eco_apply_changes $changes threshold]
+    puts "threshold swaps applied: $swaps"
+} else {
+    set before [nets_without_wires]
+    set swaps [eco_apply_changes $changes threshold]
+    set after [nets_without_wires]
+    puts "threshold swaps applied: $swaps; nets without wires before $before, after $after"
+    if {$before || $after} {
+        utl::error FLW 68 "$after nets have no wires after the threshold swaps ($before before)"
+    }
 }
 
 # ----------------------------------------------------------------------------
 # New and resized cells
 # ----------------------------------------------------------------------------
-# Only the nets whose pins changed lose their wires. The new and resized
-# cells are legalized with every other cell locked, so they take free sites
-# next to where the repair put them.
+# The new and resized cells are legalized with every other cell locked, so
+# they take free sites next to where the repair put them. The nets whose pins
+# changed get new guides, and every net is then routed in detail, with the
+# detailed route stage's pass limit.
 set snapshot [routing_snapshot]
 set rerouted 0
 if {$scope eq "all"} {
     global_route -start_incremental
     eco_apply_changes $changes all
     legalize_changed $footprints
-    set rerouted [destroy_changed_wires $snapshot]
+    set changed_nets [destroy_changed_wires $snapshot]
     global_route -end_incremental -resistance_aware
-    if {$rerouted} {
-        route_with_access_retry -droute_end_iter 24 \
-            -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 1 -verbose 1
+    puts "nets with new guides: $changed_nets"
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            incr rerouted
+        }
     }
+    route_with_access_retry -droute_end_iter 24 \
+        -output_drc $report_dir/5_3_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
 }
 set counts [report_changes $footprints 5_3_eco]
 set violations [expr {$rerouted ? [drt::detailed_route_num_drvs] : 0}]
@@ -115,9 +143,7 @@ close $channel
 puts [exec cat $report_dir/5_3_eco_drc_count.rpt]
 
 # A route that leaves violations fails the session, so that the stage falls
-# back to threshold swaps on the clean routed database. On run r19 the third
-# attempt, after two stops on scan enable pins without access points, kept
-# 573 violations (254 shorts) through its last passes.
+# back to threshold swaps on the clean routed database.
 if {$violations > 0} {
     utl::error FLW 64 "the ECO's route left $violations violations"
 }

@@ -12,12 +12,12 @@ store of 16 SRAM macros and leave on the east edge to the application router. Wh
 registers is specified in the Comber-RXO Interface Specification, and the design behind it in the
 Comber-RXO Specification.
 
-The block is not signed off. The sign-off run on the final layout of run r17 ended SIGNOFF FAIL with 21
-checks passed. Its final netlist is not equivalent to the synthesized one, because the scan restitch of
-the clock tree stage moved the input of a buffer that also drives logic (fixed in the flow for the next
-layout), and the items still open are listed in section 10. Figures come from run r17 where the run is
-named, and from run r13 otherwise. Timing figures rest on typical-only SRAM models and are estimates
-(section 8).
+The block is not signed off. The sign-off run on the final layout of run r20 (the RTL of commit cecd987,
+the flow of commit af9d592) ended SIGNOFF OPEN with 26 checks passed, equivalence, gate simulation and
+clocks among them; setup at SS misses by 9.2 ps, hold at FF by 3.6 ps on one scan input, and 4 pins exceed
+the slew limit (section 10). The other figures of this document come from run r17, the layout of the
+earlier RTL (commit 41a4672), where the run is named, and from run r13 otherwise; run r20 has not been read
+for them. Timing figures rest on typical-only SRAM models and are estimates (section 8).
 
 The physical figures of the final layout of run r17 are given in the next table.
 
@@ -462,30 +462,25 @@ connections and the clock tree that the flow added.
 ==============
 
 The block is not signed off. Every known miss stands as a row of ``signoff/pending``, and the rows at run
-r17 are given in the next table.
+r20 are given in the next table.
 
 ===========================  ====================================================================================
-Row                          Status at run r17
+Row                          Status at run r20
 ===========================  ====================================================================================
-``comber_rxo:equiv``         722 registers of the final netlist differ from the synthesized netlist, and
-``comber_rxo:rtl``           1,666 from the RTL; the final netlist fails four bench runs at gate level. The
-``comber_rxo:gatesim``       scan restitch moved a logic-driving buffer's input to another chain's last flop.
-                             The flow is fixed for the next layout, which has not been built
-``comber_rxo:slack``         Functional setup at SS -11.2 ps on 19 endpoints (TNS 0.071 ns), from bank 2's meta
-                             macro into the dependency matrix. Hold is met at every corner in both modes
-``comber_rxo:clocks``        Port skew of ``core_clk`` 98.2 ps at SS against 58.8 ps at ``u_release.r1_entry[0]``,
-                             2 of 661 port registers over, cause not read. Clock pin slew passes
-``comber_rxo:electrical``    5 pins over the 320 ps slew limit at SS, worst 338 ps
+``comber_rxo:slack``         Functional setup at SS -9.2 ps on 5 endpoints (TNS 0.020 ns), from
+                             ``u_queues.rp_valid`` to ``u_depmatrix.dep[175]``. Hold -3.6 ps at FF and -0.4 ps at
+                             TT from ``scan_in[7]`` in both modes. The ECO's new and resized cells, a hold buffer
+                             among them, were dropped when their route failed
+``comber_rxo:electrical``    4 pins over the 320 ps slew limit at SS, worst 334.8 ps at ``fanout46685/A``
 ``power_grid_layers``        M5 landing straps under the M8 and M9 mesh, because the grid generator refused
                              every via stack from the rails through an M8 strap
-``correlation``              Placement estimate 5.22% off the extracted delay at the median and 22.60% at worst,
-                             against 5% and 15%
-``stage_wns``                Global to detailed route lost 23.9 ps of setup and 19.9 ps of hold against 20 and
-                             15 ps
-``clock_slew_ss/tt/ff``      Up to 140.0 ps at the input of a long-wire tree buffer against the 75 ps clock-path
-                             limit
-``clock_skew_ss/ff``         Register clock spread 62.9 ps at SS and 46.4 ps at FF against 60 and 45 ps
+``correlation``              Placement estimate 17.30% off the extracted delay at the median and 21.91% at
+                             worst, against 5% and 15%
+``stage_wns``                Global to detailed route lost 51.0 ps of setup against 20 ps, and ECO to sign-off
+                             10.3 ps of hold against 10 ps
+``clock_skew_ss/ff``         Register clock spread 65.7 ps at SS and 48.2 ps at FF against 60 and 45 ps
 ===========================  ====================================================================================
 
-IR drop (VDD 2.61%, VSS 1.82%), the hand-off views' check (21 of 21) and the routed ECO with new cells,
-open at run r13, pass on run r17.
+Equivalence, gate-level simulation, port skew (36.1 ps at SS) and the clock-path slew (73.5 ps at SS
+against 75 ps), which failed or were open at run r17, pass on run r20, as do IR drop (VDD 1.94%, VSS
+1.60%) and the hand-off views' check (21 of 21).

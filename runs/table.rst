@@ -111,22 +111,22 @@ The time of each stage is given in the next table, in seconds, as its log record
 Every stage ran on 8 threads, except the detailed route and the ECO on 14. A dash marks a stage that the
 run did not make.
 
-=================  =========  =========  =========  =========  =========
-Stage              r12        r13        r14        r15        r17
-=================  =========  =========  =========  =========  =========
-Synthesis          -          -          507        261        347
-Floorplan          -          -          196        95         125
-Global placement   -          -          1,256      770        1,033
-Placement          2,356      -          2,154      1,559      1,433
-Clock tree         13,280     -          4,767      2,923      1,964
-Global route       3,785      -          -          2,875      3,511
-Detailed route     4,674      -          -          4,253      4,270
-ECO                -          2,034      -          2,958      1,962
-Final              -          997        -          575        427
-Views              -          846        -          876        641
-Sign-off run       -          7,980      -          5,521      3,560
-Own checks         -          5,520      -          -          -
-=================  =========  =========  =========  =========  =========
+=================  =========  =========  =========  =========  =========  =========
+Stage              r12        r13        r14        r15        r17        r20
+=================  =========  =========  =========  =========  =========  =========
+Synthesis          -          -          507        261        347        320
+Floorplan          -          -          196        95         125        109
+Global placement   -          -          1,256      770        1,033      804
+Placement          2,356      -          2,154      1,559      1,433      823
+Clock tree         13,280     -          4,767      2,923      1,964      2,341
+Global route       3,785      -          -          2,875      3,511      2,590
+Detailed route     4,674      -          -          4,253      4,270      3,628
+ECO                -          2,034      -          2,958      1,962      2,339
+Final              -          997        -          575        427        525
+Views              -          846        -          876        641        815
+Sign-off run       -          7,980      -          5,521      3,560      5,163
+Own checks         -          5,520      -          -          -          -
+=================  =========  =========  =========  =========  =========  =========
 
 Run r12's synthesis, floorplan and global placement were made earlier on the same netlist and their times
 were not kept with it. Run r13's sign-off run and own checks ran outside make, beside each other, and their
@@ -136,4 +136,6 @@ took 1,705 s, 4,041 s and 6,662 s for global placement, placement and the clock 
 about 12 more threads. Run r15's views were written in its first ``make signoff`` and its sign-off run time is that of the
 second, after the first was stopped (record r15, section 8); its own checks ran beside it and were not timed. Run r17's views are the sum of its five view steps, which ran beside its
 sign-off run in ``make signoff``; the sign-off run's time is the span of its log, and its own checks ran beside it
-and were not timed (record r17, section 6).
+and were not timed (record r17, section 6). Run r20's columns are counted the same way: its ECO time includes
+three route attempts of its new and resized cells, 1,432 s in all, and a second apply session for the
+threshold swaps (record r19, section 5). Run r19 stopped in its ECO stage and is not listed.

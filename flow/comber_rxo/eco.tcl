@@ -18,6 +18,13 @@ route_layers
 foreach corner $corners {
     read_spef -corner $corner $build_dir/5_2_route.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read. Read before the
+# parasitics, they chose another register, and run r20's final layout read
+# hold at FF on scan_in[7] as +7.5 ps, where sign-off and this order read
+# -3.6 ps.
+read_constraints $sdc_func
 report_timing_summary 5_3_eco_entry
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]

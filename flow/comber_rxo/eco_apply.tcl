@@ -163,6 +163,9 @@ check_supplies
 
 save_stage 5_3_eco
 extract_routed 5_3_eco
+
+# Budgets again from the register nearest the mean arrival on the extraction
+read_constraints $sdc_func
 report_timing_summary 5_3_eco
 set channel [open $report_dir/5_3_eco_electrical.rpt w]
 puts $channel [format "%-28s %12d" "max slew violations" [sta::max_slew_violation_count]]

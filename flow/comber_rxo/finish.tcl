@@ -39,5 +39,8 @@ save_stage 6_final
 stream_gds 6_final
 
 extract_routed 6_final
+
+# Budgets again from the register nearest the mean arrival on the extraction
+read_constraints $sdc_func
 report_area 6_final
 report_timing_summary 6_final

@@ -15,23 +15,23 @@ Comber-RXO Specification.
 The block is not signed off. The sign-off run on the final layout of run r20 (the RTL of commit cecd987,
 the flow of commit af9d592) ended SIGNOFF OPEN with 26 checks passed, equivalence, gate simulation and
 clocks among them; setup at SS misses by 9.2 ps, hold at FF by 3.6 ps on one scan input, and 4 pins exceed
-the slew limit (section 10). The other figures of this document come from run r17, the layout of the
-earlier RTL (commit 41a4672), where the run is named, and from run r13 otherwise; run r20 has not been read
-for them. Timing figures rest on typical-only SRAM models and are estimates (section 8).
+the slew limit (section 10). The other layout figures of this document come from the final layout of run
+r20 as well, except where another run is named. Timing figures rest on typical-only SRAM models and are
+estimates (section 8).
 
-The physical figures of the final layout of run r17 are given in the next table.
+The physical figures of the final layout of run r20 are given in the next table.
 
 =================================  ==========================================================
 Item                               Value
 =================================  ==========================================================
 Die                                250.722 x 193.320 um (48,469.6 um2)
 Core                               248.562 x 191.160 um, 1.08 um inside the die on every side
-Standard cells                     145,138 (17,602.4 um2), fillers and taps not counted
+Standard cells                     145,224 (17,661.6 um2), fillers and taps not counted
 Macros                             16 (10,767.7 um2)
-Utilization of the core            59.7%
+Utilization of the core            59.8%
 Signal routing                     M2 to M7, nothing above M7
 Supply mesh                        M8 and M9, supply pins on M9
-Power at TT, sign-off workload     92.34 mW (run r17)
+Power at TT, sign-off workload     92.56 mW
 =================================  ==========================================================
 
 2. Ports and budgets
@@ -56,30 +56,28 @@ The APB group on the south edge includes ``apb_clk`` and ``apb_rst_n``. The widt
 every port are listed in the Comber-RXO Interface Specification, section 2. Every output is driven by a
 flop, and every input except ``rel_ready`` goes straight to a flop, apart from the buffers at the pins.
 
-In run r17's layout no signal port meets logic directly. Placement puts a ``BUFx4_ASAP7_75t_R`` at the pin
+In run r20's layout no signal port meets logic directly. Placement puts a ``BUFx4_ASAP7_75t_R`` at the pin
 of every port whose net reaches logic (287 ports), and the clock tree stage adds one at the pin of every
-output whose driver lies more than 10 um from it (46 outputs, ``crd_class`` and 44 ``rel_*`` bits). Each
+output whose driver lies more than 10 um from it (67 outputs, ``crd_valid`` and 66 ``rel_*`` bits). Each
 clock port drives one ``BUFx12_ASAP7_75t_SL`` at its pin. A port whose net met only a buffer or an
-inverter keeps that cell at its pin. Hold repair later put one or more ``BUFx2_ASAP7_75t_R`` between 221
-inputs and their port buffers. The cells at the pins of run r17's final layout are given in the next table.
+inverter keeps that cell at its pin. Hold repair later put one or more ``BUFx2_ASAP7_75t_R`` between 213
+inputs and their port buffers. The cells at the pins of run r20's final layout are given in the next table.
 
 =========================================================  ===========================================
 Ports                                                      Cell at the pin
 =========================================================  ===========================================
-``ing_*`` (177)                                            ``BUFx2_ASAP7_75t_R`` (176),
-                                                           ``BUFx4_ASAP7_75t_R`` (1)
-``rel_ready`` (3)                                          ``BUFx4_ASAP7_75t_R``
-Other inputs except the clocks (58)                        ``BUFx2_ASAP7_75t_R`` (45),
-                                                           ``BUFx4_ASAP7_75t_R`` (13)
+``ing_*`` (177)                                            ``BUFx2_ASAP7_75t_R``
+``rel_ready`` (3)                                          ``BUFx4_ASAP7_75t_SL``
+Other inputs except the clocks (58)                        ``BUFx2_ASAP7_75t_R`` (36),
+                                                           ``BUFx4_ASAP7_75t_R`` (22)
 ``apb_pwdata[30:25]``, ``apb_pwdata[23:21]``               none, not connected inside the block
 ``core_clk``, ``apb_clk``                                  ``BUFx12_ASAP7_75t_SL``
-``rel_*`` outputs (185)                                    ``INVx1_ASAP7_75t_L`` (93),
-                                                           ``BUFx2_ASAP7_75t_L`` (47),
-                                                           ``BUFx4_ASAP7_75t_R`` (44),
+``rel_*`` outputs (185)                                    ``INVx1_ASAP7_75t_L`` (95),
+                                                           ``BUFx4_ASAP7_75t_R`` (66),
+                                                           ``BUFx2_ASAP7_75t_L`` (23),
                                                            ``BUFx6f_ASAP7_75t_L`` (1)
 ``ing_ready``, ``crd_valid``, ``crd_class`` (4)            ``BUFx4_ASAP7_75t_R`` (2),
-                                                           ``BUFx4_ASAP7_75t_SL`` (1),
-                                                           ``INVx1_ASAP7_75t_L`` (1)
+                                                           ``INVx1_ASAP7_75t_L`` (2)
 ``apb_prdata``, ``scan_out`` (48)                          ``BUFx4_ASAP7_75t_R``
 ``apb_pready``, ``apb_pslverr``, ``apb_irq``               ``INVx1_ASAP7_75t_L``
 =========================================================  ===========================================
@@ -179,44 +177,45 @@ port, so the top must include the block's insertion delay when it balances its o
 block. The timing models carry each clock pin's insertion as minimum and maximum clock tree path arcs
 (section 9).
 
-The clock figures of run r17's final layout, with the sign-off parasitics, are given in the next table.
+The clock figures of run r20's final layout, with the sign-off parasitics, are given in the next table.
 Insertion and tree skew come from the project's own clock tree check, which reads the late rising arrival
 at every register and macro clock pin (Comber-RXO Own Sign-off Checks, section 3.6). Its skew is the spread
 of those arrivals over the whole tree and not that of one launch and capture pair. The mean register
 arrival leaves out the macro clock pins, and the port budgets count from it. The port registers are those
 that a functional input reaches and those that drive a functional output, scan outputs left out, and their
 rows give the earliest and latest of their late rising arrivals in functional mode. Sign-off's port skew,
-the spread of the port registers around their mean arrival, is given as run r13's figure, which was within
-its limit in both modes at every corner.
+the spread of its port registers around their mean arrival, was within its limit in both modes at every
+corner, and its functional figures are given in the last rows.
 
 =====================================  ===========================  ===============================
 Figure                                 ``core_clk``                 ``apb_clk``
 =====================================  ===========================  ===============================
-Insertion delay at SS                  304.8 to 460.9 ps            82.0 to 85.4 ps
-Tree skew at SS                        156.1 ps                     3.4 ps
-Insertion delay at TT                  235.9 to 371.0 ps            62.7 to 65.8 ps
-Tree skew at TT                        135.1 ps                     3.0 ps
-Insertion delay at FF                  197.6 to 322.5 ps            51.8 to 54.8 ps
-Tree skew at FF                        124.9 ps                     2.9 ps
-Mean register arrival at SS, TT, FF    357.5, 277.9, 234.8 ps       83.2, 63.9, 52.9 ps
-Port registers at SS                   321.9 to 361.6 ps            82.0 to 85.4 ps
-Port registers at TT                   249.5 to 281.0 ps            62.7 to 65.8 ps
-Port registers at FF                   209.6 to 238.9 ps            51.8 to 54.8 ps
-Port skew at SS, run r13               27.6 ps (limit 58.8 ps)      within its limit, not recorded
-Worst clock pin slew at TT             35.3 ps                      13.4 ps
+Insertion delay at SS                  318.7 to 398.7 ps            85.7 to 90.5 ps
+Tree skew at SS                        80.0 ps                      4.8 ps
+Insertion delay at TT                  246.5 to 313.6 ps            65.5 to 70.4 ps
+Tree skew at TT                        67.1 ps                      4.8 ps
+Insertion delay at FF                  206.5 to 268.0 ps            54.2 to 59.3 ps
+Tree skew at FF                        61.6 ps                      5.1 ps
+Mean register arrival at SS, TT, FF    362.5, 280.9, 236.7 ps       88.9, 68.9, 57.7 ps
+Port registers at SS                   329.9 to 392.5 ps            85.8 to 90.6 ps
+Port registers at TT                   255.0 to 307.3 ps            65.6 to 70.5 ps
+Port registers at FF                   214.9 to 260.8 ps            54.3 to 59.4 ps
+Worst clock pin slew at TT             36.3 ps                      16.5 ps
+Port skew at SS, TT, FF                36.1, 31.4, 30.0 ps          2.7, 2.9, 3.1 ps
+                                       (limit 58.8 ps)              (limit 0.5 ns)
 =====================================  ===========================  ===============================
 
-The latest ``core_clk`` register, ``u_release.r1_entry[0]``, which ends chain 8, sets the top of the
-insertion range at every corner. From the 1st to the 99th percentile the register arrivals of ``core_clk``
-spread over 62.9 ps at SS, 51.3 ps at TT and 46.4 ps at FF, against the skew budgets of 60 ps at SS and 45
+The latest ``core_clk`` register, ``u_release.r1_entry[0]`` on chain 6, sets the top of the insertion
+range at every corner. From the 1st to the 99th percentile the register arrivals of ``core_clk`` spread
+over 65.7 ps at SS, 54.5 ps at TT and 48.2 ps at FF, against the skew budgets of 60 ps at SS and 45
 ps at FF (Comber-RXO Specification, section 11.3).
 
-No register or macro clock pin of run r17 exceeds the 60 ps limit at TT in either mode. The worst is
-``u_ingress.i1_meta[22]/CLK`` at 35.3 ps, and ``u_alloc.free_map[343]/CLK``, which saw 79.4 ps in run r13,
+No register or macro clock pin of run r20 exceeds the 60 ps limit at TT in either mode. The worst is
+``u_ingress.i1_meta[52]/CLK`` at 36.3 ps, and ``u_alloc.free_map[343]/CLK``, which saw 79.4 ps in run r13,
 sees 12.3 ps. Both constraint sets hold clock-path slew to 75 ps at every corner, which keeps TT under 60 ps
-(Comber-RXO Specification, section 11.1), and the flow builds the tree to 65 ps at SS. Inside the tree the
-input of the buffer ``wire46837`` exceeds that limit at every corner (140.0 ps at SS, 134.7 ps at TT and
-133.3 ps at FF), and 6 clock-path pins are over it at SS, 4 at TT and 3 at FF.
+(Comber-RXO Specification, section 11.1), and the flow builds the tree to 65 ps at SS. No pin of the tree
+exceeds that limit at any corner. The worst is the clock input of the root gate
+``u_clock_ctrl.g_gate[0].u_gate``, at 73.5 ps at SS, 66.9 ps at TT and 64.5 ps at FF.
 
 4. Resets
 =========
@@ -241,9 +240,10 @@ during and after each reset in sections 12.1 and 12.2.
 
 In functional mode the wire from each reset port to the first flop of its synchronizer is bounded by one
 ``core_clk`` period (1,176 ps) without clock latency, and has no hold check. In shift mode the tester holds
-both reset ports deasserted, and the constraints hold them at 1 (section 2.3). In run r17's layout the
-scan-safe core reset that ``test_mode`` selects reaches its 118 loads through a buffer tree of up to seven
-levels.
+both reset ports deasserted, and the constraints hold them at 1 (section 2.3). In run r20's layout
+synthesis builds the scan-safe core reset that ``test_mode`` selects from two terms, one of the
+synchronizer's last flop and one of ``core_rst_n``, which each reach 86 loads. Their buffer trees have up
+to three and up to five levels.
 
 5. Credit contract
 ==================
@@ -291,32 +291,33 @@ Pin            Width  Function
 ``test_mode``  1      Static, bypasses both reset synchronizers so that each reset port acts directly
 =============  =====  ======================================================================================
 
-The chains are given in the next table. The 13,487 scan flops are ``SDFH`` flops, which have only an
-inverted output, so a chain of odd length returns its bits inverted. The lengths are those of run r17's
+The chains are given in the next table. The 13,542 scan flops are ``SDFH`` flops, which have only an
+inverted output, so a chain of odd length returns its bits inverted. The lengths are those of run r20's
 final layout, and the library's stitch puts the longer chains first.
 
 =========  ==========  =================================================  ============
 Chains     Flops       Clock                                              Polarity
 =========  ==========  =================================================  ============
-0 to 14    843 each    ``core_clk``                                       inverted
-15         842         759 on ``core_clk``, lockup latch, 83 on           not inverted
+0 to 5     847 each    ``core_clk``                                       inverted
+6 to 14    846 each    ``core_clk``                                       not inverted
+15         846         763 on ``core_clk``, lockup latch, 83 on           not inverted
                        ``apb_clk``
 =========  ==========  =================================================  ============
 
-In run r17's layout the clock tree stage stitches the chains again along the clock tree, so that most scan
-hops join flops on one clock leaf (1,488 hops cross between leaves, against 7,434 before). The core-domain
+In run r20's layout the clock tree stage stitches the chains again along the clock tree, so that most scan
+hops join flops on one clock leaf (1,513 hops cross between leaves, against 7,487 in the order of the first
+stitch). The core-domain
 flops are taken in the order of a walk over the tree's leaves and cut into consecutive pieces, one a chain,
 in the west-to-east order of the ``scan_in`` pins. Each chain starts at the flop nearest its ``scan_in`` pin
 and ends near its ``scan_out`` pin. The APB-domain flops close chain 15 behind the lockup latch
 ``scan_lockup_15`` (a ``DLLx2`` on an ungated ``core_clk`` leaf, transparent while ``core_clk`` is low, with
 its output net ``scan_lockup_15_q``). Because the tester drives both clocks in phase, a bit crosses the
-latch within the cycle. No chain ends on the first flop of a synchronizer. Chain 15 ends on
-``u_apb_bridge.apb_pslverr``, which also drives ``apb_pslverr`` through an inverter, so that port toggles
-while chain 15 shifts. No other chain ends on a flop that drives a port. The flow writes each chain's flops
+latch within the cycle. No chain ends on the first flop of a synchronizer, and no chain ends on a flop that
+drives a port other than its own ``scan_out``. The flow writes each chain's flops
 in order, with its length and polarity, to ``build/comber_rxo/reports/scan_chains.txt``.
 
-A load of the longest chain takes 843 shift cycles (8.43 us at 10 ns). The project's own scan check
-shifted random bits through all 16 chains on run r17's final netlist in simulation (Comber-RXO Own Sign-off
+A load of the longest chain takes 847 shift cycles (8.47 us at 10 ns). The project's own scan check
+shifted random bits through all 16 chains on run r20's final netlist in simulation (Comber-RXO Own Sign-off
 Checks, section 3.1). Only the shift mode is constrained, so capture with ``test_mode`` high and
 ``scan_en`` low is not timed. The hold misses on scan hops and at the reset synchronizers in shift mode
 are listed in section 10.
@@ -328,7 +329,7 @@ are listed in section 10.
 ------------------------
 
 The block has one supply domain with the pins ``VDD`` and ``VSS``. Each pin is the set of M9 straps of its
-net, 47 for each net in run r17's abstract, running the height of the core. The grid is given in the next
+net, 47 for each net in run r20's abstract, running the height of the core. The grid is given in the next
 table.
 
 =======  ==========  ========  ========  ===========================================================
@@ -373,19 +374,20 @@ the block elsewhere, or through a grid of its own, must repeat the analysis with
 7.3 IR drop
 -----------
 
-Static IR drop must stay within 3% on each rail. The figures of run r17's sign-off, with the feed points of
-section 7.2 and the 92.3 mW at TT on the workload that the IR analysis reports, are given in the next table.
+Static IR drop must stay within 3% on each rail. The figures of run r20's sign-off, with the feed points of
+section 7.2 and the power at TT on the workload, are given in the next table.
 
 =====  ====================  ======  ================================================
 Rail   Drop                  Limit   Result
 =====  ====================  ======  ================================================
-VDD    2.61% (18.3 mV)       3%      met, worst just below bank 0's link register file
-VSS    1.82% (12.7 mV)       3%      met, worst beside bank 3's link register file
+VDD    1.94% (13.6 mV)       3%      met, worst at the west edge just below bank 0's
+                                     header macro
+VSS    1.60% (11.2 mV)       3%      met, worst beside bank 2's link register file
 =====  ====================  ======  ================================================
 
 These figures take the supply as ideal at the feed points. In a chip the drop of the top's grid, bumps and
 package up to those points adds to the block's, so the 3% must be divided between the top and the block. At
-run r17 the block uses 87% of it on VDD and 61% of it on VSS, which leaves the top 2.7 mV on VDD. A chip
+run r20 the block uses 65% of it on VDD and 53% of it on VSS, which leaves the top 7.4 mV on VDD. A chip
 budget that gives the block a smaller share needs a stronger block grid (section 10).
 
 8. SRAM macro models
@@ -436,7 +438,7 @@ File                                          View         Content
 ``model_ss.sdc``, ``_tt``, ``_ff``            Constraints  The constraints each model was written from
 ============================================  ===========  ==================================================
 
-The views of run r17 are exactly these 14 files. Its abstract holds 491 pins, the 489 signal pins of section
+The views of run r20 are exactly these 14 files. Its abstract holds 491 pins, the 489 signal pins of section
 2.1 and the two supply pins, and its GDS is the final stage's layout unchanged.
 
 9.2 Reading the views

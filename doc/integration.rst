@@ -471,8 +471,8 @@ Row                          Status at run r20
 ===========================  ====================================================================================
 ``comber_rxo:slack``         Functional setup at SS -9.2 ps on 5 endpoints (TNS 0.020 ns), from
                              ``u_queues.rp_valid`` to ``u_depmatrix.dep[175]``. Hold -3.6 ps at FF and -0.4 ps at
-                             TT from ``scan_in[7]`` in both modes. The ECO's new and resized cells, a hold buffer
-                             among them, were dropped when their route failed
+                             TT from ``scan_in[7]`` in both modes. The ECO's new and resized cells were dropped
+                             when their route failed, and the flow read that hold path as met
 ``comber_rxo:electrical``    4 pins over the 320 ps slew limit at SS, worst 334.8 ps at ``fanout46685/A``
 ``power_grid_layers``        M5 landing straps under the M8 and M9 mesh, because the grid generator refused
                              every via stack from the rails through an M8 strap

@@ -161,10 +161,14 @@ Every known miss stands in `signoff/pending` with its figure and reason. In orde
 
 - The ECO's new and resized cells. On run r20 their route on the routed database stopped twice with
   DRT-1231 on scan enable pins that the ECO had not touched, then kept 624 violations from its fourth
-  pass on, so the stage fell back to threshold swaps (record r19, section 5). The setup miss (-9.2 ps),
-  the hold miss on `scan_in[7]` (its hold buffer was among the dropped changes) and the four slew pins
-  (their buffer too) follow from it. From commit ee9699c the moves are applied to the global-routed
-  database and the whole block is routed again from its guides; no layout has been made with it yet.
+  pass on, so the stage fell back to threshold swaps (record r19, section 5). The setup miss (-9.2 ps)
+  and the four slew pins (their buffer was among the dropped changes) follow from it. The hold miss on
+  `scan_in[7]` was never seen by the flow: its stages read the constraints before the extracted
+  parasitics, so the port budgets counted from another register than the one sign-off chooses, and the
+  flow read +7.5 ps on that path where sign-off reads -3.6 ps. From commit 554d072 the ECO and the final
+  stage read the constraints again after the extraction. From commit ee9699c the moves are applied to
+  the global-routed database and the whole block is routed again from its guides; no layout has been
+  made with either change yet.
 - The loss from global to detailed route: 51.0 ps of setup on run r20, against a margin of 20 ps, after
   64.3, 23.9 and 48.7 ps on runs r15, r17 and r19. The global route now repairs setup to 40 ps for it.
 - The register clock spread of `core_clk` (65.7 ps at SS against 60, 48.2 ps at FF against 45).

@@ -95,23 +95,25 @@ File                What it must do
 ``droute.tcl``      Route in detail, fail on an unrouted net, save ``5_2_route`` before extraction, since
                     extraction drops the router's patches, and extract it (``extract_routed``), which
                     writes ``5_2_route.spef`` for the ECO
-``eco.tcl``         Read ``5_2_route.spef`` at each corner, repair slew, capacitance and unbuffered
-                    ports, swap each clock buffer that gives a pin over the clock-path limit for the next
-                    size (``upsize_clock_drivers``), repair setup by threshold swaps and then hold with
-                    new and resized cells, write the changes
-                    with ``eco_write_changes`` to ``5_3_eco_changes.txt`` and run ``eco_apply.tcl`` in an
-                    OpenROAD run of its own, with ``ECO_SCOPE`` set to ``all``, or to ``threshold`` when the
-                    repair changed more nets than ``eco_max_nets``, and again with ``threshold`` when
-                    the run with ``all`` fails, its log kept as ``5_3_eco_all.log``. Its own database is
-                    thrown away
-``eco_apply.tcl``   Apply the threshold swaps to ``5_2_route`` by the database alone and fail if any net
-                    loses its wires, then apply the other changes (``eco_apply_changes``), legalize the new
-                    and resized cells with every other cell locked, remove the wires of the changed nets
-                    only, route them incrementally (a stop on a pin without an access point removes
-                    that net's wires and routes again, up to eight attempts, the later ones with the
-                    access points of the first), save ``5_3_eco`` and extract it
+``eco.tcl``         Read ``5_2_route.spef`` at each corner and then the constraints, so that the port
+                    budgets count from the register that sign-off chooses, repair slew, capacitance and
+                    unbuffered ports, swap each clock buffer that gives a pin over the clock-path limit
+                    for the next size (``upsize_clock_drivers``), repair setup by threshold swaps and then
+                    hold with new and resized cells, write the changes with ``eco_write_changes`` to
+                    ``5_3_eco_changes.txt`` and run ``eco_apply.tcl`` in an OpenROAD run of its own, with
+                    ``ECO_SCOPE`` set to ``all``, or to ``threshold`` when the repair changed more nets
+                    than ``eco_max_nets``, and again with ``threshold`` when the run with ``all`` fails,
+                    its log kept as ``5_3_eco_all.log``. Its own database is thrown away
+``eco_apply.tcl``   With ``threshold``, apply the threshold swaps to ``5_2_route`` by the database alone
+                    and fail if any net loses its wires. With ``all``, apply every change to ``5_1_grt``
+                    (``eco_apply_changes``), legalize the new and resized cells with every other cell
+                    locked, give the changed nets new global routes and route the whole block in detail
+                    (a stop on a pin without an access point removes that net's wires and routes again,
+                    up to eight attempts, the later ones with the access points of the first). Fail on
+                    any violation left, save ``5_3_eco``, extract it and read the constraints again
 ``finish.tcl``      Place the fill cells of every threshold flavour, pass the final checks, save
-                    ``6_final``, stream the GDS (``stream_gds 6_final``) and extract
+                    ``6_final``, stream the GDS (``stream_gds 6_final``), extract and read the
+                    constraints again
 ``views.tcl``       With ``VIEW_STEP=layout`` write ``views/<block>.gds``, ``.v``, ``.lef``, one SPEF for
                     each corner, the functional SDC and each corner's model constraints, with
                     ``VIEW_STEP=shift`` the shift SDC, and with ``VIEW_STEP`` set to ``ss``, ``tt`` or
@@ -294,7 +296,8 @@ Detailed route  20 ps    10 ps   Extraction at sign-off, and hold at the   Stage
 The synthesis target is the clock period less the setup uncertainty and the synthesis margin, divided by
 the late derate of 1.05, because the mapper sees no uncertainty, derate or wire. For Comber-RXO it is
 (1,176 - 35 - 150) / 1.05 = 944 ps. No stage repairs hold to the placement and detailed route margins,
-which only the stage slack check judges, and the ECO repairs setup to a margin of 5 ps of its own. A block
+which only the stage slack check judges, and the ECO repairs setup to margins of its own, 20 ps by threshold swaps and 10 ps by other moves,
+and hold to 5 ps. A block
 overrides a margin in its ``setup.tcl``. Comber-RXO raises the placement setup margin to 100 ps, because
 its link chase wires grow more than usual after placement.
 

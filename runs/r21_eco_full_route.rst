@@ -73,4 +73,49 @@ short of that loss. Hold and slew, which the repair mended, held through the new
 4. Sign-off
 ===========
 
-Sign-off of run r21 had not run when this record was written.
+``make signoff`` on commit 554d072 ran in a second working tree of the repository, on the build folder of
+runs r20 and r21, so that its stages up to the detailed route were taken from run r20. Its sign-off run
+took 3,902 s and ended SIGNOFF FAIL with 25 checks passed. The lock check did not apply in that tree
+(N/A).
+
+=============  ==============================================================================
+Check          Result
+=============  ==============================================================================
+slack          open: setup at SS -32.0 ps on 42 of 28,658 endpoints (TNS 0.338 ns),
+               ``u_queues.rp_valid`` to ``u_depmatrix.dep[139]``; hold met in both modes at every
+               corner, worst +7.9 ps at FF (``u_admit.i2_prefix[7]`` into a macro's ``wd_in[7]``),
+               and +34.9 ps at SS on ``scan_in[7]``
+electrical     fail: every measured item passes (0 slew pins, worst 310.8 ps at SS at
+               ``_161239_/A1``; 0 capacitance pins), and nothing failed under run r20's pending
+               row, which sign-off then fails
+clocks         pass, port skew 35.9 ps at SS
+ir             pass, VDD 1.94%, VSS 1.60%
+other checks   pass: design, bench, size, structure, placement, crossings, coverage, equiv,
+               grid, power, lvs, gatesim, rtl, macros, drc, mutants, parasitics, corners,
+               constrained, exceptions, sdc, routing, goals
+=============  ==============================================================================
+
+In sign-off's worst path the launch register ``u_queues.rp_valid`` is clocked at 367.9 ps and the capture
+register ``u_depmatrix.dep[139]`` at 318.3 ps, 49.6 ps earlier. The electrical row was removed from
+``signoff/pending`` after this run.
+
+The project's own checks ran beside it on sign-off's parasitics.
+
+=================  ====================  ============  ======
+Check              Result                Limit         Status
+=================  ====================  ============  ======
+scan               16 of 16 chains       all           pass
+slvt               12.17%                32%           pass
+hold_buffers       3.19%                 10%           pass
+idle_power         13.73%                15%           pass
+clock_slew_ss      73.5 ps               75 ps         pass
+clock_skew_ss      66.2 ps               60 ps         miss
+clock_skew_ff      47.8 ps               45 ps         miss
+correlation        18.72% / 23.33%       5% / 15%      miss
+stage_wns          1 step over           none          miss
+views_check        21 of 21              all           pass
+=================  ====================  ============  ======
+
+The stage slack check's only step over margin is the global to detailed route (51.0 ps of setup against
+20 ps), which this run shares with run r20. It compares the stages' own reports, so the ECO's loss of
+45.2 ps between its repair and its route does not show in it. The excerpts are in ``runs/r21_excerpts/``.

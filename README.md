@@ -7,9 +7,9 @@ the application router in an order that obeys the PCIe ordering rules. A depende
 heads decides which head may leave. The block is one flat level, `comber_rxo`, on the ASAP7 kit at 850 MHz
 (`core_clk`, 1.176 ns), with an APB register port on its own 100 MHz clock.
 
-![Final layout, run r20](runs/routed.png)
+![Final layout, run r21](runs/routed.png)
 
-The picture (`make layout-picture`) shows run r20's final layout: the four banks of SRAM macros along the
+The picture (`make layout-picture`) shows run r21's final layout: the four banks of SRAM macros along the
 north edge, the row of four link register files below them, and the logic band in the south half, drawn
 with its M2 to M5 signal routing. The west (ingress) and east (release) pins lie beside the logic band,
 and the APB, scan and clock pins along the south edge.
@@ -19,49 +19,53 @@ mends three faults of the earlier frozen RTL (commit 41a4672), each shown by a b
 before the mend: a pending queue head could starve behind the fixed-priority retry of owed meta reads, a
 write held across the APB release could end with `apb_pslverr` and still take effect, and STATUS bit 2 read
 1 after a fatal error (record r19, section 1). The outline is that of commit 671e3b8: a core of 248.562 x
-191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2, the locked outline goal). Run r20 (record r19) is the layout of that RTL. Its `make signoff` on commit af9d592 ended SIGNOFF OPEN with 26 checks passed, equivalence, gate simulation and clocks among them. Setup at SS misses by 9.2 ps on 5 endpoints, hold by 3.6 ps at FF on one scan input, and 4 pins exceed the slew limit.
+191.160 um (47,515.1 um2) in a die of 250.722 x 193.320 um (48,469.6 um2, the locked outline goal). Run r21 (record r21) is the latest layout of that RTL: run r20's databases up to the detailed route
+(record r19, section 5), with the ECO and final stages of commit 554d072. Its `make signoff` ended with
+25 checks passed. Hold and slew are met at every corner, and setup at SS misses by 32.0 ps on 42
+endpoints. The verdict read SIGNOFF FAIL only because the configuration still held run r20's pending row
+for electrical, under which nothing failed; that row is removed.
 
 ## Targets and results
 
 The next table compares the specification's targets with the results measured. Each figure names the run
-and commit it comes from (run records in `runs/`). Run r20 is the RTL of commit cecd987 built by the
-flow of commit af9d592 (record r19, section 5); its sign-off figures come from `make signoff` of that
-commit.
+and commit it comes from (run records in `runs/`). Run r21 is the RTL of commit cecd987, built by the flow
+of commit af9d592 up to the detailed route (run r20's databases) and by that of commit 554d072 from the
+ECO on; its sign-off figures come from `make signoff` of commit 554d072.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Release rate, mixed workload | at least 85% | 100% | bench run workload, run r20 sign-off, commit af9d592 |
-| Release rate, one queue of 64-byte writes | at least 85% | 100% | bench run single_queue, run r20 sign-off |
-| Release rate, one queue whose writes could share a bank | at least 85% | 100% | bench run single_queue+bank_share, run r20 sign-off |
-| Posted writes while reads and completions are held at their class limits | at least 85% | 89% (98% sustained, longest head wait 36 transfers) | bench run class_limits, run r20 sign-off |
-| Admission into an empty queue to `rel_valid` | at most 10 cycles | at most 8 (the bench fails above 8; 16 of 16 bench runs pass) | bench, run r20 sign-off |
-| Line and branch coverage | at least 90% each | 99.56% of lines, 98.04% of branches | run r20 sign-off |
-| Mutants caught, all modules / control | 85% / 70% | 90% (27 of 30) / 90% (18 of 20) | run r20 sign-off |
-| Size | about 50,000 cells | 145,224 cells, 17,661.6 um2 (12 slots; 113,801 logic cells at synthesis; open) | run r20 final layout |
+| Release rate, mixed workload | at least 85% | 100% | bench run workload, run r21 sign-off, commit 554d072 |
+| Release rate, one queue of 64-byte writes | at least 85% | 100% | bench run single_queue, run r21 sign-off |
+| Release rate, one queue whose writes could share a bank | at least 85% | 100% | bench run single_queue+bank_share, run r21 sign-off |
+| Posted writes while reads and completions are held at their class limits | at least 85% | 89% (98% sustained, longest head wait 36 transfers) | bench run class_limits, run r21 sign-off |
+| Admission into an empty queue to `rel_valid` | at most 10 cycles | at most 8 (the bench fails above 8; 16 of 16 bench runs pass) | bench, run r21 sign-off |
+| Line and branch coverage | at least 90% each | 99.56% of lines, 98.04% of branches | run r21 sign-off |
+| Mutants caught, all modules / control | 85% / 70% | 90% (27 of 30) / 90% (18 of 20) | run r21 sign-off |
+| Size | about 50,000 cells | 145,226 cells, 17,661.8 um2 (12 slots; 113,801 logic cells at synthesis; open) | run r21 final layout |
 | Starting utilization, aspect | 53%, 1.3 | 52.9%, 1.300 | floorplan r06 |
 | `core_clk` setup at SS, placed | no worse than -0.059 ns | -60.5 ps, TNS -73.4 ns (miss) | run r20 |
 | `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -11.3 ps, TNS -0.56 ns; hold +18.6 ps at FF | run r20 |
 | Clock tree stage time | within 45 min on 8 threads | 39 min (2,341 s) | run r20 |
 | `core_clk` setup at SS, global route | met to the stage margin | +21.0 ps, hold +14.9 ps; no overflow | run r20, commit af9d592 |
 | Detailed route | no violation | 0 violations after 7 passes; setup -30.0 ps | run r20 |
-| Routed ECO with new and resized cells | routes clean | 624 violations after two DRT-1231 stops (miss); the stage kept the 2,131 threshold swaps only | run r20 (record r19, section 5) |
-| `core_clk` setup at SS, sign-off | met | -9.2 ps on 5 endpoints, TNS 0.020 ns (miss) | run r20 sign-off |
-| Hold at every corner, sign-off | met | -3.6 ps at FF and -0.4 ps at TT on `scan_in[7]`, both modes (miss) | run r20 sign-off |
-| Slew at SS | at most 320 ps | 4 pins up to 334.8 ps (miss) | run r20 sign-off |
-| Equivalence of the final netlist | proved | 13,542 of 13,542 registers and 224 outputs against synthesis; 13,505 registers against the RTL | run r20 sign-off |
-| Gate-level simulation | passes | 24 of 24 (12 bench runs on the synthesized and the final netlist, 4 start states each) | run r20 sign-off |
-| Clock pin slew at TT | at most 60 ps | 36.3 ps | run r20 sign-off |
-| Port skew | at most 58.8 ps | 36.1 ps at SS | run r20 sign-off |
-| Register clock spread, 1st to 99th percentile | at most 60 ps at SS, 45 ps at FF (Specification 11.3) | 65.7 ps at SS, 48.2 ps at FF (miss) | run r20, own check |
-| Clock-path slew, every clock tree pin | at most 75 ps | 73.5 ps at SS, 0 of 17,025 pins over | run r20, own check |
-| SLVT share of cells | at most 32% | 12.17% | run r20, own check |
-| Idle standard-cell power against full load | at most 15% | 13.74% (5.352 of 38.965 mW at TT) | run r20, own check |
-| Hold buffers against cell area | under 10% | 3.19% | run r20, own check |
-| Static IR drop per rail | within 3% | VDD 1.94%, VSS 1.60% | run r20 sign-off |
-| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 17.30%, 21.91% (miss) | run r20, own check on sign-off's SS parasitics |
-| WNS lost between stages against margin | within each margin | global route to detailed route 51.0 ps of setup (margin 20) and ECO to sign-off 10.3 ps of hold (margin 10) (miss) | run r20, own check |
-| Hand-off views against the block's timing | within 5 ps | 21 of 21 checks, worst 2.9 ps | run r20, `make views-check` |
-| Whole flow and sign-off | about 6 h | 3.7 h of stages (13,479 s) and 86 min of sign-off, about 5.2 h | run r20, `runs/table.rst` |
+| Routed ECO with new and resized cells | routes clean | 2 new cells, 2 resized, 2,131 threshold swaps; the whole block routed again from its global routes, 0 violations after 10 passes | run r21, commit ee9699c (record r21, section 3) |
+| `core_clk` setup at SS, sign-off | met | -32.0 ps on 42 endpoints, TNS 0.338 ns (miss); run r20: -9.2 ps on 5 | run r21 sign-off |
+| Hold at every corner, sign-off | met | met in both modes, worst +7.9 ps at FF; run r20: -3.6 ps | run r21 sign-off |
+| Slew at SS | at most 320 ps | 0 pins over, worst 310.8 ps; run r20: 4 pins up to 334.8 ps | run r21 sign-off |
+| Equivalence of the final netlist | proved | 13,542 of 13,542 registers and 224 outputs against synthesis; 13,505 registers against the RTL | run r21 sign-off |
+| Gate-level simulation | passes | 24 of 24 (12 bench runs on the synthesized and the final netlist, 4 start states each) | run r21 sign-off |
+| Clock pin slew at TT | at most 60 ps | 35.5 ps | run r21 sign-off |
+| Port skew | at most 58.8 ps | 35.9 ps at SS | run r21 sign-off |
+| Register clock spread, 1st to 99th percentile | at most 60 ps at SS, 45 ps at FF (Specification 11.3) | 66.2 ps at SS, 47.8 ps at FF (miss) | run r21, own check |
+| Clock-path slew, every clock tree pin | at most 75 ps | 73.5 ps at SS, 0 of 17,025 pins over | run r21, own check |
+| SLVT share of cells | at most 32% | 12.17% | run r21, own check |
+| Idle standard-cell power against full load | at most 15% | 13.73% (5.350 of 38.964 mW at TT) | run r21, own check |
+| Hold buffers against cell area | under 10% | 3.19% | run r21, own check |
+| Static IR drop per rail | within 3% | VDD 1.94%, VSS 1.60% | run r21 sign-off |
+| Pre-route against extracted delay, 1,000 worst paths | median 5%, each 15% | 18.72%, 23.33% (miss) | run r21, own check on sign-off's SS parasitics |
+| WNS lost between stages against margin | within each margin | global route to detailed route 51.0 ps of setup (margin 20) (miss); the ECO's full route lost 45.2 ps against its repair, which the check does not see | run r21, own check |
+| Hand-off views against the block's timing | within 5 ps | 21 of 21 checks, worst 2.9 ps | run r21, `make views-check` |
+| Whole flow and sign-off | about 6 h | 4.5 h of stages (16,089 s, run r20's up to the detailed route) and 65 min of sign-off, about 5.5 h | run r21, `runs/table.rst` |
 
 Figures that rest on the fakeram macros' typical-only Liberty views are estimates. Earlier runs' figures
 are kept in their records and in `runs/table.rst`.
@@ -121,9 +125,10 @@ thread count (8, `NUM_THREADS`, and 14 for the detailed route and the ECO, which
 by side, the views and their check, `signoff run signoff/comber_rxo.toml --record` (both modes, every
 corner), and `make own-checks` once sign-off has written its parasitics, and fails when any of them fails.
 Run r20 took 13,479 s from synthesis to the final stage and its sign-off run about 5,160 s, with the
-views (815 s) and the own checks beside it (`runs/table.rst` gives every stage's time).
+views (815 s) and the own checks beside it. Run r21's ECO, which routes the whole block again, took
+4,866 s (`runs/table.rst` gives every stage's time).
 `make layout-picture` draws the macros and the M2 to M5 signal routing of a routed database
-(`runs/routed.png`, the final layout of run r20).
+(`runs/routed.png`, the final layout of run r21).
 
 `make drc-map-test` checks `flow/drc_map.py`, which counts the detailed router's markers or the global
 router's overflowing gcells in bins of the die, on a known report and on two that it must refuse. The CI
@@ -132,49 +137,53 @@ never committed.
 
 ## Sign-off
 
-The whole sign-off has run on run r20's final layout (`make signoff` of commit af9d592, both modes,
-every corner; record r19, section 6).
+The whole sign-off has run on run r21's final layout (`make signoff` of commit 554d072, both modes,
+every corner; record r21, section 4).
 
 | Group | Checks that passed | Checks that failed or are open |
 |---|---|---|
 | function | design, bench (16 of 16), coverage, mutants, gatesim (24 of 24) | none |
-| logic | size, structure, crossings (8 of 8), equiv, rtl | none |
+| logic | size, structure, crossings, equiv, rtl | none |
 | layout | placement, macros, grid, power, ir (VDD 1.94%, VSS 1.60%) | none |
 | decks | drc, lvs | none |
-| timing | parasitics, corners, sdc, constrained, exceptions, clocks (16 of 16) | slack (setup -9.2 ps on 5 endpoints at SS; hold -3.6 ps at FF on `scan_in[7]`), electrical (4 pins up to 334.8 ps) |
+| timing | parasitics, corners, sdc, constrained, exceptions, clocks (16 of 16) | slack (setup -32.0 ps on 42 endpoints at SS; hold met), electrical (every measured item passes: 0 slew pins, worst 310.8 ps; the failed item is run r20's pending row, under which nothing failed) |
 | routing | routing | none |
 
-The verdict is SIGNOFF OPEN: 26 checks passed, and slack and electrical are open on their rows in
-`signoff/pending`; frozen, antenna, rebuilt, levels, faults and record do not apply. The run wrote its
-figures to `runs/signoff.csv` (generated by signoff), and `runs/r20_excerpts/` holds the worst path of
-each mode and corner, the IR drop maps and the clock tree records (generated by `runs/excerpts.py`).
+The verdict is SIGNOFF FAIL: 25 checks passed, electrical failed on its stale pending row alone, and
+slack is open on its row in `signoff/pending`. That run was made in a second working tree of the
+repository, where the lock check does not apply (N/A). With the electrical row removed,
+`signoff run signoff/comber_rxo.toml --only electrical,slack` on the same layout gives the result in
+record r21, section 4. The run wrote its figures to `runs/signoff.csv` (generated by signoff), and
+`runs/r21_excerpts/` holds the worst path of each mode and corner, the IR drop maps and the clock tree
+records (generated by `runs/excerpts.py`).
 
 The project's own checks ran beside it on sign-off's parasitics (`doc/checks.rst`): scan (16 of 16),
-SLVT share 12.17%, hold buffers 3.19%, idle power 13.74%, the clock-path slew (73.5 ps at SS) and the
-clock tree records pass, and the view check passes 21 of 21. Correlation (17.30% and 21.91%), the
-register clock spread (65.7 ps at SS, 48.2 ps at FF) and the stage slack check (two steps over) miss.
+SLVT share 12.17%, hold buffers 3.19%, idle power 13.73%, the clock-path slew (73.5 ps at SS) and the
+clock tree records pass, and the view check passes 21 of 21. Correlation (18.72% and 23.33%), the
+register clock spread (66.2 ps at SS, 47.8 ps at FF) and the stage slack check (one step over) miss.
 `make signoff` therefore ends with a failure.
 
 ## Open items
 
 Every known miss stands in `signoff/pending` with its figure and reason. In order of work:
 
-- The ECO's new and resized cells. On run r20 their route on the routed database stopped twice with
-  DRT-1231 on scan enable pins that the ECO had not touched, then kept 624 violations from its fourth
-  pass on, so the stage fell back to threshold swaps (record r19, section 5). The setup miss (-9.2 ps)
-  and the four slew pins (their buffer was among the dropped changes) follow from it. The hold miss on
-  `scan_in[7]` was never seen by the flow: its stages read the constraints before the extracted
-  parasitics, so the port budgets counted from another register than the one sign-off chooses, and the
-  flow read +7.5 ps on that path where sign-off reads -3.6 ps. From commit 554d072 the ECO and the final
-  stage read the constraints again after the extraction. From commit ee9699c the moves are applied to
-  the global-routed database and the whole block is routed again from its guides; no layout has been
-  made with either change yet.
-- The loss from global to detailed route: 51.0 ps of setup on run r20, against a margin of 20 ps, after
-  64.3, 23.9 and 48.7 ps on runs r15, r17 and r19. The global route now repairs setup to 40 ps for it.
-- The register clock spread of `core_clk` (65.7 ps at SS against 60, 48.2 ps at FF against 45).
-- The wire model's correlation (17.30% at the median, 21.91% at worst) and the stage margins, not yet
+- Setup at SS: -32.0 ps on 42 endpoints from `u_queues.rp_valid` into the dependency matrix. The ECO's
+  repair reached +10.2 ps on the routed parasitics, and the full route of its changes lost 45.2 ps on
+  nets that it routed differently (record r21, section 3). Run r20's ECO, which kept the routed wires
+  and applied threshold swaps only, ended at -9.2 ps but left hold and slew misses. In sign-off's worst path
+  the launch register is clocked 49.6 ps after the capture register, a part of the register clock
+  spread.
+- The ECO's incremental route on the routed database, which stopped with DRT-1231 on scan enable pins
+  and then kept 624 violations on run r20 (record r19, section 5); the cause was not read.
+- The stages before the ECO read the constraints before their parasitics, so after the clock tree the
+  port budgets count from another register than the one sign-off chooses (record r21, section 1).
+- The loss from global to detailed route: 51.0 ps of setup on runs r20 and r21, against a margin of
+  20 ps, after 64.3, 23.9 and 48.7 ps on runs r15, r17 and r19. The stage slack check does not see the
+  loss between the ECO's repair and its route.
+- The register clock spread of `core_clk` (66.2 ps at SS against 60, 47.8 ps at FF against 45).
+- The wire model's correlation (18.72% at the median, 23.33% at worst) and the stage margins, not yet
   derived from the correlation figures; the fit still comes from run r13's extraction.
-- Size: 145,224 cells against about 50,000 planned (12 slots); the locked size limit of sign-off passes.
+- Size: 145,226 cells against about 50,000 planned (12 slots); the locked size limit of sign-off passes.
 - The release: the release commit, the tags `v1.0` and `flow-lib-1.0`, and `signoff run --release` on the
   release run, after a layout signs off.
 

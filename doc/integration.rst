@@ -12,21 +12,21 @@ store of 16 SRAM macros and leave on the east edge to the application router. Wh
 registers is specified in the Comber-RXO Interface Specification, and the design behind it in the
 Comber-RXO Specification.
 
-The block is not signed off. The sign-off run on the final layout of run r20 (the RTL of commit cecd987,
-the flow of commit af9d592) ended SIGNOFF OPEN with 26 checks passed, equivalence, gate simulation and
-clocks among them; setup at SS misses by 9.2 ps, hold at FF by 3.6 ps on one scan input, and 4 pins exceed
-the slew limit (section 10). The other layout figures of this document come from the final layout of run
-r20 as well, except where another run is named. Timing figures rest on typical-only SRAM models and are
+The block is not signed off. The sign-off run on the final layout of run r21 (the RTL of commit cecd987,
+the flow of commit 554d072 from the ECO on) passed 25 checks, equivalence, gate simulation and clocks
+among them. Hold, slew and capacitance are met at every corner, and setup at SS misses by 32.0 ps on 42
+endpoints (section 10). The other layout figures of this document come from the final layout of run r21
+as well, except where another run is named. Timing figures rest on typical-only SRAM models and are
 estimates (section 8).
 
-The physical figures of the final layout of run r20 are given in the next table.
+The physical figures of the final layout of run r21 are given in the next table.
 
 =================================  ==========================================================
 Item                               Value
 =================================  ==========================================================
 Die                                250.722 x 193.320 um (48,469.6 um2)
 Core                               248.562 x 191.160 um, 1.08 um inside the die on every side
-Standard cells                     145,224 (17,661.6 um2), fillers and taps not counted
+Standard cells                     145,226 (17,661.8 um2), fillers and taps not counted
 Macros                             16 (10,767.7 um2)
 Utilization of the core            59.8%
 Signal routing                     M2 to M7, nothing above M7
@@ -56,20 +56,20 @@ The APB group on the south edge includes ``apb_clk`` and ``apb_rst_n``. The widt
 every port are listed in the Comber-RXO Interface Specification, section 2. Every output is driven by a
 flop, and every input except ``rel_ready`` goes straight to a flop, apart from the buffers at the pins.
 
-In run r20's layout no signal port meets logic directly. Placement puts a ``BUFx4_ASAP7_75t_R`` at the pin
+In run r21's layout no signal port meets logic directly. Placement puts a ``BUFx4_ASAP7_75t_R`` at the pin
 of every port whose net reaches logic (287 ports), and the clock tree stage adds one at the pin of every
 output whose driver lies more than 10 um from it (67 outputs, ``crd_valid`` and 66 ``rel_*`` bits). Each
 clock port drives one ``BUFx12_ASAP7_75t_SL`` at its pin. A port whose net met only a buffer or an
-inverter keeps that cell at its pin. Hold repair later put one or more ``BUFx2_ASAP7_75t_R`` between 213
-inputs and their port buffers. The cells at the pins of run r20's final layout are given in the next table.
+inverter keeps that cell at its pin. Hold repair later put one or more ``BUFx2_ASAP7_75t_R`` between 214
+inputs and their port buffers. The cells at the pins of run r21's final layout are given in the next table.
 
 =========================================================  ===========================================
 Ports                                                      Cell at the pin
 =========================================================  ===========================================
 ``ing_*`` (177)                                            ``BUFx2_ASAP7_75t_R``
 ``rel_ready`` (3)                                          ``BUFx4_ASAP7_75t_SL``
-Other inputs except the clocks (58)                        ``BUFx2_ASAP7_75t_R`` (36),
-                                                           ``BUFx4_ASAP7_75t_R`` (22)
+Other inputs except the clocks (58)                        ``BUFx2_ASAP7_75t_R`` (37),
+                                                           ``BUFx4_ASAP7_75t_R`` (21)
 ``apb_pwdata[30:25]``, ``apb_pwdata[23:21]``               none, not connected inside the block
 ``core_clk``, ``apb_clk``                                  ``BUFx12_ASAP7_75t_SL``
 ``rel_*`` outputs (185)                                    ``INVx1_ASAP7_75t_L`` (95),
@@ -177,7 +177,7 @@ port, so the top must include the block's insertion delay when it balances its o
 block. The timing models carry each clock pin's insertion as minimum and maximum clock tree path arcs
 (section 9).
 
-The clock figures of run r20's final layout, with the sign-off parasitics, are given in the next table.
+The clock figures of run r21's final layout, with the sign-off parasitics, are given in the next table.
 Insertion and tree skew come from the project's own clock tree check, which reads the late rising arrival
 at every register and macro clock pin (Comber-RXO Own Sign-off Checks, section 3.6). Its skew is the spread
 of those arrivals over the whole tree and not that of one launch and capture pair. The mean register
@@ -190,32 +190,32 @@ corner, and its functional figures are given in the last rows.
 =====================================  ===========================  ===============================
 Figure                                 ``core_clk``                 ``apb_clk``
 =====================================  ===========================  ===============================
-Insertion delay at SS                  318.7 to 398.7 ps            85.7 to 90.5 ps
-Tree skew at SS                        80.0 ps                      4.8 ps
-Insertion delay at TT                  246.5 to 313.6 ps            65.5 to 70.4 ps
-Tree skew at TT                        67.1 ps                      4.8 ps
-Insertion delay at FF                  206.5 to 268.0 ps            54.2 to 59.3 ps
-Tree skew at FF                        61.6 ps                      5.1 ps
-Mean register arrival at SS, TT, FF    362.5, 280.9, 236.7 ps       88.9, 68.9, 57.7 ps
-Port registers at SS                   329.9 to 392.5 ps            85.8 to 90.6 ps
-Port registers at TT                   255.0 to 307.3 ps            65.6 to 70.5 ps
-Port registers at FF                   214.9 to 260.8 ps            54.3 to 59.4 ps
-Worst clock pin slew at TT             36.3 ps                      16.5 ps
-Port skew at SS, TT, FF                36.1, 31.4, 30.0 ps          2.7, 2.9, 3.1 ps
+Insertion delay at SS                  318.2 to 397.0 ps            85.7 to 90.2 ps
+Tree skew at SS                        78.8 ps                      4.5 ps
+Insertion delay at TT                  245.2 to 310.6 ps            65.5 to 70.1 ps
+Tree skew at TT                        65.4 ps                      4.6 ps
+Insertion delay at FF                  205.9 to 264.9 ps            54.2 to 59.0 ps
+Tree skew at FF                        59.0 ps                      4.8 ps
+Mean register arrival at SS, TT, FF    356.8, 275.7, 231.6 ps       88.7, 68.7, 57.6 ps
+Port registers at SS                   325.2 to 392.8 ps            85.7 to 90.3 ps
+Port registers at TT                   251.1 to 307.5 ps            65.5 to 70.2 ps
+Port registers at FF                   211.2 to 261.0 ps            54.2 to 59.1 ps
+Worst clock pin slew at TT             35.5 ps                      16.4 ps
+Port skew at SS, TT, FF                35.9, 32.6, 31.3 ps          2.5, 2.7, 3.0 ps
                                        (limit 58.8 ps)              (limit 0.5 ns)
 =====================================  ===========================  ===============================
 
-The latest ``core_clk`` register, ``u_release.r1_entry[0]`` on chain 6, sets the top of the insertion
-range at every corner. From the 1st to the 99th percentile the register arrivals of ``core_clk`` spread
-over 65.7 ps at SS, 54.5 ps at TT and 48.2 ps at FF, against the skew budgets of 60 ps at SS and 45
+The latest ``core_clk`` register is ``u_release.pop_select[31]`` on chain 11 at SS and TT, and
+``u_release.r1_entry[5]`` on chain 6 at FF. From the 1st to the 99th percentile the register arrivals of
+``core_clk`` spread over 66.2 ps at SS, 54.9 ps at TT and 47.8 ps at FF, against the skew budgets of 60 ps at SS and 45
 ps at FF (Comber-RXO Specification, section 11.3).
 
-No register or macro clock pin of run r20 exceeds the 60 ps limit at TT in either mode. The worst is
-``u_ingress.i1_meta[52]/CLK`` at 36.3 ps, and ``u_alloc.free_map[343]/CLK``, which saw 79.4 ps in run r13,
+No register or macro clock pin of run r21 exceeds the 60 ps limit at TT in either mode. The worst is
+``u_ingress.i1_meta[52]/CLK`` at 35.5 ps, and ``u_alloc.free_map[343]/CLK``, which saw 79.4 ps in run r13,
 sees 12.3 ps. Both constraint sets hold clock-path slew to 75 ps at every corner, which keeps TT under 60 ps
 (Comber-RXO Specification, section 11.1), and the flow builds the tree to 65 ps at SS. No pin of the tree
-exceeds that limit at any corner. The worst is the clock input of the root gate
-``u_clock_ctrl.g_gate[0].u_gate``, at 73.5 ps at SS, 66.9 ps at TT and 64.5 ps at FF.
+exceeds that limit at any corner. The worst is the input of the tree buffer
+``clkbuf_4_14__f_core_clk_regs``, at 73.5 ps at SS, 67.9 ps at TT and 65.9 ps at FF.
 
 4. Resets
 =========
@@ -240,7 +240,7 @@ during and after each reset in sections 12.1 and 12.2.
 
 In functional mode the wire from each reset port to the first flop of its synchronizer is bounded by one
 ``core_clk`` period (1,176 ps) without clock latency, and has no hold check. In shift mode the tester holds
-both reset ports deasserted, and the constraints hold them at 1 (section 2.3). In run r20's layout
+both reset ports deasserted, and the constraints hold them at 1 (section 2.3). In run r21's layout
 synthesis builds the scan-safe core reset that ``test_mode`` selects from two terms, one of the
 synchronizer's last flop and one of ``core_rst_n``, which each reach 86 loads. Their buffer trees have up
 to three and up to five levels.
@@ -292,7 +292,7 @@ Pin            Width  Function
 =============  =====  ======================================================================================
 
 The chains are given in the next table. The 13,542 scan flops are ``SDFH`` flops, which have only an
-inverted output, so a chain of odd length returns its bits inverted. The lengths are those of run r20's
+inverted output, so a chain of odd length returns its bits inverted. The lengths are those of run r21's
 final layout, and the library's stitch puts the longer chains first.
 
 =========  ==========  =================================================  ============
@@ -304,7 +304,7 @@ Chains     Flops       Clock                                              Polari
                        ``apb_clk``
 =========  ==========  =================================================  ============
 
-In run r20's layout the clock tree stage stitches the chains again along the clock tree, so that most scan
+In run r21's layout the clock tree stage stitches the chains again along the clock tree, so that most scan
 hops join flops on one clock leaf (1,513 hops cross between leaves, against 7,487 in the order of the first
 stitch). The core-domain
 flops are taken in the order of a walk over the tree's leaves and cut into consecutive pieces, one a chain,
@@ -317,7 +317,7 @@ drives a port other than its own ``scan_out``. The flow writes each chain's flop
 in order, with its length and polarity, to ``build/comber_rxo/reports/scan_chains.txt``.
 
 A load of the longest chain takes 847 shift cycles (8.47 us at 10 ns). The project's own scan check
-shifted random bits through all 16 chains on run r20's final netlist in simulation (Comber-RXO Own Sign-off
+shifted random bits through all 16 chains on run r21's final netlist in simulation (Comber-RXO Own Sign-off
 Checks, section 3.1). Only the shift mode is constrained, so capture with ``test_mode`` high and
 ``scan_en`` low is not timed. The hold misses on scan hops and at the reset synchronizers in shift mode
 are listed in section 10.
@@ -329,7 +329,7 @@ are listed in section 10.
 ------------------------
 
 The block has one supply domain with the pins ``VDD`` and ``VSS``. Each pin is the set of M9 straps of its
-net, 47 for each net in run r20's abstract, running the height of the core. The grid is given in the next
+net, 47 for each net in run r21's abstract, running the height of the core. The grid is given in the next
 table.
 
 =======  ==========  ========  ========  ===========================================================
@@ -374,7 +374,7 @@ the block elsewhere, or through a grid of its own, must repeat the analysis with
 7.3 IR drop
 -----------
 
-Static IR drop must stay within 3% on each rail. The figures of run r20's sign-off, with the feed points of
+Static IR drop must stay within 3% on each rail. The figures of run r21's sign-off, with the feed points of
 section 7.2 and the power at TT on the workload, are given in the next table.
 
 =====  ====================  ======  ================================================
@@ -387,7 +387,7 @@ VSS    1.60% (11.2 mV)       3%      met, worst beside bank 2's link register fi
 
 These figures take the supply as ideal at the feed points. In a chip the drop of the top's grid, bumps and
 package up to those points adds to the block's, so the 3% must be divided between the top and the block. At
-run r20 the block uses 65% of it on VDD and 53% of it on VSS, which leaves the top 7.4 mV on VDD. A chip
+run r21 the block uses 65% of it on VDD and 53% of it on VSS, which leaves the top 7.4 mV on VDD. A chip
 budget that gives the block a smaller share needs a stronger block grid (section 10).
 
 8. SRAM macro models
@@ -438,7 +438,7 @@ File                                          View         Content
 ``model_ss.sdc``, ``_tt``, ``_ff``            Constraints  The constraints each model was written from
 ============================================  ===========  ==================================================
 
-The views of run r20 are exactly these 14 files. Its abstract holds 491 pins, the 489 signal pins of section
+The views of run r21 are exactly these 14 files. Its abstract holds 491 pins, the 489 signal pins of section
 2.1 and the two supply pins, and its GDS is the final stage's layout unchanged.
 
 9.2 Reading the views
@@ -464,25 +464,25 @@ connections and the clock tree that the flow added.
 ==============
 
 The block is not signed off. Every known miss stands as a row of ``signoff/pending``, and the rows at run
-r20 are given in the next table.
+r21 are given in the next table.
 
 ===========================  ====================================================================================
-Row                          Status at run r20
+Row                          Status at run r21
 ===========================  ====================================================================================
-``comber_rxo:slack``         Functional setup at SS -9.2 ps on 5 endpoints (TNS 0.020 ns), from
-                             ``u_queues.rp_valid`` to ``u_depmatrix.dep[175]``. Hold -3.6 ps at FF and -0.4 ps at
-                             TT from ``scan_in[7]`` in both modes. The ECO's new and resized cells were dropped
-                             when their route failed, and the flow read that hold path as met
-``comber_rxo:electrical``    4 pins over the 320 ps slew limit at SS, worst 334.8 ps at ``fanout46685/A``
+``comber_rxo:slack``         Functional setup at SS -32.0 ps on 42 endpoints (TNS 0.338 ns), from
+                             ``u_queues.rp_valid`` to ``u_depmatrix.dep[139]``. The ECO's repair read +10.2 ps,
+                             and the full route of its changes lost 45.2 ps. Hold is met at every corner in
+                             both modes
 ``power_grid_layers``        M5 landing straps under the M8 and M9 mesh, because the grid generator refused
                              every via stack from the rails through an M8 strap
-``correlation``              Placement estimate 17.30% off the extracted delay at the median and 21.91% at
+``correlation``              Placement estimate 18.72% off the extracted delay at the median and 23.33% at
                              worst, against 5% and 15%
-``stage_wns``                Global to detailed route lost 51.0 ps of setup against 20 ps, and ECO to sign-off
-                             10.3 ps of hold against 10 ps
-``clock_skew_ss/ff``         Register clock spread 65.7 ps at SS and 48.2 ps at FF against 60 and 45 ps
+``stage_wns``                Global to detailed route lost 51.0 ps of setup against 20 ps
+``clock_skew_ss/ff``         Register clock spread 66.2 ps at SS and 47.8 ps at FF against 60 and 45 ps
 ===========================  ====================================================================================
 
-Equivalence, gate-level simulation, port skew (36.1 ps at SS) and the clock-path slew (73.5 ps at SS
-against 75 ps), which failed or were open at run r17, pass on run r20, as do IR drop (VDD 1.94%, VSS
+Run r20, the same layout up to the detailed route with an ECO of threshold swaps only, ended at -9.2 ps
+of setup but missed hold by 3.6 ps on ``scan_in[7]`` and the slew limit on 4 pins. Run r21 meets both.
+Equivalence, gate-level simulation, port skew (35.9 ps at SS) and the clock-path slew (73.5 ps at SS
+against 75 ps), which failed or were open at run r17, pass on run r21, as do IR drop (VDD 1.94%, VSS
 1.60%) and the hand-off views' check (21 of 21).

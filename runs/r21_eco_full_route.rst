@@ -97,7 +97,10 @@ other checks   pass: design, bench, size, structure, placement, crossings, cover
 
 In sign-off's worst path the launch register ``u_queues.rp_valid`` is clocked at 367.9 ps and the capture
 register ``u_depmatrix.dep[139]`` at 318.3 ps, 49.6 ps earlier. The electrical row was removed from
-``signoff/pending`` after this run.
+``signoff/pending`` after this run, and ``signoff run signoff/comber_rxo.toml --only electrical,slack`` on
+the same layout, with its own output folder, then gave electrical PASS (13 of 13 items, 949 s) and slack
+OPEN with the same figures, so that a full run of this layout is expected to end SIGNOFF OPEN. That full
+run was not made.
 
 The project's own checks ran beside it on sign-off's parasitics.
 

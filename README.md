@@ -46,7 +46,7 @@ ECO on; its sign-off figures come from `make signoff` of commit 554d072.
 | `core_clk` setup at SS, placed | no worse than -0.059 ns | -60.5 ps, TNS -73.4 ns (miss) | run r20 |
 | `core_clk` setup at SS, after the clock tree | no worse than -0.059 ns | -11.3 ps, TNS -0.56 ns; hold +18.6 ps at FF | run r20 |
 | Clock tree stage time | within 45 min on 8 threads | 39 min (2,341 s) | run r20 |
-| `core_clk` setup at SS, global route | met to the stage margin | +21.0 ps, hold +14.9 ps; no overflow | run r20, commit af9d592 |
+| `core_clk` setup at SS, global route | met to the stage margin | +21.0 ps against the repair's aim of 40 ps, hold +14.9 ps; no overflow | run r20, commit af9d592 |
 | Detailed route | no violation | 0 violations after 7 passes; setup -30.0 ps | run r20 |
 | Routed ECO with new and resized cells | routes clean | 2 new cells, 2 resized, 2,131 threshold swaps; the whole block routed again from its global routes, 0 violations after 10 passes | run r21, commit ee9699c (record r21, section 3) |
 | `core_clk` setup at SS, sign-off | met | -32.0 ps on 42 endpoints, TNS 0.338 ns (miss); run r20: -9.2 ps on 5 | run r21 sign-off |

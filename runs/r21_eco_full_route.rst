@@ -57,12 +57,13 @@ passes in 3,789 s, with no DRT-1231 stop.
 Stage                    Time (s)   WNS (ps)   TNS (ns)    Hold (ps)   Cells        Slew pins
 =======================  =========  =========  ==========  ==========  ===========  ========
 detailed route (r20)     3,628      -30.0      -1.55       -3.6        145,224      4
-ECO repair, own reading  -          +10.2      0           +6.7        145,226      0
+ECO repair, own reading  -          +10.2      0           +6.7        145,226      -
 ECO, routed again        4,866      -35.0      -0.46       +8.0        145,226      0
 final                    608        -35.0      -0.46       +8.0        145,226      0
 =======================  =========  =========  ==========  ==========  ===========  ========
 
-The detailed route row gives hold in the new reading order; the stage's own report read +6.7 ps. The
+A dash marks a figure that the step does not report. The detailed route row gives hold in the new
+reading order; the stage's own report read +6.7 ps. The
 route lost 45.2 ps of setup against the repair's reading. The worst path, ``u_queues.rp_valid`` to
 ``u_depmatrix.dep[139]``, read -11.9 ps on the routed database before any swap and -35.0 ps after the
 swaps and the new route. In the new route an ``AOI221x1`` on it (``_158524_``) drives 11.6 fF with

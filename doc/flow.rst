@@ -97,8 +97,9 @@ File                What it must do
                     writes ``5_2_route.spef`` for the ECO
 ``eco.tcl``         Read ``5_2_route.spef`` at each corner and then the constraints, so that the port
                     budgets count from the register that sign-off chooses, repair slew, capacitance and
-                    unbuffered ports, swap each clock buffer that gives a pin over the clock-path limit
-                    for the next size (``upsize_clock_drivers``), repair setup by threshold swaps and then
+                    unbuffered ports, repair each clock pin over 65 ps (the constraints' clock-path limit
+                    is 75 ps) with a buffer halfway along a wire longer than 40 um or a larger driver
+                    (``repair_clock_slew``), repair setup by threshold swaps and then
                     hold with new and resized cells, write the changes with ``eco_write_changes`` to
                     ``5_3_eco_changes.txt`` and run ``eco_apply.tcl`` in an OpenROAD run of its own, with
                     ``ECO_SCOPE`` set to ``all``, or to ``threshold`` when the repair changed more nets
@@ -110,7 +111,8 @@ File                What it must do
                     locked, give the changed nets new global routes and route the whole block in detail
                     (a stop on a pin without an access point removes that net's wires and routes again,
                     up to eight attempts, the later ones with the access points of the first). Fail on
-                    any violation left, save ``5_3_eco``, extract it and read the constraints again
+                    any violation left, save ``5_3_eco``, extract it, read the constraints again and
+                    report the clock pins over 65 and 75 ps (``5_3_eco_clock_slew.rpt``)
 ``finish.tcl``      Place the fill cells of every threshold flavour, pass the final checks, save
                     ``6_final``, stream the GDS (``stream_gds 6_final``), extract and read the
                     constraints again
@@ -346,7 +348,7 @@ File               Procedures
 ``route.tcl``      ``route_layers``, ``legalize_routed``, ``overflow_count``, ``extract_routed``
 ``eco.tcl``        ``routing_snapshot``, ``footprint_snapshot``, ``legalize_changed``,
                    ``destroy_changed_wires``, ``eco_write_changes``, ``eco_apply_changes``,
-                   ``upsize_clock_drivers``
+                   ``repair_clock_slew``, ``report_clock_slew``
 ``finish.tcl``     ``write_klayout_tech``, ``stream_gds``
 =================  ===================================================================================
 

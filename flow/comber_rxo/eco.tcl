@@ -44,6 +44,13 @@ proc report_electrical {name} {
     return [expr {$slew + $capacitance}]
 }
 set electrical [report_electrical 5_3_eco_entry]
+
+# Clock-path slew: the constraints' limit, the repair's target and the wire
+# length beyond which a pin gets a buffer halfway (see the repair below)
+set clock_slew_limit   75
+set clock_slew_target  65
+set clock_split_length 40
+lassign [report_clock_slew 5_3_eco_entry $clock_slew_target $clock_slew_limit] clock_entry_over -
 set ports_to_buffer [unbuffered_ports]
 
 # ----------------------------------------------------------------------------
@@ -70,7 +77,8 @@ set ports_to_buffer [unbuffered_ports]
 # applied, with a warning, and the rest stays open.
 set eco_max_nets 300
 
-set changed [expr {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [llength $ports_to_buffer]}]
+set changed [expr {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || $clock_entry_over > 0
+                   || [llength $ports_to_buffer]}]
 if {!$changed} {
     puts "no violation after routing, no ECO"
     set channel [open $build_dir/5_3_eco_changes.txt w]
@@ -90,8 +98,14 @@ unset_case_analysis [get_ports [list $test_mode_port $scan_enable]]
 repair_design
 read_constraints $sdc_func
 
-# The constraints hold clock-path slew to 75 ps, and the tree was built to 65
-set clock_pins_over [upsize_clock_drivers 75 $clock_buffers $report_dir/5_3_eco_clock_drivers.rpt]
+# The constraints hold clock-path slew to 75 ps, and the tree was built to
+# 65 ps. The routed clock pins are repaired to that 65 ps on this extraction,
+# since the slew at the far end of a long clock wire depends on how its RC
+# tree is reduced, and readings of one long wire differ by more than those
+# of a short one. Pins beyond clock_split_length of wire from their driver
+# get a buffer halfway, others a larger driver (repair_clock_slew).
+set clock_pins_over [repair_clock_slew $clock_slew_target $clock_buffers $clock_split_length \
+                         $report_dir/5_3_eco_clock_slew_repair.rpt]
 
 # Threshold swaps keep every wire, so they repair to a wider margin than the
 # moves that need a route. On run r17 the route of the ECO's 36 changed nets

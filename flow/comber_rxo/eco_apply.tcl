@@ -172,3 +172,7 @@ puts $channel [format "%-28s %12d" "max slew violations" [sta::max_slew_violatio
 puts $channel [format "%-28s %12d" "max capacitance violations" [sta::max_capacitance_violation_count]]
 close $channel
 puts [exec cat $report_dir/5_3_eco_electrical.rpt]
+
+# Clock-path slew on the route's extraction, against the repair's 65 ps
+# target and the constraints' 75 ps limit (eco.tcl)
+report_clock_slew 5_3_eco 65 75

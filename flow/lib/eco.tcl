@@ -123,40 +123,101 @@ proc destroy_changed_wires {snapshot} {
 }
 
 # ----------------------------------------------------------------------------
-# Clock drivers over the clock-path limit
+# Clock pins over the clock-path slew target
 # ----------------------------------------------------------------------------
-# The tree is built on estimated wires, and a few routed branches give their
-# pins more slew than the limit. The buffer driving such a pin is swapped for
-# the next larger size in the tree's buffer list. A gate, or a buffer already
-# at the largest size, is only reported.
-proc upsize_clock_drivers {limit sizes report} {
+# The tree is built on estimated wires, and a routed branch can give a pin
+# more slew than the tree was built for. Each clock input pin over the target
+# is mended at its own net:
+# - a pin farther than split_length (Manhattan, um) from the net's driver
+#   gets a buffer of the largest tree size halfway between the two, which
+#   then drives the pin alone. The wire's delay and its share of the slew
+#   grow with the square of its length, so the half wire gives the pin about
+#   a quarter of that share, and the buffer's delay is about what the wire
+#   loses;
+# - a nearer pin's driver, if it is a tree buffer below the largest size, is
+#   swapped for the next size;
+# - anything else (a gate, or a buffer at the largest size) is only reported.
+# The new buffers and nets are named eco_clkbuf_N and eco_clknet_N, and each
+# new net is a clock net. The new buffers are legalized with the other ECO
+# cells. Returns the number of pins over the target.
+proc repair_clock_slew {target sizes split_length report} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
     set drives {}
     foreach master $sizes {
         regexp {^BUFx([0-9]+)} $master -> drive
         lappend drives $drive
     }
-    set lines {}
-    set done {}
+    set largest [$db findMaster [lindex $sizes end]]
+    set over {}
     foreach pin [get_pins -hierarchical *] {
         if {[get_property $pin direction] ne "input" || ![llength [get_property $pin clocks]]} {
             continue
         }
         set slew [get_property $pin slew_max]
-        if {![string is double -strict $slew] || $slew <= $limit} {
+        if {![string is double -strict $slew]} {
+            utl::error FLW 74 "no slew at clock pin [get_full_name $pin]"
+        }
+        if {$slew > $target} {
+            lappend over [list $slew [get_full_name $pin]]
+        }
+    }
+    set lines {}
+    set done {}
+    set index 0
+    foreach item [lsort -real -decreasing -index 0 $over] {
+        lassign $item slew pin_name
+        # The timer gives a bus bit's brackets bare, where the database
+        # name escapes them
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin_name]]
+        }
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+            utl::error FLW 75 "clock pin $pin_name is not in the database"
+        }
+        set drivers {}
+        foreach each [$net getITerms] {
+            if {[$each isOutputSignal]} {
+                lappend drivers $each
+            }
+        }
+        if {[llength $drivers] != 1} {
+            lappend lines [format "%-52s %7.1f ps  no single cell drives it" $pin_name $slew]
             continue
         }
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            lappend lines [format "%-60s %7.1f ps  no cell drives it" [get_full_name $pin] $slew]
+        set driver [lindex $drivers 0]
+        set driver_inst [$driver getInst]
+        set driver_name [$driver_inst getName]
+        lassign [$driver getAvgXY] - dx dy
+        lassign [$iterm getAvgXY] - px py
+        set distance [ord::dbu_to_microns [expr {abs($dx - $px) + abs($dy - $py)}]]
+        if {$distance > $split_length} {
+            while {[$block findInst eco_clkbuf_$index] ne "NULL" || [$block findNet eco_clknet_$index] ne "NULL"} {
+                incr index
+            }
+            set buffer [odb::dbInst_create $block $largest eco_clkbuf_$index]
+            set output [odb::dbNet_create $block eco_clknet_$index]
+            $output setSigType CLOCK
+            $iterm disconnect
+            $iterm connect $output
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            set half_width [expr {[$largest getWidth] / 2}]
+            set half_height [expr {[$largest getHeight] / 2}]
+            $buffer setLocation [expr {($dx + $px) / 2 - $half_width}] [expr {($dy + $py) / 2 - $half_height}]
+            $buffer setPlacementStatus PLACED
+            lappend lines [format "%-52s %7.1f ps  %5.1f um from %s: eco_clkbuf_%d (%s) halfway" \
+                $pin_name $slew $distance $driver_name $index [$largest getName]]
+            incr index
             continue
         }
-        set cell [get_cells -of_objects $driver]
-        set name [get_full_name $cell]
-        if {[dict exists $done $name]} {
+        if {[dict exists $done $driver_name]} {
+            lappend lines [format "%-52s %7.1f ps  %5.1f um from %s, resized above" $pin_name $slew $distance $driver_name]
             continue
         }
-        dict set done $name 1
-        set master [get_property $cell ref_name]
+        dict set done $driver_name 1
+        set master [[$driver_inst getMaster] getName]
         set bigger {}
         if {[regexp {^BUFx([0-9]+)} $master -> drive]} {
             foreach size $drives candidate $sizes {
@@ -167,18 +228,54 @@ proc upsize_clock_drivers {limit sizes report} {
             }
         }
         if {$bigger eq {}} {
-            lappend lines [format "%-60s %7.1f ps  %s %s kept" [get_full_name $pin] $slew $name $master]
+            lappend lines [format "%-52s %7.1f ps  %5.1f um from %s (%s): kept" $pin_name $slew $distance $driver_name $master]
             continue
         }
-        replace_cell $cell $bigger
-        lappend lines [format "%-60s %7.1f ps  %s %s to %s" [get_full_name $pin] $slew $name $master $bigger]
+        replace_cell [get_cells $driver_name] $bigger
+        lappend lines [format "%-52s %7.1f ps  %5.1f um from %s: %s to %s" $pin_name $slew $distance $driver_name $master $bigger]
     }
     set channel [open $report w]
-    puts $channel "clock pins over $limit ps and their drivers"
+    puts $channel "clock pins over $target ps, split beyond $split_length um"
     puts $channel [join $lines \n]
     close $channel
     puts [exec cat $report]
-    return [llength $lines]
+    return [llength $over]
+}
+
+# Clock input pins over a target and over the limit, counted and reported
+# with the ten worst
+proc report_clock_slew {name target limit} {
+    set rows {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input" || ![llength [get_property $pin clocks]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            utl::error FLW 76 "no slew at clock pin [get_full_name $pin]"
+        }
+        lappend rows [list $slew [get_full_name $pin]]
+    }
+    set rows [lsort -real -decreasing -index 0 $rows]
+    set over_target 0
+    set over_limit 0
+    foreach row $rows {
+        if {[lindex $row 0] > $target} {
+            incr over_target
+        }
+        if {[lindex $row 0] > $limit} {
+            incr over_limit
+        }
+    }
+    set channel [open $::report_dir/${name}_clock_slew.rpt w]
+    puts $channel [format "%-28s %12d" "clock pins over $target ps" $over_target]
+    puts $channel [format "%-28s %12d" "clock pins over $limit ps" $over_limit]
+    foreach row [lrange $rows 0 9] {
+        puts $channel [format "%8.1f  %s" {*}$row]
+    }
+    close $channel
+    puts [exec cat $::report_dir/${name}_clock_slew.rpt]
+    return [list $over_target $over_limit]
 }
 
 # Nets that have pins on two or more objects but no wire
@@ -199,7 +296,7 @@ proc nets_without_wires {} {
 # The resizer removes the wires of nets whose cells it swaps, so its repair
 # runs in a session whose database is thrown away, and the changes it made
 # are written as a list: every new or changed instance with its master and
-# place, every new or changed net with its final pins, and every removed
+# place, every new or changed net with its final pins and signal type, and every removed
 # net. A fresh session applies the list to the routed database by odb.
 proc eco_write_changes {footprints snapshot path} {
     set block [ord::get_db_block]
@@ -228,7 +325,7 @@ proc eco_write_changes {footprints snapshot path} {
             lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
         }
         set ports [lmap bterm [$net getBTerms] {$bterm getName}]
-        puts $channel [list net $name $pins $ports]
+        puts $channel [list net $name $pins $ports [$net getSigType]]
     }
     dict for {name -} $snapshot {
         if {![dict exists $current $name]} {
@@ -283,13 +380,17 @@ proc eco_apply_changes {path which} {
     }
 
     foreach line $lines {
-        lassign $line kind name pins ports
+        lassign $line kind name pins ports type
         if {$kind ne "net"} {
             continue
         }
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block $name]
+        }
+        # The signal type, so that a new clock net gets the clock layers
+        if {$type ne "" && $type ne [$net getSigType]} {
+            $net setSigType $type
         }
         set listed {}
         foreach pin $pins {

@@ -97,9 +97,13 @@ File                What it must do
                     writes ``5_2_route.spef`` for the ECO
 ``eco.tcl``         Read ``5_2_route.spef`` at each corner and then the constraints, so that the port
                     budgets count from the register that sign-off chooses, repair slew, capacitance and
-                    unbuffered ports, repair each clock pin over 65 ps (the constraints' clock-path limit
-                    is 75 ps) with a buffer halfway along a wire longer than 40 um or a larger driver
-                    (``repair_clock_slew``), repair setup by threshold swaps and then
+                    unbuffered ports, repair clock pins over 65 ps (the constraints' clock-path limit
+                    is 75 ps): a pin more than 40 um from a buffer gets a new buffer fed from the net
+                    above that buffer, halfway between that net's driver and the pin, so that its path
+                    keeps its number of buffers; a pin more than 40 um from a clock gate gets a buffer
+                    in series only when over 75 ps, since it would delay the gate's whole branch; a
+                    nearer pin gets a larger driver (``repair_clock_slew``); repair setup by threshold
+                    swaps and then
                     hold with new and resized cells, write the changes with ``eco_write_changes`` to
                     ``5_3_eco_changes.txt`` and run ``eco_apply.tcl`` in an OpenROAD run of its own, with
                     ``ECO_SCOPE`` set to ``all``, or to ``threshold`` when the repair changed more nets

@@ -99,12 +99,14 @@ repair_design
 read_constraints $sdc_func
 
 # The constraints hold clock-path slew to 75 ps, and the tree was built to
-# 65 ps. The routed clock pins are repaired to that 65 ps on this extraction,
-# since the slew at the far end of a long clock wire depends on how its RC
-# tree is reduced, and readings of one long wire differ by more than those
-# of a short one. Pins beyond clock_split_length of wire from their driver
-# get a buffer halfway, others a larger driver (repair_clock_slew).
-set clock_pins_over [repair_clock_slew $clock_slew_target $clock_buffers $clock_split_length \
+# 65 ps. Routed clock pins over 65 ps on this extraction are repaired, since
+# the slew at the far end of a long clock wire depends on how its RC tree is
+# reduced, and readings of one long wire differ by more than those of a
+# short one. Pins beyond clock_split_length of wire from a buffer get a new
+# buffer fed from the net above it, pins of a far clock gate a buffer in
+# series only when over the 75 ps limit (otherwise they are reported), and
+# nearer pins a larger driver (repair_clock_slew).
+set clock_pins_over [repair_clock_slew $clock_slew_target $clock_slew_limit $clock_buffers $clock_split_length \
                          $report_dir/5_3_eco_clock_slew_repair.rpt]
 
 # Threshold swaps keep every wire, so they repair to a wider margin than the

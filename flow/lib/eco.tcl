@@ -128,19 +128,24 @@ proc destroy_changed_wires {snapshot} {
 # The tree is built on estimated wires, and a routed branch can give a pin
 # more slew than the tree was built for. Each clock input pin over the target
 # is mended at its own net:
-# - a pin farther than split_length (Manhattan, um) from the net's driver
-#   gets a buffer of the largest tree size halfway between the two, which
-#   then drives the pin alone. The wire's delay and its share of the slew
-#   grow with the square of its length, so the half wire gives the pin about
-#   a quarter of that share, and the buffer's delay is about what the wire
-#   loses;
+# - a pin farther than split_length (Manhattan, um) from the net's driver,
+#   where that driver is a buffer, gets a new buffer of the largest tree size
+#   that takes its input from the net above the driver and drives the pin
+#   alone. It sits halfway between the upper net's driver and the pin, so
+#   the pin's long wire becomes two wires of about half the length, and the
+#   pin's path keeps its number of buffers: a buffer added in series would
+#   add about 25 ps at SS to every register below the pin;
+# - a far pin driven by anything else (a clock gate) gets a buffer halfway
+#   along its own wire only when it is over the limit, since that buffer
+#   delays every register below the gate; over the target only, it is
+#   reported;
 # - a nearer pin's driver, if it is a tree buffer below the largest size, is
 #   swapped for the next size;
-# - anything else (a gate, or a buffer at the largest size) is only reported.
+# - anything else (a buffer at the largest size) is only reported.
 # The new buffers and nets are named eco_clkbuf_N and eco_clknet_N, and each
 # new net is a clock net. The new buffers are legalized with the other ECO
 # cells. Returns the number of pins over the target.
-proc repair_clock_slew {target sizes split_length report} {
+proc repair_clock_slew {target limit sizes split_length report} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set drives {}
@@ -176,23 +181,41 @@ proc repair_clock_slew {target sizes split_length report} {
         if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
             utl::error FLW 75 "clock pin $pin_name is not in the database"
         }
-        set drivers {}
-        foreach each [$net getITerms] {
-            if {[$each isOutputSignal]} {
-                lappend drivers $each
-            }
-        }
-        if {[llength $drivers] != 1} {
+        set driver [single_driver $net]
+        if {$driver eq "NULL"} {
             lappend lines [format "%-52s %7.1f ps  no single cell drives it" $pin_name $slew]
             continue
         }
-        set driver [lindex $drivers 0]
         set driver_inst [$driver getInst]
         set driver_name [$driver_inst getName]
+        set master [[$driver_inst getMaster] getName]
         lassign [$driver getAvgXY] - dx dy
         lassign [$iterm getAvgXY] - px py
         set distance [ord::dbu_to_microns [expr {abs($dx - $px) + abs($dy - $py)}]]
         if {$distance > $split_length} {
+            # The net above a buffer driver, and that net's own driver
+            set upper NULL
+            set upper_driver NULL
+            if {[regexp {^BUF} $master] && [set input [$driver_inst findITerm A]] ne "NULL"} {
+                set upper [$input getNet]
+                if {$upper ne "NULL"} {
+                    set upper_driver [single_driver $upper]
+                }
+            }
+            if {$upper_driver ne "NULL"} {
+                set source $upper
+                lassign [$upper_driver getAvgXY] - sx sy
+                set how "from [$upper getName] of [[$upper_driver getInst] getName], beside $driver_name"
+            } elseif {$slew > $limit} {
+                set source $net
+                set sx $dx
+                set sy $dy
+                set how "in series after $driver_name"
+            } else {
+                lappend lines [format "%-52s %7.1f ps  %5.1f um from %s (%s): kept, under the %s ps limit" \
+                    $pin_name $slew $distance $driver_name $master $limit]
+                continue
+            }
             while {[$block findInst eco_clkbuf_$index] ne "NULL" || [$block findNet eco_clknet_$index] ne "NULL"} {
                 incr index
             }
@@ -201,14 +224,15 @@ proc repair_clock_slew {target sizes split_length report} {
             $output setSigType CLOCK
             $iterm disconnect
             $iterm connect $output
-            [$buffer findITerm A] connect $net
+            [$buffer findITerm A] connect $source
             [$buffer findITerm Y] connect $output
             set half_width [expr {[$largest getWidth] / 2}]
             set half_height [expr {[$largest getHeight] / 2}]
-            $buffer setLocation [expr {($dx + $px) / 2 - $half_width}] [expr {($dy + $py) / 2 - $half_height}]
+            $buffer setLocation [expr {($sx + $px) / 2 - $half_width}] [expr {($sy + $py) / 2 - $half_height}]
             $buffer setPlacementStatus PLACED
-            lappend lines [format "%-52s %7.1f ps  %5.1f um from %s: eco_clkbuf_%d (%s) halfway" \
-                $pin_name $slew $distance $driver_name $index [$largest getName]]
+            set span [ord::dbu_to_microns [expr {abs($sx - $px) + abs($sy - $py)}]]
+            lappend lines [format "%-52s %7.1f ps  %5.1f um from %s: eco_clkbuf_%d (%s) %s, halfway along %.1f um" \
+                $pin_name $slew $distance $driver_name $index [$largest getName] $how $span]
             incr index
             continue
         }
@@ -217,7 +241,6 @@ proc repair_clock_slew {target sizes split_length report} {
             continue
         }
         dict set done $driver_name 1
-        set master [[$driver_inst getMaster] getName]
         set bigger {}
         if {[regexp {^BUFx([0-9]+)} $master -> drive]} {
             foreach size $drives candidate $sizes {
@@ -235,11 +258,25 @@ proc repair_clock_slew {target sizes split_length report} {
         lappend lines [format "%-52s %7.1f ps  %5.1f um from %s: %s to %s" $pin_name $slew $distance $driver_name $master $bigger]
     }
     set channel [open $report w]
-    puts $channel "clock pins over $target ps, split beyond $split_length um"
+    puts $channel "clock pins over $target ps (limit $limit ps), split beyond $split_length um"
     puts $channel [join $lines \n]
     close $channel
     puts [exec cat $report]
     return [llength $over]
+}
+
+# The one cell output pin on a net, or NULL
+proc single_driver {net} {
+    set drivers {}
+    foreach each [$net getITerms] {
+        if {[$each isOutputSignal]} {
+            lappend drivers $each
+        }
+    }
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+        return NULL
+    }
+    return [lindex $drivers 0]
 }
 
 # Clock input pins over a target and over the limit, counted and reported

@@ -27,16 +27,16 @@ comber_rxo,bench_throttle_head_taken_after_oldest,16386
 comber_rxo,bench_throttle_taken_after_oldest,16387
 comber_rxo,bench_workload_end_ns,24359
 comber_rxo,bench_workload_start_ns,5244
-comber_rxo,cell_area_um2,17661.8
+comber_rxo,cell_area_um2,17658
 comber_rxo,core_area_um2,47515.1
 comber_rxo,die_area_um2,48469.6
 comber_rxo,excepted_endpoints,1788
 comber_rxo,exceptions,15
-comber_rxo,hold_slack_ns,0.007943
+comber_rxo,hold_slack_ns,0.00381
 comber_rxo,max_delays_ns,1.176
 comber_rxo,period_ns,1.176
-comber_rxo,power_mw,92.5616
-comber_rxo,setup_slack_ns,-0.032015
+comber_rxo,power_mw,92.5528
+comber_rxo,setup_slack_ns,-0.01891
 comber_rxo,synth_cells,125378
 comber_rxo,timed_endpoints,57791
-comber_rxo,wire_length_um,1.14976e+06
+comber_rxo,wire_length_um,1.14879e+06

@@ -82,14 +82,23 @@ r20    cecd987      ECO, threshold swaps    12           -11.9      -0.035      
 r20    cecd987      final                   12           -11.9      -0.035      +6.7    -         0       145,224    17,661.6
 r21    cecd987      ECO, routed again       12           -35.0      -0.46       +8.0    -         0       145,226    17,661.8
 r21    cecd987      final                   12           -35.0      -0.46       +8.0    -         0       145,226    17,661.8
+r22    cecd987      placement               12           -60.5      -73.4       -12.1   -         -       135,238    16,638.7
+r22    cecd987      clock tree              12           -11.3      -0.56       +18.6   -         -       144,986    17,613.6
+r22    cecd987      global route, entry     12           -11.0      -0.03       -10.0   0         -       144,986    17,613.6
+r22    cecd987      global route            12           +25.7      0           +15.1   0         -       145,230    17,656.6
+r22    cecd987      detailed route          12           -20.9      -1.18       +1.4    -         0       145,230    17,656.6
+r22    cecd987      ECO, clock pins split   12           -20.0      -0.13       +9.0    -         0       145,238    17,658.2
+r22    cecd987      final                   12           -20.0      -0.13       +9.0    -         0       145,238    17,658.2
+r23    cecd987      ECO, fed from above     12           -20.1      -0.15       +3.8    -         0       145,237    17,658.0
+r23    cecd987      final                   12           -20.1      -0.15       +3.8    -         0       145,237    17,658.0
 =====  ===========  ======================  ===========  =========  ==========  ======  ========  ======  =========  =========================
 
 The records are r01_first_synthesis.rst, r02_slot_count.rst, r03_rtl_timing.rst (r03 and r04 at
 synthesis), r04_trial_placement.rst, r05_timing_driven_placement.rst, r06_committed_placement.rst,
 r07_first_clock_tree.rst, r08_global_route_trials.rst, r09_first_route.rst, r10_macro_clock_feed.rst,
 r11_link_row.rst, r12_row_chain.rst, r13_threshold_eco.rst, r14_wire_model.rst, r15_clock_tree.rst, r16_rtl_timing_trial.rst, r17_output_buffers_eco_route.rst (run r18 in its section 7) and
-r19_rtl_mend.rst (runs r19 and r20) and r21_eco_full_route.rst. Run r21 reuses run r20's databases up to the
-detailed route and lists only its own stages. Run r19's ECO row counts the violations that its route of new and
+r19_rtl_mend.rst (runs r19 and r20), r21_eco_full_route.rst and r22_clock_slew.rst (run r23 in its section 5). Runs r21 and r23 reuse the
+databases of runs r20 and r22 up to the detailed route and list only their own stages. Run r19's ECO row counts the violations that its route of new and
 resized cells kept, a database that the stage no longer keeps (record r19, section 4).
 Placement and clock tree figures use placement parasitics at SS (hold at FF), and global route figures the
 global routes' parasitics. The DRC column counts the detailed router's violations, and the global placement
@@ -112,24 +121,25 @@ Stage times
 
 The time of each stage is given in the next table, in seconds, as its log records it (``logs/<stage>.time``).
 Every stage ran on 8 threads, except the detailed route and the ECO on 14. A dash marks a stage that the
-run did not make.
+run did not make. For runs r22 and r23 the views are the sum of the five view steps, the sign-off run's
+time is that of its last group, and the own checks ran beside it and were not timed.
 
-=================  =========  =========  =========  =========  =========  =========  =========
-Stage              r12        r13        r14        r15        r17        r20        r21
-=================  =========  =========  =========  =========  =========  =========  =========
-Synthesis          -          -          507        261        347        320        -
-Floorplan          -          -          196        95         125        109        -
-Global placement   -          -          1,256      770        1,033      804        -
-Placement          2,356      -          2,154      1,559      1,433      823        -
-Clock tree         13,280     -          4,767      2,923      1,964      2,341      -
-Global route       3,785      -          -          2,875      3,511      2,590      -
-Detailed route     4,674      -          -          4,253      4,270      3,628      -
-ECO                -          2,034      -          2,958      1,962      2,339      4,866
-Final              -          997        -          575        427        525        608
-Views              -          846        -          876        641        815        792
-Sign-off run       -          7,980      -          5,521      3,560      5,163      3,902
-Own checks         -          5,520      -          -          -          -          -
-=================  =========  =========  =========  =========  =========  =========  =========
+=================  =========  =========  =========  =========  =========  =========  =========  =========  =========
+Stage              r12        r13        r14        r15        r17        r20        r21        r22        r23
+=================  =========  =========  =========  =========  =========  =========  =========  =========  =========
+Synthesis          -          -          507        261        347        320        -          343        -
+Floorplan          -          -          196        95         125        109        -          117        -
+Global placement   -          -          1,256      770        1,033      804        -          870        -
+Placement          2,356      -          2,154      1,559      1,433      823        -          882        -
+Clock tree         13,280     -          4,767      2,923      1,964      2,341      -          1,700      -
+Global route       3,785      -          -          2,875      3,511      2,590      -          2,223      -
+Detailed route     4,674      -          -          4,253      4,270      3,628      -          3,095      -
+ECO                -          2,034      -          2,958      1,962      2,339      4,866      3,729      4,287
+Final              -          997        -          575        427        525        608        490        500
+Views              -          846        -          876        641        815        792        677        797
+Sign-off run       -          7,980      -          5,521      3,560      5,163      3,902      3,506      4,192
+Own checks         -          5,520      -          -          -          -          -          -          -
+=================  =========  =========  =========  =========  =========  =========  =========  =========  =========
 
 Run r12's synthesis, floorplan and global placement were made earlier on the same netlist and their times
 were not kept with it. Run r13's sign-off run and own checks ran outside make, beside each other, and their
@@ -141,5 +151,5 @@ second, after the first was stopped (record r15, section 8); its own checks ran 
 sign-off run in ``make signoff``; the sign-off run's time is the span of its log, and its own checks ran beside it
 and were not timed (record r17, section 6). Run r20's columns are counted the same way: its ECO time includes
 three route attempts of its new and resized cells, 1,432 s in all, and a second apply session for the
-threshold swaps (record r19, section 5). Run r19 stopped in its ECO stage and is not listed. Run r21 reused run r20's databases up to the
-detailed route, so only its ECO, final, views and sign-off are its own.
+threshold swaps (record r19, section 5). Run r19 stopped in its ECO stage and is not listed. Runs r21 and r23 reused the databases of runs r20 and r22 up to the
+detailed route, so only their ECO, final, views and sign-off are their own.

@@ -12,26 +12,29 @@ store of 16 SRAM macros and leave on the east edge to the application router. Wh
 registers is specified in the Comber-RXO Interface Specification, and the design behind it in the
 Comber-RXO Specification.
 
-The block is not signed off. The sign-off run on the final layout of run r21 (the RTL of commit cecd987,
-the flow of commit 554d072 from the ECO on) passed 25 checks, equivalence, gate simulation and clocks
-among them. Hold, slew and capacitance are met at every corner, and setup at SS misses by 32.0 ps on 42
-endpoints (section 10). The other layout figures of this document come from the final layout of run r21
-as well, except where another run is named. Timing figures rest on typical-only SRAM models and are
-estimates (section 8).
+The block is not signed off. The sign-off run on the final layout of run r23 (the RTL of commit cecd987,
+the flow of commit ca9792b from the ECO on) ended open with 26 checks passed, equivalence, gate
+simulation, clocks and electrical among them. Hold, slew and capacitance are met at every corner, and
+setup at SS misses by 18.9 ps on 18 endpoints (section 10). Sections 1 and 3.2 and the open items give
+run r23's figures. The figures of sections 2 and 4 to 9 come from the final layout of run r21 (commit
+554d072 from the ECO on), except where another run is named; run r23 has the same RTL and stage inputs up
+to the detailed route, and its placement and clock tree gave the same figures, while its routes and ECO
+differ. Timing figures rest on typical-only
+SRAM models and are estimates (section 8).
 
-The physical figures of the final layout of run r21 are given in the next table.
+The physical figures of the final layout of run r23 are given in the next table.
 
 =================================  ==========================================================
 Item                               Value
 =================================  ==========================================================
 Die                                250.722 x 193.320 um (48,469.6 um2)
 Core                               248.562 x 191.160 um, 1.08 um inside the die on every side
-Standard cells                     145,226 (17,661.8 um2), fillers and taps not counted
+Standard cells                     145,237 (17,658.0 um2), fillers and taps not counted
 Macros                             16 (10,767.7 um2)
 Utilization of the core            59.8%
 Signal routing                     M2 to M7, nothing above M7
 Supply mesh                        M8 and M9, supply pins on M9
-Power at TT, sign-off workload     92.56 mW
+Power at TT, sign-off workload     92.55 mW
 =================================  ==========================================================
 
 2. Ports and budgets
@@ -177,45 +180,46 @@ port, so the top must include the block's insertion delay when it balances its o
 block. The timing models carry each clock pin's insertion as minimum and maximum clock tree path arcs
 (section 9).
 
-The clock figures of run r21's final layout, with the sign-off parasitics, are given in the next table.
+The clock figures of run r23's final layout, with the sign-off parasitics, are given in the next table.
 Insertion and tree skew come from the project's own clock tree check, which reads the late rising arrival
 at every register and macro clock pin (Comber-RXO Own Sign-off Checks, section 3.6). Its skew is the spread
-of those arrivals over the whole tree and not that of one launch and capture pair. The mean register
-arrival leaves out the macro clock pins, and the port budgets count from it. The port registers are those
-that a functional input reaches and those that drive a functional output, scan outputs left out, and their
-rows give the earliest and latest of their late rising arrivals in functional mode. Sign-off's port skew,
-the spread of its port registers around their mean arrival, was within its limit in both modes at every
-corner, and its functional figures are given in the last rows.
+of those arrivals over the whole tree and not that of one launch and capture pair. The mean arrival and
+port skew rows come from sign-off: its mean is that of every register's clock arrival taken midway between
+the early and the late one, and the port budgets count from the register nearest that mean. Its port skew
+is the largest distance of a port register's arrival from the mean, in functional mode; the port registers
+are those that a port reaches or that drive a port, scan ports included.
 
 =====================================  ===========================  ===============================
 Figure                                 ``core_clk``                 ``apb_clk``
 =====================================  ===========================  ===============================
-Insertion delay at SS                  318.2 to 397.0 ps            85.7 to 90.2 ps
-Tree skew at SS                        78.8 ps                      4.5 ps
-Insertion delay at TT                  245.2 to 310.6 ps            65.5 to 70.1 ps
-Tree skew at TT                        65.4 ps                      4.6 ps
-Insertion delay at FF                  205.9 to 264.9 ps            54.2 to 59.0 ps
-Tree skew at FF                        59.0 ps                      4.8 ps
-Mean register arrival at SS, TT, FF    356.8, 275.7, 231.6 ps       88.7, 68.7, 57.6 ps
-Port registers at SS                   325.2 to 392.8 ps            85.7 to 90.3 ps
-Port registers at TT                   251.1 to 307.5 ps            65.5 to 70.2 ps
-Port registers at FF                   211.2 to 261.0 ps            54.2 to 59.1 ps
-Worst clock pin slew at TT             35.5 ps                      16.4 ps
-Port skew at SS, TT, FF                35.9, 32.6, 31.3 ps          2.5, 2.7, 3.0 ps
+Insertion delay at SS                  320.6 to 402.5 ps            85.2 to 89.1 ps
+Tree skew at SS                        81.8 ps                      3.9 ps
+Insertion delay at TT                  249.5 to 314.7 ps            65.2 to 69.3 ps
+Tree skew at TT                        65.2 ps                      4.0 ps
+Insertion delay at FF                  210.0 to 266.7 ps            54.0 to 58.3 ps
+Tree skew at FF                        56.7 ps                      4.3 ps
+Mean register arrival at SS, TT, FF    336.9, 260.1, 218.4 ps       81.3, 63.1, 53.0 ps
+Port skew at SS, TT, FF                41.1, 35.5, 32.3 ps          2.0, 2.2, 2.5 ps
                                        (limit 58.8 ps)              (limit 0.5 ns)
+Worst register clock pin slew at TT    51.6 ps                      -
 =====================================  ===========================  ===============================
 
-The latest ``core_clk`` register is ``u_release.pop_select[31]`` on chain 11 at SS and TT, and
-``u_release.r1_entry[5]`` on chain 6 at FF. From the 1st to the 99th percentile the register arrivals of
-``core_clk`` spread over 66.2 ps at SS, 54.9 ps at TT and 47.8 ps at FF, against the skew budgets of 60 ps at SS and 45
-ps at FF (Comber-RXO Specification, section 11.3).
+The port register farthest from the mean of ``core_clk`` is ``u_ingress.skid_tlp[12]`` at every corner
+(378.0 ps at SS). From the 1st to the 99th percentile the register arrivals of ``core_clk`` spread
+over 55.9 ps at SS (328.1 to 383.9 ps), 45.5 ps at TT and 39.7 ps at FF, within the skew budgets of 60 ps
+at SS and 45 ps at FF (Comber-RXO Specification, section 11.3). The last register, 402.5 ps at SS, lies
+outside that range.
 
-No register or macro clock pin of run r21 exceeds the 60 ps limit at TT in either mode. The worst is
-``u_ingress.i1_meta[52]/CLK`` at 35.5 ps, and ``u_alloc.free_map[343]/CLK``, which saw 79.4 ps in run r13,
-sees 12.3 ps. Both constraint sets hold clock-path slew to 75 ps at every corner, which keeps TT under 60 ps
-(Comber-RXO Specification, section 11.1), and the flow builds the tree to 65 ps at SS. No pin of the tree
-exceeds that limit at any corner. The worst is the input of the tree buffer
-``clkbuf_4_14__f_core_clk_regs``, at 73.5 ps at SS, 67.9 ps at TT and 65.9 ps at FF.
+No register or macro clock pin of run r23 exceeds the 60 ps limit at TT in either mode; the worst is
+``u_ingress.i1_meta[52]/CLK`` at 51.6 ps. Both constraint sets hold clock-path slew to 75 ps at every
+corner, which keeps TT under 60 ps (Comber-RXO Specification, section 11.1), and the flow builds the tree
+to 65 ps at SS and repairs routed clock pins over 65 ps in the ECO. The project's own check finds no pin of
+the tree over 75 ps at any corner. The worst is the input of ``clkbuf_0_clk_buffer``, the first buffer
+after the root clock gate ``u_clock_ctrl.g_gate[2].u_gate``, at 70.8 ps at SS and 56.4 ps at TT; at FF it is
+``macro_clkbuf_11/A`` at 54.3 ps. An electrical check outside the project read one clock pin of run r21
+over 75 ps at SS where the own check read it at 66.7 ps; that check has not been run on run r23, so a
+chip team that holds clock-path slew to 75 ps with its own extraction should check the pins above 70 ps
+again.
 
 4. Resets
 =========
@@ -464,25 +468,26 @@ connections and the clock tree that the flow added.
 ==============
 
 The block is not signed off. Every known miss stands as a row of ``signoff/pending``, and the rows at run
-r21 are given in the next table.
+r23 are given in the next table.
 
 ===========================  ====================================================================================
-Row                          Status at run r21
+Row                          Status at run r23
 ===========================  ====================================================================================
-``comber_rxo:slack``         Functional setup at SS -32.0 ps on 42 endpoints (TNS 0.338 ns), from
-                             ``u_queues.rp_valid`` to ``u_depmatrix.dep[139]``. The ECO's repair read +10.2 ps,
-                             and the full route of its changes lost 45.2 ps. Hold is met at every corner in
-                             both modes
+``comber_rxo:slack``         Functional setup at SS -18.9 ps on 18 endpoints (TNS 0.093 ns), the worst from
+                             the read data of bank 3's meta macro to ``u_depmatrix.dep[182]``. The ECO's repair
+                             read +10.3 ps, and the full route of its changes lost 30.4 ps. Hold is met at
+                             every corner in both modes
 ``power_grid_layers``        M5 landing straps under the M8 and M9 mesh, because the grid generator refused
                              every via stack from the rails through an M8 strap
-``correlation``              Placement estimate 18.72% off the extracted delay at the median and 23.33% at
+``correlation``              Placement estimate 18.20% off the extracted delay at the median and 24.20% at
                              worst, against 5% and 15%
-``stage_wns``                Global to detailed route lost 51.0 ps of setup against 20 ps
-``clock_skew_ss/ff``         Register clock spread 66.2 ps at SS and 47.8 ps at FF against 60 and 45 ps
+``stage_wns``                Global to detailed route lost 46.6 ps of setup against 20 ps
 ===========================  ====================================================================================
 
-Run r20, the same layout up to the detailed route with an ECO of threshold swaps only, ended at -9.2 ps
-of setup but missed hold by 3.6 ps on ``scan_in[7]`` and the slew limit on 4 pins. Run r21 meets both.
-Equivalence, gate-level simulation, port skew (35.9 ps at SS) and the clock-path slew (73.5 ps at SS
-against 75 ps), which failed or were open at run r17, pass on run r21, as do IR drop (VDD 1.94%, VSS
-1.60%) and the hand-off views' check (21 of 21).
+Clocks, electrical, equivalence, gate-level simulation, IR drop (VDD 1.91%, VSS 1.60%) and the hand-off
+views' check (21 of 21) pass on run r23, and so do the project's checks of the register clock spread
+(55.9 ps at SS, 39.7 ps at FF) and of the clock-path slew (70.8 ps at SS against 75 ps). Run r22, the same
+layout up to the detailed route, failed port skew at SS (60.4 ps against 58.8 ps) after its ECO put clock
+buffers in series on a late register's path; run r23's ECO feeds each new clock buffer from the net above
+the old driver instead. An outside check's reading of one clock pin of run r21 over the 75 ps clock-path
+slew limit has not been repeated on run r23 (section 3.2).
